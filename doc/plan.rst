@@ -1,0 +1,429 @@
+Magpie-TSU plan
+===============
+
+Magpie-TSU is the stereo variable-rate triangle setup unit of a headset GPU.
+It is one hard macro on ASAP7, clocked by ``gpu_clk`` at 1.175 GHz (851 ps),
+with about 80,000 placed cells and 12 SRAM macros, hardened as the single
+level ``magpie_tsu``. It takes one stereo primitive per transfer, sets up each
+view's edges and planes, walks each view's rate map under the primitive's
+bounding box, and sends one 664-bit descriptor per run of equal-rate coarse
+entries to that view's rasterizer. The ports, fields and registers are in
+the Magpie-TSU interface note. This plan is the specification that the
+reference model, the RTL and the testbench follow.
+
+We keep one level because the design fits one sign-off run on this machine,
+and because the two views sit in the two arms of the L, one horizontal and
+one vertical. A view partition would have to be turned by 90 degrees to
+serve both arms, which the fixed layer directions of ASAP7 do not allow. With
+one level there is no flat timing across a hierarchy to check, and the whole
+static IR-drop budget of 3% per rail belongs to this block.
+
+Pipeline
+--------
+
+The two views are identical pipelines (``u_view0``, ``u_view1``) behind a
+shared input stage.
+
+=================== =============== ========================================
+unit                instance        rate
+=================== =============== ========================================
+input stage         u_input         one primitive when both view queues have room
+edge setup          u_view*/u_edge  one primitive per cycle
+plane unit          u_view*/u_plane one primitive every 24/PLANE_LANES cycles
+rate cache          u_view*/u_cache one lookup per cycle
+region walker       u_view*/u_walker one coarse entry per cycle
+rescale and output  u_view*/u_output one descriptor per cycle
+control             u_regs          one register access per handshake
+=================== =============== ========================================
+
+``PLANE_LANES`` is the number of FP32 FMA lanes per view (1 to 4). At 3
+lanes a view sets up one primitive every 8 cycles.
+
+The input stage registers the port, holds a 2-entry skid buffer, and splits
+each primitive into two view parts (the view's three vertices, the ID and the
+rate), one queue per view. Configuration updates enter the same queues as
+markers (section "Configuration"). Each view part crosses the corner through
+one transport register to its arm.
+
+The edge setup computes the edge equations, the doubled area, the clamped
+box and the walker's start values, and gives every primitive that survives
+the zero-area drop a sequence number. It hands the plane operands to the
+plane unit, and the walk job (box, steps, start values, rate) to the cache's
+tile sequencer and to the walker. A primitive reaches the plane unit and the
+walker only together with its area, so a zero-area primitive reaches
+neither. Markers pass to the sequencer and the walker.
+
+The walker may run ahead of the plane unit. Runs and planes carry the
+sequence number. The walker ends every primitive with a last flag, including
+one whose box clamps empty or whose entries are all rejected. The output
+stage waits for a primitive's planes before its first descriptor, and drops
+the planes of a primitive that has no runs.
+
+Edge setup
+----------
+
+All arithmetic in this section is exact integer arithmetic. For the view's
+vertices ``(x_i, y_i)`` in 16.8 format (signed 24-bit integers in units of
+1/256 pixel):
+
+- ``dx1 = x1 - x0``, ``dy1 = y1 - y0``, ``dx2 = x2 - x0``, ``dy2 = y2 - y0``
+  (25-bit signed).
+- ``area2 = dx1*dy2 - dx2*dy1`` (51-bit signed, units of 2^-16 pixel^2).
+  A primitive with ``area2 = 0`` is dropped here.
+- Edge coefficients (26-bit signed): ``a0 = dy1 - dy2``, ``b0 = dx2 - dx1``,
+  ``a1 = dy2``, ``b1 = -dx2``, ``a2 = -dy1``, ``b2 = dx1``, with
+  ``c0 = area2`` and ``c1 = c2 = 0``. Edge ``k`` is the one opposite vertex
+  ``k``. At a point ``(X, Y)`` the edge functions
+  ``E_k = a_k*(X - x0) + b_k*(Y - y0) + c_k`` add up to ``area2``, and
+  ``E_1/area2`` and ``E_2/area2`` are the barycentric weights of vertices 1
+  and 2.
+
+The box is taken in coarse entries of 16 x 16 pixels, that is 4096 units of
+the 16.8 format. With ``W = 8*(MAP_WIDTH_M1 + 1)`` and
+``H = 8*(MAP_HEIGHT_M1 + 1)`` entries:
+
+- ``cx_lo = floor(min(x_i) / 4096)``, ``cx_hi = floor(max(x_i) / 4096)``
+  (arithmetic shift right by 12), and the same for ``cy`` from ``y``.
+- The box is empty if ``cx_hi < 0``, ``cy_hi < 0``, ``cx_lo > W - 1`` or
+  ``cy_lo > H - 1``. Otherwise each bound is clamped to ``[0, W - 1]`` or
+  ``[0, H - 1]``.
+
+The walker's reject test uses the oriented coefficients. With ``o = 1`` if
+``area2 > 0`` and ``o = -1`` otherwise, ``al_k = o*a_k``, ``be_k = o*b_k``
+and ``ga_k = o*c_k``. Inside the triangle every oriented edge function is at
+least 0. For entry ``(cx, cy)`` the test value of edge ``k`` is the oriented
+edge function at the entry's corner where it is largest:
+
+``T_k(cx, cy) = al_k*(4096*cx + ox_k - x0) + be_k*(4096*cy + oy_k - y0) + ga_k``
+
+with ``ox_k = 4096`` if ``al_k > 0`` and 0 otherwise, and ``oy_k`` the same
+from ``be_k``. An entry with ``T_k < 0`` for some ``k`` lies strictly outside
+edge ``k`` and cannot be touched.
+
+The walker works with 28-bit accumulators, so the edge setup scales the test
+values by a shift ``s`` of the primitive and rounds every term up, which
+keeps the test conservative:
+
+- ``m = max over k of max(|al_k|, |be_k|)``, ``L`` = bit length of ``m``
+  (0 to 26), ``s = max(0, L - 5)``.
+- Steps: ``sx_k = ceil(al_k * 4096 / 2^s)`` and ``sy_k = ceil(be_k * 4096 / 2^s)``
+  (at most 2^17 in magnitude, 19-bit signed).
+- Start: ``t_k = ceil(T_k(cx_lo, cy_lo) / 2^s)``, clamped to
+  ``[-2^26, 2^26]`` (28-bit signed).
+
+For a non-empty box the walker's accumulator for entry ``(cx, cy)`` is
+``t_k + (cx - cx_lo)*sx_k + (cy - cy_lo)*sy_k``, computed by adding steps,
+and the entry is rejected if any of the three accumulators is negative. Each
+term is at least the exact value divided by 2^s, so an entry that the
+triangle touches is never rejected. The accumulators stay within 28 bits:
+``2^26 + 255*2^17 + 255*2^17 < 2^27``.
+
+The edge setup also converts to FP32, rounding to nearest even:
+``D = fp32(area2)``, ``A1 = fp32(a1)*2^8``, ``B1 = fp32(b1)*2^8``,
+``A2 = fp32(a2)*2^8`` and ``B2 = fp32(b2)*2^8``. The factor 2^8 is an
+exponent increment (zero stays zero), and turns the 16.8 units into
+gradients per pixel.
+
+Plane unit
+----------
+
+The plane unit runs exactly 24 FP32 fused multiply-adds per primitive on
+``PLANE_LANES`` lanes. Every lane rounds once per FMA to nearest even, reads
+a denormal input as a zero of the same sign, and flushes a result whose
+rounded magnitude is below 2^-126 to a zero of the result's sign. The FMA is
+``fma(a, b, c) = round(a*b + c)`` with IEEE 754 rules otherwise: a NaN input
+or an invalid operation (infinity times zero, or infinities of opposite sign
+added) gives the quiet NaN 0x7FC00000, an overflow gives infinity, and an
+exact zero sum is +0 unless both ``a*b`` and ``c`` are negative zeros. A
+product alone is written ``a*b``, meaning ``fma(a, b, -0)``, which is exact
+apart from its single rounding.
+
+The reciprocal seed ``s0`` of ``D`` is read from a 128-entry table. With
+``D``'s sign ``sg``, exponent field ``e`` and fraction bits ``f[22:16]`` as
+the index ``i``:
+
+- ``s0 = {sg, 253 - e, T[i], 15'b0}``, where
+  ``T[i] = floor((262144 + 257 + 2i) / (514 + 4i)) - 256``.
+
+``T[i]`` is the fraction of 1/(1 + (i + 0.5)/128), rounded to 8 bits. The
+operations, with ``z_i``, ``q_i`` the view's depths and 1/w values:
+
+==== ======================================== ==============================
+op   result                                   group
+==== ======================================== ==============================
+0    ``e1 = fma(-D, s0, 1.0)``                reciprocal, Newton step 1
+1    ``x1 = fma(s0, e1, s0)``
+2    ``e2 = fma(-D, x1, 1.0)``                reciprocal, Newton step 2
+3    ``rcp = fma(x1, e2, x1)``
+4    ``dz1 = fma(z0, -1.0, z1)``              vertex differences
+5    ``dz2 = fma(z0, -1.0, z2)``
+6    ``dq1 = fma(q0, -1.0, q1)``
+7    ``dq2 = fma(q0, -1.0, q2)``
+8    ``l1x = A1*rcp``                         barycentric gradients
+9    ``l1y = B1*rcp``
+10   ``l2x = A2*rcp``
+11   ``l2y = B2*rcp``
+12   ``tzx = dz2*l2x``                        depth plane
+13   ``zx = fma(dz1, l1x, tzx)``
+14   ``tzy = dz2*l2y``
+15   ``zy = fma(dz1, l1y, tzy)``
+16   ``tqx = dq2*l2x``                        1/w plane
+17   ``qx = fma(dq1, l1x, tqx)``
+18   ``tqy = dq2*l2y``
+19   ``qy = fma(dq1, l1y, tqy)``
+20   ``p1x = l1x*q1``                         perspective barycentrics
+21   ``p1y = l1y*q1``
+22   ``p2x = l2x*q2``
+23   ``p2y = l2y*q2``
+==== ======================================== ==============================
+
+``-D`` and ``-1.0`` are sign flips, not operations. The planes sent are
+``z0``, ``zx``, ``zy``, ``q0``, ``qx``, ``qy``, ``p1x``, ``p1y``, ``p2x``,
+``p2y`` and ``rcp``, where ``z0`` and ``q0`` are the inputs with denormals
+flushed to signed zero and every other value, NaN included, unchanged. The
+flush of results follows tininess after rounding: the result is rounded to 24
+bits with an unbounded exponent first, and flushed if that is below 2^-126,
+so 2^-126 - 2^-151 gives 2^-126 and 2^-126 - 2^-150 gives +0. The rasterizer gets the perspective-correct weight
+of vertex ``k`` (1 or 2) at a point as the p plane divided by the 1/w plane
+there.
+
+The chain from the seed to the last plane is about 40 cycles deep with FMAs
+of about five stages, against an initiation interval of 8 cycles at three
+lanes. The schedule is a fixed table indexed by a slot counter, so several
+primitives are in flight and every operand read and result write is known at
+design time. The operand store holds each primitive's operands, results and
+the descriptor's pass-through fields (ID, ``x0``, ``y0``, edge coefficients
+and ``area2``) until its planes leave, and needs no scoreboard. Each lane is
+behind its own clock gate, enabled while the lane has an operation in flight.
+
+Rate cache
+----------
+
+The map is ``W x H`` coarse entries in tiles of 8 x 8, held in memory at the
+tile addresses given in the interface note. Each view's cache holds 256
+tiles: 2 ways of 128 sets, which covers 89% of an 18 x 16 tile map (a
+2.2k x 2.0k eye buffer at 16 x 16 pixels an entry).
+
+- The set is bits 6:0 of the tile address and the tag its bits 20:7.
+- Tags are in two 64x28 macros, one for even and one for odd sets, each word
+  holding way 0's tag in bits 13:0 and way 1's in bits 27:14.
+- Data is in four 256x64 macros, read together at address ``{way, set}``;
+  bank ``j`` holds tile bits ``64*j + 63 : 64*j``.
+- Valid bits (256) and LRU bits (128) are flops. An LRU bit names the way to
+  replace next. A hit points it at the other way, and so does a fill. A miss
+  always replaces the way that the LRU bit names. A reset clears the valid
+  and LRU bits, and an invalidate clears the valid bits only. Because a fill
+  points the LRU bit away from the way just filled, a set with one valid way
+  always replaces the other one.
+
+The tile sequencer turns each walk job into lookups, one per segment, where a
+segment is the part of one box row inside one tile. Segments follow the walk
+order. A lookup takes five cycles to the walker's first step: tag read, tag
+compare, data read, window load, step. Lookups are pipelined, so one can start
+every cycle. The window queue in front of the walker holds at least five
+loaded tiles, and lookups in flight count against it, so a box whose rows
+cross a tile edge at every entry still walks at one entry per cycle.
+
+The cache is blocking, with one outstanding fill. A miss sends
+``fillN_req_addr``, replaces the LRU way, and when the tile returns writes
+the tag word (keeping the other way's tag), the valid bit and all four data
+banks in one cycle. The missing lookup and every lookup behind it are
+cancelled at the miss and start again from the tag read after the fill has
+been written, in their original order.
+
+A configuration marker reaching the sequencer waits until every lookup ahead
+of it has finished and no fill is outstanding. It then applies the new map
+base and size, and clears every valid bit if its invalidate flag is set.
+Lookups behind it start only after that.
+
+Each macro sits behind a wrapper (``mem_tile_bank``, ``mem_tag_bank``).
+Simulation and sign-off use our own models of both macros, which read
+synchronously and replace the word on a write, because the kit ships a stub
+for the tag macro and an OR-on-write array for the data macro. Both macros
+have typical timing views only, so every figure that involves them is an
+estimate carrying the 10% derate.
+
+Region walker
+-------------
+
+The walker visits the box's coarse entries in raster order: rows from
+``cy_lo`` to ``cy_hi``, and in each row ``cx`` from ``cx_lo`` to ``cx_hi``.
+Each visited entry costs one cycle, whether it is emitted or rejected, and
+consecutive primitives follow each other with no idle cycle when their
+windows are ready.
+
+For each entry the walker reads the map's code ``mc`` from its window (tile
+entry ``(cx mod 8, cy mod 8)``) and combines it with the primitive's rate
+``pr`` by COMBINE: passthrough gives ``mc``, override gives ``pr``, minimum
+gives ``{min(mc[3:2], pr[3:2]), min(mc[1:0], pr[1:0])}`` and maximum the same
+with max. It rejects the entry by the test of section "Edge setup".
+
+A run is a maximal set of consecutive accepted entries in one row with one
+combined rate. A rejected entry, a change of rate and the end of a row each
+close the open run. Runs continue across tile edges. The walker sends each
+run, with the primitive's sequence number, once it is closed, and flags the
+primitive's last item. A primitive with no run sends one item with no run
+and the last flag.
+
+The loop that must close in one cycle holds the position, the three
+accumulators and the open run (start, length, rate). Its next position and
+accumulator steps do not depend on the window read, so the window mux,
+combiner and run compare run beside the step logic and meet only at the run
+register. The walker's flops are behind one clock gate, enabled while it
+holds work.
+
+Rescale and output
+------------------
+
+The output stage pairs each run with its primitive's planes and fields, and
+scales the eight gradients by the run's combined rate ``cr``: the exponent
+field of ``zx``, ``qx``, ``p1x`` and ``p2x`` grows by ``cr[3:2]`` and that of
+``zy``, ``qy``, ``p1y`` and ``p2y`` by ``cr[1:0]``. A value whose exponent
+field is 0 (zero) or 255 (infinity or NaN) passes unchanged, and one whose
+field would pass 254 becomes infinity of its sign. The descriptor leaves
+through a port register and a 2-entry skid buffer at the view's notch edge.
+
+Configuration
+-------------
+
+The register side holds MAP_BASE, MAP_SIZE and CONTROL on ``cfg_clk``. An
+update carries the whole set and the invalidate flag across to ``gpu_clk``
+by a four-phase request and acknowledge pair:
+
+- The held data register has no reset and changes only while the handshake
+  is idle, when it is loaded with the current set.
+- The ``gpu_clk`` side copies it into a staging register when the
+  synchronized request rises, asks the input stage to insert the marker, and
+  raises its acknowledge once the marker has entered both view queues.
+- The register side drops the request when the synchronized acknowledge
+  rises, and the ``gpu_clk`` side drops its acknowledge when the request has
+  fallen. The write that caused the update is acknowledged on the register
+  port then.
+
+The marker takes priority over the next primitive at the input stage, so
+``prim_ready`` is 0 in the cycle in which it enters. Each stage that uses
+configuration holds one working copy and loads it when the marker reaches
+it: the edge setup (MAP_SIZE for the clamp), the sequencer (MAP_BASE,
+MAP_SIZE and the invalidate) and the walker (COMBINE). Because the marker
+travels in order with the primitives and needs none of them, no stage needs
+a second copy, and a further update never waits for traffic.
+
+After a ``gpu_clk`` reset the pipeline raises a waiting level, which crosses
+to the register side. The register side answers with an update of the full
+set, invalidate flag included. ``prim_ready`` stays 0 while the level is
+high. After a ``cfg_clk`` reset the register side sends its defaults in the
+same way, so the pipeline never uses a configuration that the registers do
+not hold. The handshake returns to idle when either side is reset alone: a
+request from before a ``gpu_clk`` reset is served as a new one after it, and
+the held data, which has no reset, is still stable then.
+
+The counters cross back by a second four-phase pair: the register side
+requests, the ``gpu_clk`` side copies the counters into a held register with
+no reset and acknowledges, and the register side copies the held register
+into its read copies. The pair runs continuously.
+
+Clocks, resets and modes
+------------------------
+
+======== ======== =================================== ==============
+clock    port     functional                          scan shift
+======== ======== =================================== ==============
+gpu_clk  gpu_clk  851 ps                              10 ns
+cfg_clk  cfg_clk  5 ns, asynchronous to gpu_clk       10 ns
+======== ======== =================================== ==============
+
+Uncertainty is 25 ps for setup and 8 ps for hold in both modes. Setup is
+signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV. The
+modes are ``func`` and ``shift``. Shift holds ``scan_en`` at 1 and both
+resets inactive by case analysis.
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain. Every other flop takes a
+synchronous reset, since ASAP7's scan flop has no asynchronous reset. Each
+handshake output (``prim_ready``, ``fill*_rsp_ready``, ``desc*_valid``,
+``fill*_req_valid``, ``reg_ack``) is gated by its domain's synchronized
+reset, whose assertion is asynchronous, so it falls with the reset pin. The
+synchronized reset is also ORed into every clock gate's enable, so that
+gated flops see their reset.
+
+Clock gates are ICGx*_ASAP7_75t_R behind the wrapper ``clock_gate``, one for
+each plane lane and one for each walker, with more inferred by synthesis
+where they pay. Their test enable is ``scan_en``. The SRAM clock pins are
+taken off the macro tree and hung on the register tree.
+
+Full scan uses 16 chains, balanced within 10%. The flops are swapped for
+scan flops after the floorplan and stitched by location after global
+placement. The reset synchronizers sit on chains behind a scan mux. The
+chain that carries the ``cfg_clk`` flops passes a lockup latch (DLLx1) at
+each change of domain, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is an L inside a bounding rectangle of width ``W`` and height
+``H`` with ``W = 1.3 H``. The notch, the upper-right ``0.4 W`` by ``0.45 H``,
+belongs to the rasterizer's macro and holds none of our cells, rows, pins or
+wires. The L's area is therefore ``0.82 W H``. The floorplan tools take a
+rectangular die, so the die is the bounding rectangle, the rows are cut out
+of the notch, and the notch is a hard placement blockage and a routing
+obstruction on every layer. The LEF abstract describes the L for the parent.
+
+The size follows from utilization. Cells and macros must fill 62% of the L.
+The macros take 5,969 um2 (eight 16.72 x 42.0 um data banks and four
+14.63 x 6.0 um tag arrays). The first estimate, before the first synthesis,
+was 227 x 175 um. The outline is set from the first placed design and frozen
+at RTL freeze (section "Status").
+
+The data flow sets the regions.
+
+- Corner (left ``0.6 W``, lower ``0.55 H``): the input registers along the
+  left edge, both edge setups, and the control block near the bottom edge.
+- Horizontal arm (right ``0.4 W``, lower ``0.55 H``): view 0. Its four data
+  banks stand in a row along the bottom edge, above the fill0 pins, as two
+  mirrored pairs (MY and R0) whose pin edges face a shared channel. Its tags
+  sit above the channel mouths, with the walker above them and the
+  descriptor registers along the notch floor. Its plane lanes fill the space
+  toward the corner.
+- Vertical arm (left ``0.6 W``, upper ``0.45 H``): view 1, with its data
+  banks in the same pairs along the top edge, the tags and walker below them,
+  the plane lanes toward the corner and the descriptor registers along the
+  notch wall.
+
+The bank row of view 0 needs four banks of 16.72 um, two pin channels of
+10 um, 5 um halos at both ends and 10 um of halos between the pairs, which is
+96.9 um. The arm is ``0.4 W`` wide (90.8 um at ``W = 227``), so the row starts
+about 8 um into the corner. Macros are placed in R0 or MY only, on the
+manufacturing grid, with halos of 5 um kept free of cells and soft placement
+blockages over the channel mouths. The channels leave room for the hold
+buffers on the bank inputs.
+
+Pins are placed by script: the primitive input on the left edge, view 0's
+descriptors on the notch floor, view 1's on the notch wall, and the fill,
+control, clock, reset and scan pins on the bottom edge. Horizontal edges use
+the vertical layers M5 and M7, vertical edges the horizontal layers M4 and
+M6.
+
+Power and layers
+----------------
+
+Signals and clocks route on M1 to M7. M8 and M9 carry only power. The grid
+has M1 and M2 rails, straps on M5 and M6 over the logic, and an M8 and M9
+mesh, which is also the block's supply pin layer. The macros bring VDD and
+VSS as M4 stripes across their whole width, so a macro grid puts M5 straps
+over every macro and ties them to M6 and up to the mesh. The static drop is
+judged with feed points on the M9 straps at the parent grid's via pitch,
+which the integration note states. The macro power estimates (1.5 mW per
+256x64 bank, 0.4 mW per 64x28 array) are added to their instances.
+
+The Vt mix is LVT and RVT freely, with SLVT on at most 32% of cells.
+
+Verification
+------------
+
+The reference model (a SystemVerilog package) follows this plan to the bit.
+Its FMA and reciprocal are checked against exact rational arithmetic by a
+script. The top-level testbench compares every descriptor of each view, in
+order, and every fill address against the model, and reads the registers
+back. Its runs are listed in the review table next to the cases they cover,
+and one of them is the sustained workload that measures the walker rate and
+the primitive interval and gives the activity for power.
