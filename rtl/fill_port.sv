@@ -1,0 +1,107 @@
+// Pin registers of one view's tile fill port, with transport stages for the returning tile.
+module fill_port
+  import tsu_pkg::*;
+#(
+  parameter int TRANSPORT = 0  // register stages between the pin register and the cache
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               cache_req_valid,
+  output logic               cache_req_ready,
+  input  logic [TADDR_W-1:0] cache_req_addr,
+  output logic               cache_rsp_valid,
+  input  logic               cache_rsp_ready,
+  output logic [TILE_W-1:0]  cache_rsp_data,
+  output logic               pin_req_valid,
+  input  logic               pin_req_ready,
+  output logic [TADDR_W-1:0] pin_req_addr,
+  input  logic               pin_rsp_valid,
+  output logic               pin_rsp_ready,
+  input  logic [TILE_W-1:0]  pin_rsp_data
+);
+
+  localparam int STAGES = TRANSPORT + 1;
+
+  // REQUEST REGISTER
+  logic               req_full;
+  logic [TADDR_W-1:0] req_addr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_full <= 1'b0;
+    end else if (!req_full && cache_req_valid) begin
+      req_full <= 1'b1;
+    end else if (req_full && pin_req_ready) begin
+      req_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!req_full && cache_req_valid) begin
+      req_addr <= cache_req_addr;
+    end
+  end
+
+  assign cache_req_ready = !req_full;
+  assign pin_req_valid = req_full;
+  assign pin_req_addr = req_addr;
+
+  // WAITING FOR THE TILE
+  // One fill is outstanding at most, so the pin takes a tile only between
+  // the request leaving and the tile arriving.
+  logic waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+    end else if (req_full && pin_req_ready) begin
+      waiting <= 1'b1;
+    end else if (pin_rsp_valid) begin
+      waiting <= 1'b0;
+    end
+  end
+
+  assign pin_rsp_ready = waiting;
+
+  // RESPONSE STAGES
+  logic [STAGES-1:0]             rsp_full;
+  logic [STAGES-1:0][TILE_W-1:0] rsp_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rsp_full[0] <= 1'b0;
+    end else if (waiting && pin_rsp_valid) begin
+      rsp_full[0] <= 1'b1;
+    end else if (rsp_full[0] && (STAGES == 1 ? cache_rsp_ready : 1'b1)) begin
+      rsp_full[0] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (waiting && pin_rsp_valid) begin
+      rsp_data[0] <= pin_rsp_data;
+    end
+  end
+
+  for (genvar stage = 1; stage < STAGES; stage++) begin : g_transport
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_full[stage] <= 1'b0;
+      end else if (rsp_full[stage-1]) begin
+        rsp_full[stage] <= 1'b1;
+      end else if (rsp_full[stage] && (stage == STAGES - 1 ? cache_rsp_ready : 1'b1)) begin
+        rsp_full[stage] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rsp_full[stage-1]) begin
+        rsp_data[stage] <= rsp_data[stage-1];
+      end
+    end
+  end
+
+  assign cache_rsp_valid = rsp_full[STAGES-1];
+  assign cache_rsp_data = rsp_data[STAGES-1];
+
+endmodule

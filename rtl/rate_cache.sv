@@ -1,0 +1,460 @@
+// Rate-map tile cache of one view, with its tile sequencer and window queue.
+module rate_cache
+  import tsu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         job_valid,
+  output logic         job_ready,
+  input  walk_job_t    job,
+  output logic         wjob_valid,
+  input  logic         wjob_ready,
+  output walk_job_t    wjob,
+  output logic         win_valid,
+  input  logic         win_ready,
+  output logic [255:0] win_tile,
+  output logic         fill_req_valid,
+  input  logic         fill_req_ready,
+  output logic [20:0]  fill_req_addr,
+  input  logic         fill_rsp_valid,
+  output logic         fill_rsp_ready,
+  input  logic [255:0] fill_rsp_data
+);
+
+  localparam int JOBS = 8;
+  localparam int SLOTS = 6;
+
+  // JOB QUEUE
+  // One queue serves both readers. The sequencer reads at seq_ptr and the
+  // walker at walk_ptr, which never passes seq_ptr, so an entry is freed
+  // only after the sequencer has taken what it needs from it.
+  walk_job_t  jobs [JOBS];
+  logic [2:0] job_wr_ptr;
+  logic [2:0] seq_ptr;
+  logic [2:0] walk_ptr;
+  logic [3:0] job_count;    // entries held
+  logic [3:0] walk_count;   // entries passed to the sequencer, not taken by the walker
+
+  logic       job_push;
+  logic       walk_pop;
+  logic       seq_avail;
+  logic       seq_take;
+  logic       seq_skip;
+  walk_job_t  seq_job;
+
+  assign job_ready = job_count != 4'(JOBS);
+  assign job_push = job_valid & job_ready;
+  assign wjob_valid = walk_count != 4'd0;
+  assign wjob = jobs[walk_ptr];
+  assign walk_pop = wjob_valid & wjob_ready;
+  assign seq_avail = job_count != walk_count;
+  assign seq_job = jobs[seq_ptr];
+
+  always_ff @(posedge clk) begin
+    if (job_push) begin
+      jobs[job_wr_ptr] <= job;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_wr_ptr <= '0;
+      seq_ptr <= '0;
+      walk_ptr <= '0;
+      job_count <= '0;
+      walk_count <= '0;
+    end else begin
+      job_wr_ptr <= job_wr_ptr + 3'(job_push);
+      seq_ptr <= seq_ptr + 3'(seq_take);
+      walk_ptr <= walk_ptr + 3'(walk_pop);
+      job_count <= job_count + 4'(job_push) - 4'(walk_pop);
+      walk_count <= walk_count + 4'(seq_take) - 4'(walk_pop);
+    end
+  end
+
+  // WORKING CONFIGURATION
+  logic [20:0] map_base;
+  logic [4:0]  map_width_m1;
+
+  // PREPARED JOB
+  // The first tile address of the next job is computed here, one stage
+  // ahead, so the segment generator switches jobs without a bubble.
+  logic        prep_valid;
+  logic        prep_marker;
+  logic        prep_invalidate;
+  logic [20:0] prep_base;
+  logic [4:0]  prep_width_m1;
+  logic [20:0] prep_first;
+  logic [4:0]  prep_tx_lo;
+  logic [4:0]  prep_tx_hi;
+  logic [7:0]  prep_cy_lo;
+  logic [7:0]  prep_cy_hi;
+
+  logic        prep_free;
+  logic        prep_load;
+  logic        marker_apply;
+  logic [10:0] row_offset;
+  logic [20:0] first_addr;
+
+  assign seq_skip = ~seq_job.marker & seq_job.empty;
+  assign seq_take = seq_avail & (seq_skip | prep_free);
+  assign prep_load = seq_take & ~seq_skip;
+  assign row_offset = 11'(seq_job.cy_lo[7:3]) * (11'(map_width_m1) + 11'd1);
+  assign first_addr = map_base + 21'(row_offset) + 21'(seq_job.cx_lo[7:3]);
+
+  always_ff @(posedge clk) begin
+    if (prep_load) begin
+      prep_marker <= seq_job.marker;
+      prep_invalidate <= seq_job.cfg.invalidate;
+      prep_base <= seq_job.cfg.map_base;
+      prep_width_m1 <= seq_job.cfg.width_m1;
+      prep_first <= first_addr;
+      prep_tx_lo <= seq_job.cx_lo[7:3];
+      prep_tx_hi <= seq_job.cx_hi[7:3];
+      prep_cy_lo <= seq_job.cy_lo;
+      prep_cy_hi <= seq_job.cy_hi;
+    end
+  end
+
+  // SEGMENT GENERATOR
+  logic        seg_valid;
+  logic [7:0]  seg_cy;
+  logic [7:0]  seg_cy_hi;
+  logic [4:0]  seg_tx;
+  logic [4:0]  seg_tx_lo;
+  logic [4:0]  seg_tx_hi;
+  logic [20:0] seg_first;   // address of the first segment in this tile row
+  logic [20:0] seg_addr;
+
+  logic        seg_push;
+  logic        seg_row_end;
+  logic        seg_job_end;
+  logic        seg_load;
+  logic [20:0] seg_next_first;
+
+  logic [2:0]  alloc_count;
+
+  assign seg_push = seg_valid & (alloc_count != 3'(SLOTS));
+  assign seg_row_end = seg_tx == seg_tx_hi;
+  assign seg_job_end = seg_row_end & (seg_cy == seg_cy_hi);
+  assign seg_load = prep_valid & ~prep_marker & (~seg_valid | (seg_push & seg_job_end));
+  assign seg_next_first = seg_first + 21'(map_width_m1) + 21'd1;
+
+  // A marker frees the prepared stage one cycle late, so that the next job's
+  // first address is computed from the configuration it has just loaded.
+  assign prep_free = ~prep_valid | seg_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prep_valid <= 1'b0;
+      seg_valid <= 1'b0;
+    end else begin
+      prep_valid <= prep_load | (prep_valid & ~seg_load & ~marker_apply);
+      seg_valid <= seg_load | (seg_valid & ~(seg_push & seg_job_end));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seg_load) begin
+      seg_cy <= prep_cy_lo;
+      seg_cy_hi <= prep_cy_hi;
+      seg_tx <= prep_tx_lo;
+      seg_tx_lo <= prep_tx_lo;
+      seg_tx_hi <= prep_tx_hi;
+      seg_first <= prep_first;
+      seg_addr <= prep_first;
+    end else if (seg_push & ~seg_row_end) begin
+      seg_tx <= seg_tx + 5'd1;
+      seg_addr <= seg_addr + 21'd1;
+    end else if (seg_push) begin
+      seg_cy <= seg_cy + 8'd1;
+      seg_tx <= seg_tx_lo;
+      if (seg_cy[2:0] == 3'd7) begin
+        seg_first <= seg_next_first;
+        seg_addr <= seg_next_first;
+      end else begin
+        seg_addr <= seg_first;
+      end
+    end
+  end
+
+  // LOOKUP SLOTS
+  // Each segment takes a slot from its push until the walker takes its
+  // window. Slots are issued, loaded and read in segment order.
+  logic [20:0]  slot_addr [SLOTS];
+  logic [255:0] slot_tile [SLOTS];
+  logic [2:0]   alloc_ptr;
+  logic [2:0]   issue_ptr;
+  logic [2:0]   read_ptr;
+  logic [2:0]   queued_count;   // pushed, not issued
+  logic [2:0]   ready_count;    // loaded, not read
+
+  logic         issue;
+  logic         issue_kept;     // issued and not cancelled by a miss
+  logic [20:0]  issue_addr;
+  logic         win_pop;
+  logic         miss;
+
+  logic         fill_idle;
+  logic         fill_write;
+
+  logic         t_valid;
+  logic [2:0]   t_slot;
+  logic [20:0]  t_addr;
+  logic         c_valid;
+  logic [2:0]   c_slot;
+  logic         c_way;
+  logic [6:0]   c_set;
+  logic         d_valid;
+  logic [2:0]   d_slot;
+
+  function automatic logic [2:0] slot_next(input logic [2:0] slot);
+    return (slot == 3'(SLOTS - 1)) ? 3'd0 : slot + 3'd1;
+  endfunction
+
+  // With nothing queued the new segment is issued straight from the generator
+  assign issue = fill_idle & ((queued_count != 3'd0) | seg_push);
+  assign issue_kept = issue & ~miss;
+  assign win_valid = ready_count != 3'd0;
+
+  // Slot reads as AND-OR selects, since the pointers never reach the
+  // unused codes 6 and 7.
+  logic [20:0] queued_addr;
+
+  always_comb begin
+    queued_addr = '0;
+    win_tile = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      queued_addr = queued_addr | (slot_addr[i] & {21{issue_ptr == 3'(i)}});
+      win_tile = win_tile | (slot_tile[i] & {256{read_ptr == 3'(i)}});
+    end
+  end
+
+  assign issue_addr = (queued_count != 3'd0) ? queued_addr : seg_addr;
+  assign win_pop = win_valid & win_ready;
+
+  always_ff @(posedge clk) begin
+    if (seg_push) begin
+      slot_addr[alloc_ptr] <= seg_addr;
+    end
+  end
+
+  // A miss cancels itself and the lookup issued beside it, and issue starts
+  // again from the missing slot once the fill has been written. Older
+  // lookups are past the compare and finish.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_ptr <= '0;
+      issue_ptr <= '0;
+      read_ptr <= '0;
+      alloc_count <= '0;
+      queued_count <= '0;
+      ready_count <= '0;
+    end else begin
+      if (seg_push) begin
+        alloc_ptr <= slot_next(alloc_ptr);
+      end
+      if (miss) begin
+        issue_ptr <= t_slot;
+      end else if (issue) begin
+        issue_ptr <= slot_next(issue_ptr);
+      end
+      if (win_pop) begin
+        read_ptr <= slot_next(read_ptr);
+      end
+      alloc_count <= alloc_count + 3'(seg_push) - 3'(win_pop);
+      queued_count <= queued_count + 3'(seg_push) - 3'(issue_kept) + 3'(miss);
+      ready_count <= ready_count + 3'(d_valid) - 3'(win_pop);
+    end
+  end
+
+  // A marker waits until every older lookup has loaded its window and no
+  // fill is outstanding, and lookups behind it wait in the job queue.
+  assign marker_apply = prep_valid & prep_marker & ~seg_valid & (alloc_count == ready_count)
+                        & fill_idle;
+
+  // TAG READ
+  logic [27:0] tag_rdata [2];
+  logic [27:0] tag_wdata;
+  logic [5:0]  tag_addr;
+  logic [1:0]  tag_enable;
+
+  logic [20:0] miss_addr;
+  logic        miss_way;
+  logic [13:0] keep_tag;    // the other way's tag, rewritten unchanged by the fill
+
+  assign fill_idle = ~fill_req_valid & ~fill_rsp_ready;
+  assign fill_write = fill_rsp_ready & fill_rsp_valid;
+  assign tag_addr = fill_rsp_ready ? miss_addr[6:1] : issue_addr[6:1];
+  assign tag_enable[0] = (issue & ~issue_addr[0]) | (fill_write & ~miss_addr[0]);
+  assign tag_enable[1] = (issue & issue_addr[0]) | (fill_write & miss_addr[0]);
+  assign tag_wdata = miss_way ? {miss_addr[20:7], keep_tag} : {keep_tag, miss_addr[20:7]};
+
+  mem_tag_bank u_tag0 (
+    .clk    (clk),
+    .enable (tag_enable[0]),
+    .write  (fill_write),
+    .addr   (tag_addr),
+    .wdata  (tag_wdata),
+    .rdata  (tag_rdata[0])
+  );
+
+  mem_tag_bank u_tag1 (
+    .clk    (clk),
+    .enable (tag_enable[1]),
+    .write  (fill_write),
+    .addr   (tag_addr),
+    .wdata  (tag_wdata),
+    .rdata  (tag_rdata[1])
+  );
+
+  always_ff @(posedge clk) begin
+    t_slot <= issue_ptr;
+    t_addr <= issue_addr;
+  end
+
+  // TAG COMPARE
+  logic [127:0] valid_way0;
+  logic [127:0] valid_way1;
+  logic [127:0] lru;          // way to replace next
+  logic [27:0]  tag_word;
+  logic [6:0]   t_set;
+  logic [13:0]  t_tag;
+  logic         hit_way0;
+  logic         hit_way1;
+
+  assign t_set = t_addr[6:0];
+  assign t_tag = t_addr[20:7];
+  assign tag_word = t_set[0] ? tag_rdata[1] : tag_rdata[0];
+  assign hit_way0 = valid_way0[t_set] & (tag_word[13:0] == t_tag);
+  assign hit_way1 = valid_way1[t_set] & (tag_word[27:14] == t_tag);
+  assign miss = t_valid & ~hit_way0 & ~hit_way1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t_valid <= 1'b0;
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+    end else begin
+      t_valid <= issue_kept;
+      c_valid <= t_valid & ~miss;
+      d_valid <= c_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_slot <= t_slot;
+    c_way <= hit_way1;
+    c_set <= t_set;
+    d_slot <= c_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_way0 <= '0;
+      valid_way1 <= '0;
+      lru <= '0;
+    end else begin
+      if (marker_apply & prep_invalidate) begin
+        valid_way0 <= '0;
+        valid_way1 <= '0;
+      end else if (fill_write & ~miss_way) begin
+        valid_way0[miss_addr[6:0]] <= 1'b1;
+      end else if (fill_write) begin
+        valid_way1[miss_addr[6:0]] <= 1'b1;
+      end
+      if (fill_write) begin
+        lru[miss_addr[6:0]] <= ~miss_way;
+      end else if (t_valid & ~miss) begin
+        lru[t_set] <= ~hit_way1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_base <= CFG_RESET.map_base;
+      map_width_m1 <= CFG_RESET.width_m1;
+    end else if (marker_apply) begin
+      map_base <= prep_base;
+      map_width_m1 <= prep_width_m1;
+    end
+  end
+
+  // FILL
+  always_ff @(posedge clk) begin
+    if (miss) begin
+      miss_addr <= t_addr;
+      miss_way <= lru[t_set];
+      keep_tag <= lru[t_set] ? tag_word[13:0] : tag_word[27:14];
+    end
+  end
+
+  // A miss is only seen while no fill is outstanding, because lookups
+  // issue only then.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_req_valid <= 1'b0;
+      fill_rsp_ready <= 1'b0;
+    end else begin
+      fill_req_valid <= miss | (fill_req_valid & ~fill_req_ready);
+      fill_rsp_ready <= (fill_req_valid & fill_req_ready) | (fill_rsp_ready & ~fill_rsp_valid);
+    end
+  end
+
+  assign fill_req_addr = miss_addr;
+
+  // DATA READ
+  // No lookup is in the compare or data stage while a fill is outstanding,
+  // so the fill owns the data banks' address for the whole wait.
+  logic [7:0]  data_addr;
+  logic        data_enable;
+  logic [63:0] data_rdata [4];
+
+  assign data_addr = fill_rsp_ready ? {miss_way, miss_addr[6:0]} : {c_way, c_set};
+  assign data_enable = c_valid | fill_write;
+
+  mem_tile_bank u_data0 (
+    .clk    (clk),
+    .enable (data_enable),
+    .write  (fill_write),
+    .addr   (data_addr),
+    .wdata  (fill_rsp_data[63:0]),
+    .rdata  (data_rdata[0])
+  );
+
+  mem_tile_bank u_data1 (
+    .clk    (clk),
+    .enable (data_enable),
+    .write  (fill_write),
+    .addr   (data_addr),
+    .wdata  (fill_rsp_data[127:64]),
+    .rdata  (data_rdata[1])
+  );
+
+  mem_tile_bank u_data2 (
+    .clk    (clk),
+    .enable (data_enable),
+    .write  (fill_write),
+    .addr   (data_addr),
+    .wdata  (fill_rsp_data[191:128]),
+    .rdata  (data_rdata[2])
+  );
+
+  mem_tile_bank u_data3 (
+    .clk    (clk),
+    .enable (data_enable),
+    .write  (fill_write),
+    .addr   (data_addr),
+    .wdata  (fill_rsp_data[255:192]),
+    .rdata  (data_rdata[3])
+  );
+
+  // WINDOW LOAD
+  always_ff @(posedge clk) begin
+    if (d_valid) begin
+      slot_tile[d_slot] <= {data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]};
+    end
+  end
+
+endmodule
