@@ -1,59 +1,75 @@
-// Two-entry queue of one view's items followed by the view's transport register.
+// One view's spare entry and transport register for its parts of primitives and markers.
 module input_queue
   import tsu_pkg::*;
 (
-  input  logic       clk,
-  input  logic       rst_n,
-  input  logic       push,
-  input  view_item_t push_item,
-  output logic       room,
-  output logic       out_valid,
-  input  logic       out_ready,
-  output view_item_t out_item
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         push,
+  input  logic         push_marker,
+  input  logic [367:0] push_payload,  // rate, ID and vertices, or the marker's set in bits 33:0
+  output logic         room,
+  output logic         room_next,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output view_item_t   out_item
 );
 
-  // QUEUE
-  view_item_t [1:0] entry;
-  logic [1:0]       count;
-  logic             head;
-  logic             tail;
-  logic             pop;
+  // SPARE ENTRY
+  // The spare is filled only while the transport register is stalled, so it
+  // is never valid without the transport register.
+  logic         spare_valid;
+  logic         spare_valid_next;
+  logic         spare_marker;
+  logic [367:0] spare_payload;
+  logic         out_free;
 
-  assign room = ~count[1];
-  assign pop = (count != 2'd0) & (~out_valid | out_ready);
+  assign out_free = ~out_valid | out_ready;
+  assign spare_valid_next = out_free ? (spare_valid & push) : (spare_valid | push);
+  assign room = ~spare_valid;
+  assign room_next = ~spare_valid_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= 2'd0;
-      head <= 1'b0;
-      tail <= 1'b0;
+      spare_valid <= 1'b0;
     end else begin
-      count <= count + {1'b0, push} - {1'b0, pop};
-      head <= head ^ pop;
-      tail <= tail ^ push;
+      spare_valid <= spare_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      entry[tail] <= push_item;
+    if (push & (spare_valid | ~out_free)) begin
+      spare_marker <= push_marker;
+      spare_payload <= push_payload;
     end
   end
 
   // TRANSPORT REGISTER
+  logic         out_marker;
+  logic [367:0] out_payload;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (~out_valid | out_ready) begin
-      out_valid <= count != 2'd0;
+    end else if (out_free) begin
+      out_valid <= spare_valid | push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      out_item <= entry[head];
+    if (out_free & spare_valid) begin
+      out_marker <= spare_marker;
+      out_payload <= spare_payload;
+    end else if (out_free & push) begin
+      out_marker <= push_marker;
+      out_payload <= push_payload;
     end
   end
+
+  // A marker's set shares the low payload bits with the vertices, which the
+  // view reads only for primitives.
+  assign out_item.marker = out_marker;
+  assign out_item.cfg = cfg_t'(out_payload[$bits(cfg_t)-1:0]);
+  assign {out_item.rate, out_item.prim_id, out_item.vtx} = out_payload;
 
   push_has_room: assert property (@(posedge clk) disable iff (!rst_n) push |-> room);
 

@@ -1,4 +1,4 @@
-// Primitive port, skid buffer and split of each primitive into the two views' queues.
+// Primitive port register and split of each primitive into the two views' queues.
 module input_stage
   import tsu_pkg::*;
 (
@@ -19,83 +19,62 @@ module input_stage
   output view_item_t        v1_item
 );
 
+  localparam int CFG_W = $bits(cfg_t);
+  localparam int PART_W = 3 * $bits(vertex_t);
+
+  logic [1:0] room;
+  logic [1:0] room_next;
+
   // PORT REGISTER
+  // The register loads whenever prim_ready is high and otherwise holds a
+  // primitive that the views cannot take yet. It is the only place for the
+  // primitive that a registered prim_ready lets in.
   logic              port_valid;
   logic              port_valid_next;
   logic [PRIM_W-1:0] port_data;
+  logic [1:0]        sent;        // the view has its part of the held primitive
+  logic [1:0]        sent_next;
+  logic              port_free;   // both views have their parts by the end of the cycle
 
-  assign port_valid_next = prim_valid & prim_ready;
+  // Each view takes its part as soon as it has room, so a stalled view does
+  // not hold the other one back by a primitive.
+  assign port_free = port_valid & (sent[0] | room[0]) & (sent[1] | room[1]);
+  assign port_valid_next = (prim_valid & prim_ready) | (port_valid & ~port_free);
+  assign sent_next = {2{port_valid & ~port_free}} & (sent | room);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
+      sent <= '0;
     end else begin
       port_valid <= port_valid_next;
+      sent <= sent_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    port_data <= prim_data;
-  end
-
-  // SKID BUFFER
-  // The port register's primitive goes straight to the view queues when the
-  // skid buffer is empty, so the buffer fills only under back-pressure.
-  logic [1:0][PRIM_W-1:0] skid_data;
-  logic [1:0]             skid_count;
-  logic [1:0]             skid_count_next;
-  logic                   skid_head;
-  logic                   skid_tail;
-  logic                   skid_push;
-  logic                   skid_pop;
-  logic                   skid_empty;
-  logic [PRIM_W-1:0]      head_data;
-  logic                   head_valid;
-  logic [1:0]             room;
-  logic                   move;
-
-  assign skid_empty = skid_count == 2'd0;
-  assign head_valid = port_valid | ~skid_empty;
-  assign head_data = skid_empty ? port_data : skid_data[skid_head];
-  assign move = head_valid & room[0] & room[1];
-  assign skid_push = port_valid & ~(move & skid_empty);
-  assign skid_pop = move & ~skid_empty;
-  assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_count <= 2'd0;
-      skid_head <= 1'b0;
-      skid_tail <= 1'b0;
-    end else begin
-      skid_count <= skid_count_next;
-      skid_head <= skid_head ^ skid_pop;
-      skid_tail <= skid_tail ^ skid_push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_data[skid_tail] <= port_data;
+    if (prim_ready) begin
+      port_data <= prim_data;
     end
   end
 
   // MARKER INSERTION
   // A marker enters only when no primitive is taken in its cycle and every
-  // primitive taken before it has reached the view queues.
-  logic marker_fire;
+  // primitive taken before it has left the port register.
+  logic       marker_fire;
+  logic [1:0] push;
 
-  assign marker_fire = marker_valid & ~prim_ready & ~head_valid & room[0] & room[1];
+  assign marker_fire = marker_valid & ~prim_ready & ~port_valid & room[0] & room[1];
   assign marker_ready = marker_fire;
+  assign push = ({2{port_valid}} & ~sent & room) | {2{marker_fire}};
 
   // PRIMITIVE READY
-  // Room is counted for the primitive in the port register and one more
-  // that may arrive while prim_ready is still high.
-  logic room_next;
+  // prim_ready is raised only if the port register will be empty or freed
+  // in the next cycle, which the views' room one cycle ahead tells.
   logic ready_next;
 
-  assign room_next = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & ~port_valid_next);
-  assign ready_next = room_next & (marker_fire | (~hold & ~marker_valid));
+  assign ready_next = (~port_valid_next | ((sent_next[0] | room_next[0]) & (sent_next[1] | room_next[1])))
+                      & (marker_fire | (~hold & ~marker_valid));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,37 +85,41 @@ module input_stage
   end
 
   // SPLIT INTO VIEWS
-  view_item_t [1:0] part;
+  // A marker's set takes the place of the low vertex bits.
+  logic [1:0][367:0] payload;
 
   for (genvar v = 0; v < 2; v++) begin : g_view
-    assign part[v].marker = marker_fire;
-    assign part[v].cfg = marker_cfg;
-    assign part[v].rate = head_data[703:700];
-    assign part[v].prim_id = head_data[699:672];
-    assign part[v].vtx = head_data[v*336 +: 336];
+    assign payload[v][367:CFG_W] = {port_data[703:672], port_data[v*PART_W+CFG_W +: PART_W-CFG_W]};
+    assign payload[v][CFG_W-1:0] = marker_fire ? marker_cfg : port_data[v*PART_W +: CFG_W];
   end
 
   // VIEW QUEUES AND TRANSPORT REGISTERS
   input_queue u_queue0 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (move | marker_fire),
-    .push_item (part[0]),
-    .room      (room[0]),
-    .out_valid (v0_valid),
-    .out_ready (v0_ready),
-    .out_item  (v0_item)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (push[0]),
+    .push_marker  (marker_fire),
+    .push_payload (payload[0]),
+    .room         (room[0]),
+    .room_next    (room_next[0]),
+    .out_valid    (v0_valid),
+    .out_ready    (v0_ready),
+    .out_item     (v0_item)
   );
 
   input_queue u_queue1 (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (move | marker_fire),
-    .push_item (part[1]),
-    .room      (room[1]),
-    .out_valid (v1_valid),
-    .out_ready (v1_ready),
-    .out_item  (v1_item)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (push[1]),
+    .push_marker  (marker_fire),
+    .push_payload (payload[1]),
+    .room         (room[1]),
+    .room_next    (room_next[1]),
+    .out_valid    (v1_valid),
+    .out_ready    (v1_ready),
+    .out_item     (v1_item)
   );
+
+  port_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n) prim_ready & port_valid |-> port_free);
 
 endmodule

@@ -17,29 +17,36 @@ module output_stage
 
   logic              head_valid;
   planes_t           head;
-  logic              skid_room;
+  logic              take;
+  logic              push;
+  logic              pop;
+  logic              port_free;
   logic              skid_valid;
   logic [DESC_W-1:0] skid_data;
-  logic              port_load;
   logic [DESC_W-1:0] descriptor;
 
-  // PLANES BUFFER
-  // The head holds the planes of the primitive whose runs arrive, and is
-  // popped with its last item.
-  output_queue #(.WIDTH($bits(planes_t)), .DEPTH(2)) u_planes (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (planes_valid && planes_ready),
-    .push_data (planes),
-    .room      (planes_ready),
-    .out_valid (head_valid),
-    .out_ready (run_valid && run.last && skid_room),
-    .out_data  (head)
-  );
+  // PLANES REGISTER
+  // The head holds the planes of the primitive whose runs arrive. Its last
+  // item frees it, and the next planes may load in the same cycle.
+  assign run_ready = head_valid && !skid_valid;
+  assign take = run_valid && run_ready;
+  assign push = take && run.has_run;
+  assign pop = take && run.last;
+  assign planes_ready = !head_valid || pop;
 
-  // An item without a run needs no room either, but waits for it to keep
-  // run_ready a function of flops only.
-  assign run_ready = head_valid && skid_room;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (planes_ready) begin
+      head_valid <= planes_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (planes_ready && planes_valid) begin
+      head <= planes;
+    end
+  end
 
   // RESCALE AND PACK
   // Zero, infinity and NaN pass unchanged, and a grown exponent past 254
@@ -84,32 +91,30 @@ module output_stage
     head.fields.prim_id
   };
 
-  // SKID BUFFER
-  output_queue #(.WIDTH(DESC_W), .DEPTH(2)) u_skid (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (run_valid && run_ready && run.has_run),
-    .push_data (descriptor),
-    .room      (skid_room),
-    .out_valid (skid_valid),
-    .out_ready (port_load),
-    .out_data  (skid_data)
-  );
-
-  // PORT REGISTER
-  assign port_load = !desc_valid || desc_ready;
+  // PORT REGISTER AND SKID ENTRY
+  // The port register is the first entry of the skid buffer. A descriptor
+  // that finds the port held waits in the skid entry, which stops the runs
+  // from the next cycle, so desc_ready reaches only the port's load select.
+  assign port_free = !desc_valid || desc_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
-    end else if (port_load) begin
-      desc_valid <= skid_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (port_free) begin
+        desc_valid <= skid_valid || push;
+      end
+      skid_valid <= !port_free && (skid_valid || push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_load && skid_valid) begin
-      desc_data <= skid_data;
+    if (port_free && (skid_valid || push)) begin
+      desc_data <= skid_valid ? skid_data : descriptor;
+    end
+    if (!port_free && push) begin
+      skid_data <= descriptor;
     end
   end
 

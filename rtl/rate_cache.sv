@@ -21,39 +21,111 @@ module rate_cache
   input  logic [255:0] fill_rsp_data
 );
 
-  localparam int JOBS = 8;
-  localparam int SLOTS = 6;
+  // Three jobs keep the walker fed across primitives of a few entries, and
+  // five slots cover the five cycles from a segment's push to the walker's
+  // take of its window.
+  localparam int JOBS = 3;
+  localparam int SLOTS = 5;
+  localparam int JOB_PTR_W = $clog2(JOBS);
+  localparam int JOB_COUNT_W = $clog2(JOBS + 1);
+  localparam int CFG_W = $bits(cfg_t);
 
   // JOB QUEUE
   // One queue serves both readers. The sequencer reads at seq_ptr and the
   // walker at walk_ptr, which never passes seq_ptr, so an entry is freed
-  // only after the sequencer has taken what it needs from it.
-  walk_job_t  jobs [JOBS];
-  logic [2:0] job_wr_ptr;
-  logic [2:0] seq_ptr;
-  logic [2:0] walk_ptr;
-  logic [3:0] job_count;    // entries held
-  logic [3:0] walk_count;   // entries passed to the sequencer, not taken by the walker
+  // only after the sequencer has taken what it needs from it. An entry keeps
+  // only what the two readers use, and a marker's set rides in the low bits
+  // of the start values, which no one reads for a marker.
+  typedef struct packed {
+    logic              marker;
+    logic [SEQ_W-1:0]  seq;
+    logic              empty;
+    logic [3:0]        rate;
+    logic [7:0]        cx_lo;
+    logic [7:0]        cx_hi;
+    logic [7:0]        cy_lo;
+    logic [7:0]        cy_hi;
+    logic [2:0][18:0]  sx;
+    logic [2:0][18:0]  sy;
+    logic [83:0]       t;    // start values, or the marker's set in bits 33:0
+  } job_entry_t;
+
+  job_entry_t               jobs [JOBS];
+  job_entry_t               job_in;
+  logic [JOB_PTR_W-1:0]     job_wr_ptr;
+  logic [JOB_PTR_W-1:0]     seq_ptr;
+  logic [JOB_PTR_W-1:0]     walk_ptr;
+  logic [JOB_COUNT_W-1:0]   job_count;    // entries held
+  logic [JOB_COUNT_W-1:0]   walk_count;   // entries passed to the sequencer, not taken by the walker
 
   logic       job_push;
   logic       walk_pop;
   logic       seq_avail;
   logic       seq_take;
   logic       seq_skip;
-  walk_job_t  seq_job;
+  job_entry_t seq_job;
+  job_entry_t walk_entry;
+  cfg_t       seq_cfg;
 
-  assign job_ready = job_count != 4'(JOBS);
+  function automatic logic [JOB_PTR_W-1:0] job_next(input logic [JOB_PTR_W-1:0] ptr);
+    return (ptr == JOB_PTR_W'(JOBS - 1)) ? '0 : ptr + 1'b1;
+  endfunction
+
+  assign job_ready = job_count != JOB_COUNT_W'(JOBS);
   assign job_push = job_valid & job_ready;
-  assign wjob_valid = walk_count != 4'd0;
-  assign wjob = jobs[walk_ptr];
+  assign wjob_valid = walk_count != '0;
   assign walk_pop = wjob_valid & wjob_ready;
   assign seq_avail = job_count != walk_count;
-  assign seq_job = jobs[seq_ptr];
+
+  always_comb begin
+    job_in.marker = job.marker;
+    job_in.seq = job.seq;
+    job_in.empty = job.empty;
+    job_in.rate = job.rate;
+    job_in.cx_lo = job.cx_lo;
+    job_in.cx_hi = job.cx_hi;
+    job_in.cy_lo = job.cy_lo;
+    job_in.cy_hi = job.cy_hi;
+    job_in.sx = job.sx;
+    job_in.sy = job.sy;
+    job_in.t = job.t;
+    if (job.marker) begin
+      job_in.t[CFG_W-1:0] = job.cfg;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (job_push) begin
-      jobs[job_wr_ptr] <= job;
+      jobs[job_wr_ptr] <= job_in;
     end
+  end
+
+  // Entry reads as AND-OR selects, since the pointers never reach the
+  // codes past the last entry.
+  always_comb begin
+    seq_job = '0;
+    walk_entry = '0;
+    for (int i = 0; i < JOBS; i++) begin
+      seq_job = seq_job | (jobs[i] & {$bits(job_entry_t){seq_ptr == JOB_PTR_W'(i)}});
+      walk_entry = walk_entry | (jobs[i] & {$bits(job_entry_t){walk_ptr == JOB_PTR_W'(i)}});
+    end
+  end
+
+  assign seq_cfg = cfg_t'(seq_job.t[CFG_W-1:0]);
+
+  always_comb begin
+    wjob.marker = walk_entry.marker;
+    wjob.cfg = cfg_t'(walk_entry.t[CFG_W-1:0]);
+    wjob.seq = walk_entry.seq;
+    wjob.empty = walk_entry.empty;
+    wjob.rate = walk_entry.rate;
+    wjob.cx_lo = walk_entry.cx_lo;
+    wjob.cx_hi = walk_entry.cx_hi;
+    wjob.cy_lo = walk_entry.cy_lo;
+    wjob.cy_hi = walk_entry.cy_hi;
+    wjob.sx = walk_entry.sx;
+    wjob.sy = walk_entry.sy;
+    wjob.t = walk_entry.t;
   end
 
   always_ff @(posedge clk) begin
@@ -64,11 +136,17 @@ module rate_cache
       job_count <= '0;
       walk_count <= '0;
     end else begin
-      job_wr_ptr <= job_wr_ptr + 3'(job_push);
-      seq_ptr <= seq_ptr + 3'(seq_take);
-      walk_ptr <= walk_ptr + 3'(walk_pop);
-      job_count <= job_count + 4'(job_push) - 4'(walk_pop);
-      walk_count <= walk_count + 4'(seq_take) - 4'(walk_pop);
+      if (job_push) begin
+        job_wr_ptr <= job_next(job_wr_ptr);
+      end
+      if (seq_take) begin
+        seq_ptr <= job_next(seq_ptr);
+      end
+      if (walk_pop) begin
+        walk_ptr <= job_next(walk_ptr);
+      end
+      job_count <= job_count + JOB_COUNT_W'(job_push) - JOB_COUNT_W'(walk_pop);
+      walk_count <= walk_count + JOB_COUNT_W'(seq_take) - JOB_COUNT_W'(walk_pop);
     end
   end
 
@@ -105,9 +183,9 @@ module rate_cache
   always_ff @(posedge clk) begin
     if (prep_load) begin
       prep_marker <= seq_job.marker;
-      prep_invalidate <= seq_job.cfg.invalidate;
-      prep_base <= seq_job.cfg.map_base;
-      prep_width_m1 <= seq_job.cfg.width_m1;
+      prep_invalidate <= seq_cfg.invalidate;
+      prep_base <= seq_cfg.map_base;
+      prep_width_m1 <= seq_cfg.width_m1;
       prep_first <= first_addr;
       prep_tx_lo <= seq_job.cx_lo[7:3];
       prep_tx_hi <= seq_job.cx_hi[7:3];
@@ -218,7 +296,7 @@ module rate_cache
   assign win_valid = ready_count != 3'd0;
 
   // Slot reads as AND-OR selects, since the pointers never reach the
-  // unused codes 6 and 7.
+  // unused codes 5 to 7.
   logic [20:0] queued_addr;
 
   always_comb begin
