@@ -15,41 +15,14 @@ module edge_setup
   output walk_job_t  walk_job
 );
 
-  // Fields that ride along the pipe unchanged. A marker carries its
-  // configuration in z0 and z1, which a marker does not use.
-  typedef struct packed {
-    logic        marker;
-    logic [3:0]  rate;
-    logic [27:0] prim_id;
-    logic [23:0] x0;
-    logic [23:0] y0;
-    logic [31:0] z0;
-    logic [31:0] z1;
-    logic [31:0] z2;
-    logic [31:0] q0;
-    logic [31:0] q1;
-    logic [31:0] q2;
-    logic        empty;
-    logic [7:0]  cx_lo;
-    logic [7:0]  cx_hi;
-    logic [7:0]  cy_lo;
-    logic [7:0]  cy_hi;
-  } pass_t;
-
-  typedef struct packed {
-    logic signed [25:0] a0;
-    logic signed [25:0] b0;
-    logic signed [25:0] a1;
-    logic signed [25:0] b1;
-    logic signed [25:0] a2;
-    logic signed [25:0] b2;
-  } coef_t;
-
-  logic advance;
-  logic walk_room;
-  logic plane_room;
-  logic walk_push;
-  logic plane_push;
+  logic       load;
+  logic       busy;
+  logic [4:0] phase;
+  logic       walk_done;
+  logic       plane_done;
+  logic       walk_push;
+  logic       plane_push;
+  logic       release_item;
 
   // WORKING MAP SIZE
   logic [4:0] map_width_m1;
@@ -59,67 +32,54 @@ module edge_setup
     if (!rst_n) begin
       map_width_m1 <= CFG_RESET.width_m1;
       map_height_m1 <= CFG_RESET.height_m1;
-    end else if (in_valid && in_ready && in_item.marker) begin
+    end else if (load && in_item.marker) begin
       map_width_m1 <= in_item.cfg.width_m1;
       map_height_m1 <= in_item.cfg.height_m1;
     end
   end
 
-  // INPUT: DIFFERENCES AND BOX
-  logic signed [23:0] x0_in;
-  logic signed [23:0] y0_in;
-  logic signed [24:0] dx1_in;
-  logic signed [24:0] dy1_in;
-  logic signed [24:0] dx2_in;
-  logic signed [24:0] dy2_in;
-  logic signed [11:0] ex [3];                           // coarse entry of each vertex
-  logic signed [11:0] ey [3];
-  logic signed [11:0] ex_lo;
+  // INPUT: COEFFICIENTS AND BOX
+  logic signed [23:0] x_in [3];
+  logic signed [23:0] y_in [3];
+  logic signed [11:0] ex_lo;                            // coarse entries, before the clamp
   logic signed [11:0] ex_hi;
   logic signed [11:0] ey_lo;
   logic signed [11:0] ey_hi;
   logic [7:0]         x_limit;
   logic [7:0]         y_limit;
-  pass_t              pass_in;
+  logic [10:0]        cx_lo_in;
+  logic [10:0]        cy_lo_in;
+  logic signed [24:0] a_in [3];
+  logic signed [24:0] b_in [3];
+  logic signed [24:0] corner_x_in;
+  logic signed [24:0] corner_y_in;
+  logic [11:0]        dy1_high;                         // high part of y1 - y0, which is -a2
 
-  function automatic logic [7:0] clamp_entry(logic signed [11:0] entry, logic [7:0] limit);
-    if (entry < 0) begin
-      return 8'd0;
-    end else if (entry > $signed({4'd0, limit})) begin
-      return limit;
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      x_in[i] = in_item.vtx[i].x;
+      y_in[i] = in_item.vtx[i].y;
     end
-    return entry[7:0];
-  endfunction
-
-  assign x0_in = in_item.vtx[0].x;
-  assign y0_in = in_item.vtx[0].y;
-  assign dx1_in = 25'($signed(in_item.vtx[1].x)) - 25'(x0_in);
-  assign dy1_in = 25'($signed(in_item.vtx[1].y)) - 25'(y0_in);
-  assign dx2_in = 25'($signed(in_item.vtx[2].x)) - 25'(x0_in);
-  assign dy2_in = 25'($signed(in_item.vtx[2].y)) - 25'(y0_in);
+  end
 
   // Flooring commutes with min and max, so the compares run on the short entry numbers.
   always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      ex[i] = in_item.vtx[i].x[23:12];
-      ey[i] = in_item.vtx[i].y[23:12];
-    end
-    ex_lo = ex[0];
-    ex_hi = ex[0];
-    ey_lo = ey[0];
-    ey_hi = ey[0];
+    ex_lo = x_in[0][23:12];
+    ex_hi = x_in[0][23:12];
+    ey_lo = y_in[0][23:12];
+    ey_hi = y_in[0][23:12];
     for (int i = 1; i < 3; i++) begin
-      if (ex[i] < ex_lo) begin
-        ex_lo = ex[i];
+      if ($signed(x_in[i][23:12]) < ex_lo) begin
+        ex_lo = x_in[i][23:12];
       end
-      if (ex[i] > ex_hi) begin
-        ex_hi = ex[i];
+      if ($signed(x_in[i][23:12]) > ex_hi) begin
+        ex_hi = x_in[i][23:12];
       end
-      if (ey[i] < ey_lo) begin
-        ey_lo = ey[i];
+      if ($signed(y_in[i][23:12]) < ey_lo) begin
+        ey_lo = y_in[i][23:12];
       end
-      if (ey[i] > ey_hi) begin
-        ey_hi = ey[i];
+      if ($signed(y_in[i][23:12]) > ey_hi) begin
+        ey_hi = y_in[i][23:12];
       end
     end
   end
@@ -127,440 +87,557 @@ module edge_setup
   assign x_limit = {map_width_m1, 3'b111};
   assign y_limit = {map_height_m1, 3'b111};
 
-  always_comb begin
-    pass_in.marker = in_item.marker;
-    pass_in.rate = in_item.rate;
-    pass_in.prim_id = in_item.prim_id;
-    pass_in.x0 = x0_in;
-    pass_in.y0 = y0_in;
-    {pass_in.z1, pass_in.z0} = in_item.marker ? 64'(in_item.cfg) : {in_item.vtx[1].z, in_item.vtx[0].z};
-    pass_in.z2 = in_item.vtx[2].z;
-    pass_in.q0 = in_item.vtx[0].q;
-    pass_in.q1 = in_item.vtx[1].q;
-    pass_in.q2 = in_item.vtx[2].q;
-    pass_in.empty = ex_hi < 0 || ey_hi < 0 || ex_lo > $signed({4'd0, x_limit}) || ey_lo > $signed({4'd0, y_limit});
-    pass_in.cx_lo = clamp_entry(ex_lo, x_limit);
-    pass_in.cx_hi = clamp_entry(ex_hi, x_limit);
-    pass_in.cy_lo = clamp_entry(ey_lo, y_limit);
-    pass_in.cy_hi = clamp_entry(ey_hi, y_limit);
+  // The low bounds are clamped at 0 and the high bounds at the map edge
+  // only, which is all a box that is not empty needs.
+  assign cx_lo_in = ex_lo[11] ? 11'd0 : ex_lo[10:0];
+  assign cy_lo_in = ey_lo[11] ? 11'd0 : ey_lo[10:0];
+
+  // COEFFICIENTS
+  assign a_in[0] = 25'(y_in[1]) - 25'(y_in[2]);
+  assign b_in[0] = 25'(x_in[2]) - 25'(x_in[1]);
+  assign a_in[1] = 25'(y_in[2]) - 25'(y_in[0]);
+  assign b_in[1] = 25'(x_in[0]) - 25'(x_in[2]);
+  assign a_in[2] = 25'(y_in[0]) - 25'(y_in[1]);
+  assign b_in[2] = 25'(x_in[1]) - 25'(x_in[0]);
+  assign dy1_high = 12'((25'(y_in[1]) - 25'(y_in[0])) >>> 13);
+  assign corner_x_in = $signed({2'd0, cx_lo_in, 12'd0}) - 25'(x_in[0]);
+  assign corner_y_in = $signed({2'd0, cy_lo_in, 12'd0}) - 25'(y_in[0]);
+
+  // ITEM REGISTERS
+  // A marker keeps its configuration in the z0 and z1 registers, which it does not use.
+  logic               item_marker;
+  logic [3:0]         item_rate;
+  logic [27:0]        item_id;
+  logic [23:0]        item_x0;
+  logic [23:0]        item_y0;
+  logic [31:0]        item_z [3];
+  logic [31:0]        item_q [3];
+  logic signed [24:0] coef_a [3];
+  logic signed [24:0] coef_b [3];
+  logic signed [24:0] corner_x;                         // box corner minus vertex 0
+  logic signed [24:0] corner_y;
+  logic               item_empty;
+  logic [7:0]         cx_lo;
+  logic [7:0]         cx_hi;
+  logic [7:0]         cy_lo;
+  logic [7:0]         cy_hi;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      item_marker <= in_item.marker;
+      item_rate <= in_item.rate;
+      item_id <= in_item.prim_id;
+      item_x0 <= x_in[0];
+      item_y0 <= y_in[0];
+      {item_z[1], item_z[0]} <= in_item.marker ? 64'(in_item.cfg) : {in_item.vtx[1].z, in_item.vtx[0].z};
+      item_z[2] <= in_item.vtx[2].z;
+      for (int i = 0; i < 3; i++) begin
+        item_q[i] <= in_item.vtx[i].q;
+      end
+      for (int k = 0; k < 3; k++) begin
+        coef_a[k] <= a_in[k];
+        coef_b[k] <= b_in[k];
+      end
+      corner_x <= corner_x_in;
+      corner_y <= corner_y_in;
+      item_empty <= ex_hi < 0 || ey_hi < 0 || ex_lo > $signed({4'd0, x_limit}) || ey_lo > $signed({4'd0, y_limit});
+      cx_lo <= cx_lo_in[7:0];
+      cy_lo <= cy_lo_in[7:0];
+      cx_hi <= (ex_hi > $signed({4'd0, x_limit})) ? x_limit : ex_hi[7:0];
+      cy_hi <= (ey_hi > $signed({4'd0, y_limit})) ? y_limit : ey_hi[7:0];
+    end
   end
 
-  // STAGE 1
-  logic               p1_valid;
-  pass_t              p1_pass;
-  logic signed [24:0] p1_dx1;
-  logic signed [24:0] p1_dy1;
-  logic signed [24:0] p1_dx2;
-  logic signed [24:0] p1_dy2;
-
+  // SEQUENCE
+  // Phases 0 to 2 form the products, phase 3 the edge sums, phase 4 the start
+  // values. The item stays in phase 4 until both of its jobs have left. The
+  // phase is one-hot and all zero while no item is held.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      p1_valid <= 1'b0;
-    end else if (advance) begin
-      p1_valid <= in_valid;
+      phase <= '0;
+      walk_done <= 1'b0;
+      plane_done <= 1'b0;
+    end else begin
+      if (load) begin
+        phase <= 5'b00001;
+      end else if (release_item) begin
+        phase <= '0;
+      end else if (!phase[4]) begin
+        phase <= phase << 1;
+      end
+      walk_done <= !load && !release_item && (walk_done || walk_push);
+      plane_done <= !load && !release_item && (plane_done || plane_push);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      p1_pass <= pass_in;
-      p1_dx1 <= dx1_in;
-      p1_dy1 <= dy1_in;
-      p1_dx2 <= dx2_in;
-      p1_dy2 <= dy2_in;
-    end
-  end
+  assign busy = |phase;
 
-  // COEFFICIENTS, BOX CORNER, AREA PRODUCTS, SHIFT
-  // Every product is split at bit 13 of its second factor, the high part
-  // signed and the low part unsigned. The parts are summed in the next stage.
-  coef_t              coef_1;
-  logic signed [24:0] vx_1;                             // box corner minus vertex 0
-  logic signed [24:0] vy_1;
-  logic signed [11:0] dy1_high_1;
-  logic signed [11:0] dy2_high_1;
-  logic signed [13:0] dy1_low_1;
-  logic signed [13:0] dy2_low_1;
-  logic signed [37:0] area_part_1 [4];
+  // SHIFT AND ORIENTATION
+  logic [50:0]        area2;
+  logic [4:0]         shift;
+  logic               negative;
+  logic               drop;
   logic [24:0]        size_or;
-  logic [4:0]         shift_1;
 
-  function automatic logic [24:0] magnitude(logic signed [25:0] value);
-    return value < 0 ? 25'(-value) : 25'(value);
+  function automatic logic [24:0] magnitude(logic signed [24:0] value);
+    return value[24] ? 25'(-value) : 25'(value);
   endfunction
-
-  always_comb begin
-    coef_1.a0 = 26'(p1_dy1) - 26'(p1_dy2);
-    coef_1.b0 = 26'(p1_dx2) - 26'(p1_dx1);
-    coef_1.a1 = 26'(p1_dy2);
-    coef_1.b1 = -26'(p1_dx2);
-    coef_1.a2 = -26'(p1_dy1);
-    coef_1.b2 = 26'(p1_dx1);
-  end
-
-  assign vx_1 = $signed({5'd0, p1_pass.cx_lo, 12'd0}) - 25'($signed(p1_pass.x0));
-  assign vy_1 = $signed({5'd0, p1_pass.cy_lo, 12'd0}) - 25'($signed(p1_pass.y0));
-
-  assign dy1_high_1 = p1_dy1[24:13];
-  assign dy2_high_1 = p1_dy2[24:13];
-  assign dy1_low_1 = {1'b0, p1_dy1[12:0]};
-  assign dy2_low_1 = {1'b0, p1_dy2[12:0]};
-
-  assign area_part_1[0] = p1_dx1 * dy2_high_1;
-  assign area_part_1[1] = p1_dx2 * dy1_high_1;
-  assign area_part_1[2] = p1_dx1 * dy2_low_1;
-  assign area_part_1[3] = p1_dx2 * dy1_low_1;
 
   // The bit length of the largest magnitude is that of the OR of all six.
-  assign size_or = magnitude(coef_1.a0) | magnitude(coef_1.b0) | magnitude(coef_1.a1)
-                 | magnitude(coef_1.b1) | magnitude(coef_1.a2) | magnitude(coef_1.b2);
-
   always_comb begin
-    shift_1 = 5'd0;
-    for (int i = 5; i < 25; i++) begin
-      if (size_or[i]) begin
-        shift_1 = 5'(i - 4);
+    size_or = '0;
+    for (int k = 0; k < 3; k++) begin
+      size_or = size_or | magnitude(coef_a[k]) | magnitude(coef_b[k]);
+    end
+  end
+
+  assign negative = area2[50];
+  assign drop = area2 == '0 && !item_marker;
+
+  // SHARED PRODUCTS
+  // Two units each form x1*y1 + x2*y2 + (held << 13) on 25 x 14 bits, the
+  // second factors split at bit 13 into a signed high and an unsigned low
+  // part, high parts first. In phases 0 and 1 unit U forms the area as
+  // b1*dy1 + b2*a1 and unit V the edge 1 function at the box corner as
+  // cx*a1 + cy*b1. In phase 2 they form the high and low part of the edge 2
+  // function as cx*a2 + cy*b2, so the first factors of V are always the
+  // corner.
+  // The second factors are loaded one phase ahead, already in radix-4 Booth
+  // digits. The units leave their sums in carry-save form, and the
+  // carry-propagate adds follow in the next phase. All sums are taken
+  // modulo 2^51, which holds every edge function with its terms.
+  typedef struct packed {
+    logic neg;
+    logic one;
+    logic two;
+  } booth_digit_t;
+
+  typedef booth_digit_t [6:0] booth_code_t;
+  typedef logic [17:0][50:0] rows_t;
+
+  logic signed [24:0] u_x1;
+  logic signed [24:0] u_x2;
+  booth_code_t        u_y1;
+  booth_code_t        u_y2;
+  booth_code_t        v_y1;
+  booth_code_t        v_y2;
+  logic [1:0][50:0]   u_saved;                          // sum and carry of unit U
+  logic [1:0][50:0]   v_saved;
+  logic [50:0]        edge1;
+
+  function automatic booth_code_t booth(logic [13:0] value);
+    booth_code_t code;
+    logic [14:0] bits;
+    bits = {value, 1'b0};
+    for (int i = 0; i < 7; i++) begin
+      code[i].neg = bits[2*i+2] && !(bits[2*i+1] && bits[2*i]);
+      code[i].one = bits[2*i+1] ^ bits[2*i];
+      code[i].two = (bits[2*i+2] && !bits[2*i+1] && !bits[2*i]) || (!bits[2*i+2] && bits[2*i+1] && bits[2*i]);
+    end
+    return code;
+  endfunction
+
+  function automatic booth_code_t high_part(logic [11:0] value);
+    return booth({{2{value[11]}}, value});
+  endfunction
+
+  function automatic booth_code_t low_part(logic [12:0] value);
+    return booth({1'b0, value});
+  endfunction
+
+  // Each Booth row has its sign bit flipped, and one bias row takes back the
+  // flips of both products. The increments of the negative rows fill a row
+  // of their own.
+  function automatic logic [50:0] booth_row(logic signed [24:0] factor, booth_digit_t digit, int place);
+    logic [25:0] multiple;
+    logic [25:0] row;
+    multiple = digit.one ? 26'(factor) : (digit.two ? {factor, 1'b0} : 26'd0);
+    row = digit.neg ? ~multiple : multiple;
+    return 51'({~row[25], row[24:0]}) << (2 * place);
+  endfunction
+
+  function automatic logic [50:0] increments(booth_code_t code);
+    logic [50:0] row;
+    row = '0;
+    for (int i = 0; i < 7; i++) begin
+      row[2*i] = code[i].neg;
+    end
+    return row;
+  endfunction
+
+  function automatic logic [50:0] booth_bias();
+    logic [50:0] bias;
+    bias = '0;
+    for (int i = 0; i < 7; i++) begin
+      bias = bias - (51'd2 << (25 + 2 * i));
+    end
+    return bias;
+  endfunction
+
+  localparam logic [50:0] BoothBias = booth_bias();
+
+  function automatic rows_t unit_rows(logic signed [24:0] x1, booth_code_t y1, logic signed [24:0] x2,
+                                      booth_code_t y2, logic [1:0][50:0] held, logic add_held);
+    rows_t rows;
+    for (int i = 0; i < 7; i++) begin
+      rows[i] = booth_row(x1, y1[i], i);
+      rows[7+i] = booth_row(x2, y2[i], i);
+    end
+    rows[14] = increments(y1) | BoothBias;
+    rows[15] = increments(y2);
+    rows[16] = add_held ? held[0] << 13 : 51'd0;
+    rows[17] = add_held ? held[1] << 13 : 51'd0;
+    return rows;
+  endfunction
+
+  // One level of full adders takes the rows from count to count - count / 3.
+  function automatic rows_t compress_level(rows_t rows, int count);
+    rows_t next;
+    next = '0;
+    for (int g = 0; g < count / 3; g++) begin
+      next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+      next[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+    end
+    for (int j = 0; j < count % 3; j++) begin
+      next[2*(count/3)+j] = rows[3*(count/3)+j];
+    end
+    return next;
+  endfunction
+
+  function automatic logic [1:0][50:0] carry_save(rows_t rows);
+    rows_t level;
+    level = compress_level(rows, 18);
+    level = compress_level(level, 12);
+    level = compress_level(level, 8);
+    level = compress_level(level, 6);
+    level = compress_level(level, 4);
+    level = compress_level(level, 3);
+    return {level[1], level[0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      u_x1 <= b_in[1];
+      u_x2 <= b_in[2];
+      u_y1 <= high_part(dy1_high);
+      u_y2 <= high_part(a_in[1][24:13]);
+      v_y1 <= high_part(a_in[1][24:13]);
+      v_y2 <= high_part(b_in[1][24:13]);
+    end else if (phase[0]) begin
+      u_y1 <= low_part(13'(-coef_a[2][12:0]));
+      u_y2 <= low_part(coef_a[1][12:0]);
+      v_y1 <= low_part(coef_a[1][12:0]);
+      v_y2 <= low_part(coef_b[1][12:0]);
+    end else if (phase[1]) begin
+      u_x1 <= corner_x;
+      u_x2 <= corner_y;
+      u_y1 <= high_part(coef_a[2][24:13]);
+      u_y2 <= high_part(coef_b[2][24:13]);
+      v_y1 <= low_part(coef_a[2][12:0]);
+      v_y2 <= low_part(coef_b[2][12:0]);
+    end
+  end
+
+  // The saved sums and edge 1 are read in the next phase only, so they need
+  // no enable. Phase 1 adds the high parts saved in phase 0.
+  always_ff @(posedge clk) begin
+    u_saved <= carry_save(unit_rows(u_x1, u_y1, u_x2, u_y2, u_saved, phase[1]));
+    v_saved <= carry_save(unit_rows(corner_x, v_y1, corner_y, v_y2, v_saved, phase[1]));
+    edge1 <= v_saved[0] + v_saved[1];
+    if (phase[2]) begin
+      area2 <= u_saved[0] + u_saved[1];
+    end
+    if (phase[0]) begin
+      shift <= '0;
+      for (int i = 5; i < 25; i++) begin
+        if (size_or[i]) begin
+          shift <= 5'(i - 4);
+        end
       end
     end
   end
 
-  // STAGE 2
-  logic               p2_valid;
-  pass_t              p2_pass;
-  coef_t              p2_coef;
-  logic signed [24:0] p2_vx;
-  logic signed [24:0] p2_vy;
-  logic signed [37:0] p2_area_part [4];
-  logic [4:0]         p2_shift;
+  // START VALUES
+  // The products are free of the orientation. The corner and rounding terms
+  // are added in phase 3: for a negative area the sum is -T, which is floored
+  // and then negated, since ceil(T / 2^s) = -floor(-T / 2^s). Edge 0 follows
+  // from E0 = area2 - E1 - E2.
+  logic [50:0]        edge2;
+  logic signed [50:0] sum [3];                          // edge function and terms
+  logic signed [27:0] start [3];
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p2_valid <= 1'b0;
-    end else if (advance) begin
-      p2_valid <= p1_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      p2_pass <= p1_pass;
-      p2_coef <= coef_1;
-      p2_vx <= vx_1;
-      p2_vy <= vy_1;
-      p2_area_part <= area_part_1;
-      p2_shift <= shift_1;
-    end
-  end
-
-  // AREA, EDGE FUNCTION PRODUCTS AT THE BOX CORNER
-  // E1 and E2 are taken at (4096*cx_lo, 4096*cy_lo). E0 follows from
-  // E0 + E1 + E2 = area2 and needs no product. Coefficients a1 to b2 are
-  // differences of 16.8 values and fit 25 bits.
-  logic signed [50:0] area2_2;
-  logic signed [24:0] a1_2;
-  logic signed [24:0] b1_2;
-  logic signed [24:0] a2_2;
-  logic signed [24:0] b2_2;
-  logic signed [11:0] vx_high_2;
-  logic signed [11:0] vy_high_2;
-  logic signed [13:0] vx_low_2;
-  logic signed [13:0] vy_low_2;
-  logic signed [37:0] edge_part_2 [1:2][4];
-
-  assign area2_2 = ((51'(p2_area_part[0]) - 51'(p2_area_part[1])) <<< 13) + 51'(p2_area_part[2])
-                 - 51'(p2_area_part[3]);
-
-  assign a1_2 = p2_coef.a1[24:0];
-  assign b1_2 = p2_coef.b1[24:0];
-  assign a2_2 = p2_coef.a2[24:0];
-  assign b2_2 = p2_coef.b2[24:0];
-  assign vx_high_2 = p2_vx[24:13];
-  assign vy_high_2 = p2_vy[24:13];
-  assign vx_low_2 = {1'b0, p2_vx[12:0]};
-  assign vy_low_2 = {1'b0, p2_vy[12:0]};
-
-  assign edge_part_2[1][0] = a1_2 * vx_high_2;
-  assign edge_part_2[1][1] = b1_2 * vy_high_2;
-  assign edge_part_2[1][2] = a1_2 * vx_low_2;
-  assign edge_part_2[1][3] = b1_2 * vy_low_2;
-  assign edge_part_2[2][0] = a2_2 * vx_high_2;
-  assign edge_part_2[2][1] = b2_2 * vy_high_2;
-  assign edge_part_2[2][2] = a2_2 * vx_low_2;
-  assign edge_part_2[2][3] = b2_2 * vy_low_2;
-
-  // STAGE 3
-  logic               p3_valid;
-  pass_t              p3_pass;
-  coef_t              p3_coef;
-  logic signed [50:0] p3_area2;
-  logic signed [37:0] p3_edge_part [1:2][4];
-  logic [4:0]         p3_shift;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p3_valid <= 1'b0;
-    end else if (advance) begin
-      p3_valid <= p2_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      p3_pass <= p2_pass;
-      p3_coef <= p2_coef;
-      p3_area2 <= area2_2;
-      p3_edge_part <= edge_part_2;
-      p3_shift <= p2_shift;
-    end
-  end
-
-  // UNSHIFTED START VALUES AND STEPS
-  // The wide sums are kept free of the orientation, so that its sign does
-  // not fan out to every row. For a negative area the stage forms -T and
-  // -(al*4096) without the rounding term, and the last stage negates the
-  // shifted values, since ceil(T / 2^s) = -floor(-T / 2^s).
-  logic               negative_3;
-  logic               drop_3;
-  logic [50:0]        area_abs_3;
-  logic signed [52:0] round_3;
-  logic signed [52:0] edge_3 [1:2];
-  logic signed [25:0] alpha_3 [3];                      // coefficients as written
-  logic signed [25:0] beta_3 [3];
-  logic signed [18:0] step_x_3 [3];
-  logic signed [18:0] step_y_3 [3];
-  logic signed [52:0] start_3 [3];
-
-  // Corner offset of one coefficient, times the orientation
-  function automatic logic signed [52:0] corner_term(logic signed [25:0] value, logic negative);
-    return (value[25] == negative) ? (53'(value) <<< 12) : 53'sd0;
+  function automatic logic [50:0] corner_term(logic signed [24:0] value, logic down);
+    return (value[24] == down) ? (51'(value) << 12) : 51'd0;
   endfunction
 
-  // Scaled step, rounded up for a positive area and down for a negative one
-  function automatic logic signed [18:0] scaled_step(logic signed [25:0] value, logic negative, logic [4:0] shift);
-    logic signed [38:0] scaled;
-    scaled = (39'(value) <<< 12) + (negative ? 39'sd0 : $signed(39'((40'd1 << shift) - 40'd1)));
-    scaled = scaled >>> shift;
-    return scaled[18:0];
+  function automatic logic [50:0] offset(logic signed [24:0] alpha, logic signed [24:0] beta, logic down,
+                                         logic [4:0] amount);
+    return corner_term(alpha, down) + corner_term(beta, down) + (down ? 51'd0 : 51'((52'd1 << amount) - 52'd1));
   endfunction
 
-  assign negative_3 = p3_area2[50];
-  assign drop_3 = p3_area2 == '0 && !p3_pass.marker;
-  assign area_abs_3 = negative_3 ? 51'(-p3_area2) : 51'(p3_area2);
-  assign round_3 = negative_3 ? 53'sd0 : $signed(53'((54'd1 << p3_shift) - 54'd1));
-
-  always_comb begin
-    for (int k = 1; k < 3; k++) begin
-      edge_3[k] = (53'(p3_edge_part[k][0]) <<< 13) + (53'(p3_edge_part[k][1]) <<< 13)
-                + 53'(p3_edge_part[k][2]) + 53'(p3_edge_part[k][3]);
+  // The clamp is symmetric, so it may come ahead of the negation. The scaled
+  // value leaves [-2^26, 2^26] exactly when the bits of the sum from 26 + s
+  // upwards are not all equal to its sign, and only the low 28 bits are
+  // shifted.
+  function automatic logic signed [27:0] scaled_start(logic signed [50:0] value, logic down, logic [4:0] amount);
+    logic [50:0]        upper;
+    logic               outside;
+    logic signed [27:0] clamped;
+    upper = ~((51'd1 << (26 + amount)) - 51'd1);
+    outside = value[50] ? !(&(value | ~upper)) : |(value & upper);
+    if (outside) begin
+      clamped = value[50] ? -28'sd67108864 : 28'sd67108864;
+    end else begin
+      clamped = 28'(value >>> amount);
     end
-  end
-
-  always_comb begin
-    alpha_3[0] = p3_coef.a0;
-    beta_3[0] = p3_coef.b0;
-    alpha_3[1] = p3_coef.a1;
-    beta_3[1] = p3_coef.b1;
-    alpha_3[2] = p3_coef.a2;
-    beta_3[2] = p3_coef.b2;
-    for (int k = 0; k < 3; k++) begin
-      step_x_3[k] = scaled_step(alpha_3[k], negative_3, p3_shift);
-      step_y_3[k] = scaled_step(beta_3[k], negative_3, p3_shift);
-    end
-    start_3[0] = 53'(p3_area2) - edge_3[1] - edge_3[2]
-               + corner_term(alpha_3[0], negative_3) + corner_term(beta_3[0], negative_3) + round_3;
-    for (int k = 1; k < 3; k++) begin
-      start_3[k] = edge_3[k] + corner_term(alpha_3[k], negative_3) + corner_term(beta_3[k], negative_3) + round_3;
-    end
-  end
-
-  // STAGE 4
-  logic               p4_valid;
-  pass_t              p4_pass;
-  coef_t              p4_coef;
-  logic signed [50:0] p4_area2;
-  logic [50:0]        p4_area_abs;
-  logic               p4_drop;
-  logic [4:0]         p4_shift;
-  logic signed [18:0] p4_step_x [3];
-  logic signed [18:0] p4_step_y [3];
-  logic signed [52:0] p4_start [3];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      p4_valid <= 1'b0;
-    end else if (advance) begin
-      p4_valid <= p3_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      p4_pass <= p3_pass;
-      p4_coef <= p3_coef;
-      p4_area2 <= p3_area2;
-      p4_area_abs <= area_abs_3;
-      p4_drop <= drop_3;
-      p4_shift <= p3_shift;
-      p4_step_x <= step_x_3;
-      p4_step_y <= step_y_3;
-      p4_start <= start_3;
-    end
-  end
-
-  // SHIFTED START VALUES, ORIENTED STEPS, FP32 OPERANDS
-  logic               negative_4;
-  logic               box_none;
-  logic signed [52:0] shifted [3];
-  logic signed [27:0] clamped [3];
-  logic signed [27:0] start_4 [3];
-  logic signed [18:0] step_x_4 [3];
-  logic signed [18:0] step_y_4 [3];
-  logic [31:0]        d_4;
-  logic [31:0]        fa1_4;
-  logic [31:0]        fb1_4;
-  logic [31:0]        fa2_4;
-  logic [31:0]        fb2_4;
-  plane_job_t         plane_in;
-  walk_job_t          walk_in;
-
-  function automatic logic [23:0] small_magnitude(logic signed [25:0] value);
-    return value < 0 ? 24'(-value) : 24'(value);
+    return down ? -clamped : clamped;
   endfunction
 
-  assign negative_4 = p4_area2[50];
+  assign edge2 = (u_saved[0] << 13) + (u_saved[1] << 13) + v_saved[0] + v_saved[1];
 
-  // Markers leave with an empty box, so that no field they carry depends on unused vertex bits.
-  assign box_none = p4_pass.empty || p4_pass.marker;
+  always_ff @(posedge clk) begin
+    if (phase[3]) begin
+      sum[0] <= area2 - edge1 - edge2 + offset(coef_a[0], coef_b[0], negative, shift);
+      sum[1] <= edge1 + offset(coef_a[1], coef_b[1], negative, shift);
+      sum[2] <= edge2 + offset(coef_a[2], coef_b[2], negative, shift);
+    end
+  end
 
-  // The clamp is symmetric, so it may come ahead of the negation.
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      shifted[k] = p4_start[k] >>> p4_shift;
-      if (shifted[k] > 53'sd67108864) begin
-        clamped[k] = 28'sd67108864;
-      end else if (shifted[k] < -53'sd67108864) begin
-        clamped[k] = -28'sd67108864;
-      end else begin
-        clamped[k] = shifted[k][27:0];
+      start[k] = scaled_start(sum[k], negative, shift);
+    end
+  end
+
+  // STEPS
+  // Scaled steps of edge k in phase k + 2, rounded up for a positive area
+  // and down, then negated, for a negative one. The orientation is not yet
+  // known in phase 2, so edge 0's steps are held floored with a flag of a
+  // lost remainder and finished at the push.
+  logic signed [24:0] step_a;
+  logic signed [24:0] step_b;
+  logic               step_oriented;
+  logic signed [18:0] step_x;
+  logic signed [18:0] step_y;
+  logic signed [18:0] step_x_held [2];
+  logic signed [18:0] step_y_held [2];
+  logic               step_x_inexact;
+  logic               step_y_inexact;
+  logic signed [18:0] step_x0;
+  logic signed [18:0] step_y0;
+
+  function automatic logic signed [18:0] scaled_step(logic signed [24:0] value, logic down, logic oriented,
+                                                     logic [4:0] amount);
+    logic signed [37:0] scaled;
+    scaled = (38'(value) <<< 12) + ((down || !oriented) ? 38'sd0 : $signed(38'((39'd1 << amount) - 39'd1)));
+    scaled = scaled >>> amount;
+    return (down && oriented) ? -scaled[18:0] : scaled[18:0];
+  endfunction
+
+  function automatic logic lost_remainder(logic signed [24:0] value, logic [4:0] amount);
+    return |(38'(value) & 38'((39'd1 << amount) - 39'd1) >> 12);
+  endfunction
+
+  function automatic logic signed [18:0] finished_step(logic signed [18:0] floored, logic inexact, logic down);
+    return down ? -floored : floored + 19'(inexact);
+  endfunction
+
+  always_comb begin
+    case (1'b1)
+      phase[2]: begin
+        step_a = coef_a[0];
+        step_b = coef_b[0];
       end
-      start_4[k] = negative_4 ? -clamped[k] : clamped[k];
-      step_x_4[k] = negative_4 ? -p4_step_x[k] : p4_step_x[k];
-      step_y_4[k] = negative_4 ? -p4_step_y[k] : p4_step_y[k];
+      phase[3]: begin
+        step_a = coef_a[1];
+        step_b = coef_b[1];
+      end
+      default: begin
+        step_a = coef_a[2];
+        step_b = coef_b[2];
+      end
+    endcase
+  end
+
+  assign step_oriented = !phase[2];
+  assign step_x = scaled_step(step_a, negative, step_oriented, shift);
+  assign step_y = scaled_step(step_b, negative, step_oriented, shift);
+  assign step_x0 = finished_step(step_x_held[0], step_x_inexact, negative);
+  assign step_y0 = finished_step(step_y_held[0], step_y_inexact, negative);
+
+  always_ff @(posedge clk) begin
+    if (phase[2]) begin
+      step_x_held[0] <= step_x;
+      step_y_held[0] <= step_y;
+      step_x_inexact <= lost_remainder(step_a, shift);
+      step_y_inexact <= lost_remainder(step_b, shift);
+    end
+    if (phase[3]) begin
+      step_x_held[1] <= step_x;
+      step_y_held[1] <= step_y;
     end
   end
 
-  // The area is never zero here, since a zero area is dropped.
-  fp_from_int #(.WIDTH(51), .SCALE(0)) u_fp_d (
-    .negative  (negative_4),
-    .magnitude (p4_area_abs),
-    .value     (d_4)
+  // AREA TO FP32
+  // The magnitude and its leading one are taken in phase 3, the
+  // normalization and rounding in phase 4. A zero area is dropped, so the
+  // leading one always exists.
+  logic [50:0] area_magnitude;
+  logic [50:0] magnitude_in;
+  logic [5:0]  area_lead;
+  logic [5:0]  lead;
+  logic [49:0] area_normal;                             // leading one shifted out
+  logic        area_round;
+  logic [23:0] area_fraction;
+  logic [31:0] fp_d;
+
+  assign magnitude_in = negative ? 51'(-area2) : 51'(area2);
+
+  always_comb begin
+    lead = '0;
+    for (int i = 0; i < 51; i++) begin
+      if (magnitude_in[i]) begin
+        lead = 6'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase[3]) begin
+      area_magnitude <= magnitude_in;
+      area_lead <= lead;
+    end
+  end
+
+  assign area_normal = 50'(area_magnitude << (6'd50 - area_lead));
+  assign area_round = area_normal[26] && (|area_normal[25:0] || area_normal[27]);
+  assign area_fraction = {1'b0, area_normal[49:27]} + 24'(area_round);
+  assign fp_d = {negative, 8'd127 + 8'(area_lead) + 8'(area_fraction[23]), area_fraction[22:0]};
+
+  // COEFFICIENTS TO FP32
+  // Two converters take a1 and b1 in phase 3 and a2 and b2 in phase 4.
+  logic signed [24:0] convert_a;
+  logic signed [24:0] convert_b;
+  logic [31:0]        fp_a;
+  logic [31:0]        fp_b;
+  logic [31:0]        fp_a1;
+  logic [31:0]        fp_b1;
+
+  function automatic logic [23:0] small_magnitude(logic signed [24:0] value);
+    return value[24] ? 24'(-value) : 24'(value);
+  endfunction
+
+  assign convert_a = phase[3] ? coef_a[1] : coef_a[2];
+  assign convert_b = phase[3] ? coef_b[1] : coef_b[2];
+
+  fp_from_int #(.WIDTH(24), .SCALE(8)) u_fp_a (
+    .negative  (convert_a[24]),
+    .magnitude (small_magnitude(convert_a)),
+    .value     (fp_a)
   );
 
-  fp_from_int #(.WIDTH(24), .SCALE(8)) u_fp_a1 (
-    .negative  (p4_coef.a1[25]),
-    .magnitude (small_magnitude(p4_coef.a1)),
-    .value     (fa1_4)
+  fp_from_int #(.WIDTH(24), .SCALE(8)) u_fp_b (
+    .negative  (convert_b[24]),
+    .magnitude (small_magnitude(convert_b)),
+    .value     (fp_b)
   );
 
-  fp_from_int #(.WIDTH(24), .SCALE(8)) u_fp_b1 (
-    .negative  (p4_coef.b1[25]),
-    .magnitude (small_magnitude(p4_coef.b1)),
-    .value     (fb1_4)
-  );
+  always_ff @(posedge clk) begin
+    if (phase[3]) begin
+      fp_a1 <= fp_a;
+      fp_b1 <= fp_b;
+    end
+  end
 
-  fp_from_int #(.WIDTH(24), .SCALE(8)) u_fp_a2 (
-    .negative  (p4_coef.a2[25]),
-    .magnitude (small_magnitude(p4_coef.a2)),
-    .value     (fa2_4)
-  );
-
-  fp_from_int #(.WIDTH(24), .SCALE(8)) u_fp_b2 (
-    .negative  (p4_coef.b2[25]),
-    .magnitude (small_magnitude(p4_coef.b2)),
-    .value     (fb2_4)
-  );
-
-  // OUTPUT RECORDS
+  // OUTPUT FLOW
+  // Each job leaves as soon as its register is free, so the walk job may go
+  // one primitive ahead of the plane job. The item is released when both
+  // have gone, and the rooms come from flops only.
   logic [SEQ_W-1:0] seq;
+  logic             needs_walk;
+  logic             needs_plane;
+
+  assign needs_walk = !drop;
+  assign needs_plane = !drop && !item_marker;
+  assign walk_push = phase[4] && needs_walk && !walk_done && !walk_valid;
+  assign plane_push = phase[4] && needs_plane && !plane_done && !plane_valid;
+  assign release_item = phase[4] && (walk_done || walk_push || !needs_walk)
+                      && (plane_done || plane_push || !needs_plane);
+  assign in_ready = !busy || release_item;
+  assign load = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq <= '0;
-    end else if (plane_push) begin
+    end else if (release_item && needs_plane) begin
       seq <= seq + 1'b1;
     end
   end
 
-  always_comb begin
-    plane_in.seq = seq;
-    plane_in.fields.area2 = p4_area2;
-    plane_in.fields.b2 = p4_coef.b2;
-    plane_in.fields.a2 = p4_coef.a2;
-    plane_in.fields.b1 = p4_coef.b1;
-    plane_in.fields.a1 = p4_coef.a1;
-    plane_in.fields.b0 = p4_coef.b0;
-    plane_in.fields.a0 = p4_coef.a0;
-    plane_in.fields.y0 = p4_pass.y0;
-    plane_in.fields.x0 = p4_pass.x0;
-    plane_in.fields.prim_id = p4_pass.prim_id;
-    plane_in.d = d_4;
-    plane_in.fa1 = fa1_4;
-    plane_in.fb1 = fb1_4;
-    plane_in.fa2 = fa2_4;
-    plane_in.fb2 = fb2_4;
-    plane_in.z0 = p4_pass.z0;
-    plane_in.z1 = p4_pass.z1;
-    plane_in.z2 = p4_pass.z2;
-    plane_in.q0 = p4_pass.q0;
-    plane_in.q1 = p4_pass.q1;
-    plane_in.q2 = p4_pass.q2;
-  end
-
-  always_comb begin
-    walk_in.marker = p4_pass.marker;
-    walk_in.cfg = cfg_t'($bits(cfg_t)'({p4_pass.z1, p4_pass.z0}));
-    walk_in.seq = seq;
-    walk_in.empty = box_none;
-    walk_in.rate = p4_pass.rate;
-    walk_in.cx_lo = p4_pass.cx_lo;
-    walk_in.cx_hi = p4_pass.cx_hi;
-    walk_in.cy_lo = p4_pass.cy_lo;
-    walk_in.cy_hi = p4_pass.cy_hi;
-    for (int k = 0; k < 3; k++) begin
-      walk_in.sx[k] = box_none ? 19'd0 : step_x_4[k];
-      walk_in.sy[k] = box_none ? 19'd0 : step_y_4[k];
-      walk_in.t[k] = box_none ? 28'd0 : start_4[k];
+  // PLANE JOB REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plane_valid <= 1'b0;
+    end else if (plane_push) begin
+      plane_valid <= 1'b1;
+    end else if (plane_ready) begin
+      plane_valid <= 1'b0;
     end
   end
 
-  // OUTPUT QUEUES AND FLOW
-  // The pipe moves as a whole. It stops only when its last stage holds an
-  // item that a full queue cannot take, and the rooms come from flops.
-  assign advance = !p4_valid || p4_drop || (walk_room && (plane_room || p4_pass.marker));
-  assign in_ready = advance;
-  assign walk_push = advance && p4_valid && !p4_drop;
-  assign plane_push = walk_push && !p4_pass.marker;
+  always_ff @(posedge clk) begin
+    if (plane_push) begin
+      plane_job.seq <= seq;
+      plane_job.fields.area2 <= area2;
+      plane_job.fields.b2 <= 26'(coef_b[2]);
+      plane_job.fields.a2 <= 26'(coef_a[2]);
+      plane_job.fields.b1 <= 26'(coef_b[1]);
+      plane_job.fields.a1 <= 26'(coef_a[1]);
+      plane_job.fields.b0 <= 26'(coef_b[0]);
+      plane_job.fields.a0 <= 26'(coef_a[0]);
+      plane_job.fields.y0 <= item_y0;
+      plane_job.fields.x0 <= item_x0;
+      plane_job.fields.prim_id <= item_id;
+      plane_job.d <= fp_d;
+      plane_job.fa1 <= fp_a1;
+      plane_job.fb1 <= fp_b1;
+      plane_job.fa2 <= fp_a;
+      plane_job.fb2 <= fp_b;
+      plane_job.z0 <= item_z[0];
+      plane_job.z1 <= item_z[1];
+      plane_job.z2 <= item_z[2];
+      plane_job.q0 <= item_q[0];
+      plane_job.q1 <= item_q[1];
+      plane_job.q2 <= item_q[2];
+    end
+  end
 
-  output_queue #(.WIDTH($bits(plane_job_t)), .DEPTH(2)) u_plane_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (plane_push),
-    .push_data (plane_in),
-    .room      (plane_room),
-    .out_valid (plane_valid),
-    .out_ready (plane_ready),
-    .out_data  (plane_job)
-  );
+  // WALK JOB REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_valid <= 1'b0;
+    end else if (walk_push) begin
+      walk_valid <= 1'b1;
+    end else if (walk_ready) begin
+      walk_valid <= 1'b0;
+    end
+  end
 
-  output_queue #(.WIDTH($bits(walk_job_t)), .DEPTH(2)) u_walk_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (walk_push),
-    .push_data (walk_in),
-    .room      (walk_room),
-    .out_valid (walk_valid),
-    .out_ready (walk_ready),
-    .out_data  (walk_job)
-  );
+  always_ff @(posedge clk) begin
+    if (walk_push) begin
+      walk_job.marker <= item_marker;
+      walk_job.cfg <= cfg_t'($bits(cfg_t)'({item_z[1], item_z[0]}));
+      walk_job.seq <= seq;
+      walk_job.empty <= item_empty;
+      walk_job.rate <= item_rate;
+      walk_job.cx_lo <= cx_lo;
+      walk_job.cx_hi <= cx_hi;
+      walk_job.cy_lo <= cy_lo;
+      walk_job.cy_hi <= cy_hi;
+      walk_job.sx <= {step_x, step_x_held[1], step_x0};
+      walk_job.sy <= {step_y, step_y_held[1], step_y0};
+      walk_job.t <= {start[2], start[1], start[0]};
+    end
+  end
 
 endmodule
