@@ -1,0 +1,60 @@
+# Rules that run the synthesis and layout tools. The top-level Makefile sets RTL, FUNC_SDC, SYNTH_DIR and
+# LAYOUT_DIR and includes this file.
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: each stamp is rewritten only when
+# the checksums of the inputs differ from the last run.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# SYNTHESIS
+$(SYNTH_DIR)/synth.sum: $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(SYNTH_DIR)/magpie_tsu.v: $(SYNTH_DIR)/synth.sum
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(FUNC_SDC) magpie_tsu $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -e FLOW-040 -e '^cells' -e '^registers' $(SYNTH_DIR)/synth.log
+
+# LAYOUT STAGES
+LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC)
+LAYOUT_RUN = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/magpie_tsu.v $(LAYOUT_TOOL) -exit
+
+$(LAYOUT_DIR)/floorplan.sum: $(SYNTH_DIR)/magpie_tsu.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl \
+    flow/pins.tcl flow/power.tcl flow/scan_swap.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sum
+	$(LAYOUT_RUN) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
+
+$(LAYOUT_DIR)/global.sum: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/global.odb: $(LAYOUT_DIR)/global.sum
+	$(LAYOUT_RUN) flow/global_place.tcl > $(LAYOUT_DIR)/global.log 2>&1 || { tail -20 $(LAYOUT_DIR)/global.log; exit 1; }
+	@grep 'scan chains' $(LAYOUT_DIR)/global.log
+
+$(LAYOUT_DIR)/repair.sum: $(LAYOUT_DIR)/global.odb $(LAYOUT_COMMON) flow/repair.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/repair.odb: $(LAYOUT_DIR)/repair.sum
+	$(LAYOUT_RUN) flow/repair.tcl > $(LAYOUT_DIR)/repair.log 2>&1 || { tail -20 $(LAYOUT_DIR)/repair.log; exit 1; }
+
+$(LAYOUT_DIR)/place.sum: $(LAYOUT_DIR)/repair.odb $(LAYOUT_COMMON) flow/detail_place.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.sum
+	$(LAYOUT_RUN) flow/detail_place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
+	@head -3 $(LAYOUT_DIR)/reports/place_timing.rpt
+
+# Each DEF is written beside its database.
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
