@@ -1,0 +1,21 @@
+# TECHNOLOGY AND CELLS
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeram7_64x28.lef
+
+# SLOW CORNER
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_64x28.lib
+
+# Flops stay LVT, as synthesis chose them, and every flop keeps a scan twin.
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*}
