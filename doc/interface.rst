@@ -53,7 +53,10 @@ scan_out            out   16      scan chain outputs
 
 A valid/ready transfer happens on a rising edge of ``gpu_clk`` where both are
 1. A valid output, once raised, holds its data until the transfer. The block
-never waits for a ready before raising valid.
+never waits for a ready before raising valid. While ``desc*_valid`` or
+``fill*_req_valid`` is 0, its data keeps the value of its last transfer, so
+the wide buses do not toggle between transfers. Before the first transfer
+after a reset the data is not defined.
 
 Primitive input
 ---------------
