@@ -403,6 +403,43 @@ control, clock, reset and scan pins on the bottom edge. Horizontal edges use
 the vertical layers M5 and M7, vertical edges the horizontal layers M4 and
 M6.
 
+Ports and budgets
+-----------------
+
+Every port is driven or captured by a flop next to its pin, and its budget
+counts from the mean clock arrival at the port registers. Where the
+specification gives one figure for a port, it applies to both directions,
+so the handshake returning against the data has the same outside share of
+the cycle.
+
+============== ============ ======== ===========================================
+interface      edge         clock    outside share, each way
+============== ============ ======== ===========================================
+prim_*         left         gpu_clk  425 ps
+desc0_*        notch floor  gpu_clk  300 ps
+desc1_*        notch wall   gpu_clk  300 ps
+fill0_*        bottom       gpu_clk  465 ps
+fill1_*        bottom       gpu_clk  465 ps
+reg_*          bottom       cfg_clk  2.25 ns
+scan_*         bottom       gpu_clk  425 ps in functional use, 2.5 ns in shift
+============== ============ ======== ===========================================
+
+The neighbouring blocks drive each input from a flop next to the pin
+through a small buffer, so every input is driven by BUFx2_ASAP7_75t_R, which
+is weaker than any buffer our repair uses and keeps input slews honest. The
+clock ports are driven by BUFx4_ASAP7_75t_R, the size of a leaf buffer in the
+parent's tree. Each output sees 4 fF: about 20 um of M5 to M7 wire to the
+neighbour's pin at 0.17 fF/um (3.4 fF) plus one flop input of about 0.5 fF.
+In shift mode the scan ports get a quarter of the tester's 10 ns period for
+its strobe and skew, and every other port keeps its functional figure.
+
+Both resets are asynchronous inputs. Each is bounded by one period of its
+own clock, so a gated handshake output falls within the cycle. The two
+clock-domain crossings are bounded by one ``gpu_clk`` period into the
+synchronizers' first stages and the registers that capture a held word, so
+a held word settles before its synchronized request is seen. In functional
+use ``scan_en`` is held at 0 by case analysis.
+
 Power and layers
 ----------------
 

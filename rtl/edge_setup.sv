@@ -16,13 +16,47 @@ module edge_setup
 );
 
   logic       load;
+  logic       move;
   logic       busy;
-  logic [4:0] phase;
+  logic [5:0] phase;
+  logic [5:0] phase_copy;                               // second copy for the datapath selects
   logic       walk_done;
   logic       plane_done;
   logic       walk_push;
   logic       plane_push;
   logic       release_item;
+
+  // INPUT REGISTER
+  // The item waits here until the working registers are free. Its vertices
+  // stay valid until the next item is taken, which is never before phase 4.
+  logic               raw_full;
+  logic               raw_marker;
+  logic [3:0]         raw_rate;
+  cfg_t               raw_cfg;
+  logic signed [23:0] x_in [3];
+  logic signed [23:0] y_in [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raw_full <= 1'b0;
+    end else if (load) begin
+      raw_full <= 1'b1;
+    end else if (move) begin
+      raw_full <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      raw_marker <= in_item.marker;
+      raw_rate <= in_item.rate;
+      raw_cfg <= in_item.cfg;
+      for (int i = 0; i < 3; i++) begin
+        x_in[i] <= in_item.vtx[i].x;
+        y_in[i] <= in_item.vtx[i].y;
+      end
+    end
+  end
 
   // WORKING MAP SIZE
   logic [4:0] map_width_m1;
@@ -32,15 +66,13 @@ module edge_setup
     if (!rst_n) begin
       map_width_m1 <= CFG_RESET.width_m1;
       map_height_m1 <= CFG_RESET.height_m1;
-    end else if (load && in_item.marker) begin
-      map_width_m1 <= in_item.cfg.width_m1;
-      map_height_m1 <= in_item.cfg.height_m1;
+    end else if (move && raw_marker) begin
+      map_width_m1 <= raw_cfg.width_m1;
+      map_height_m1 <= raw_cfg.height_m1;
     end
   end
 
-  // INPUT: COEFFICIENTS AND BOX
-  logic signed [23:0] x_in [3];
-  logic signed [23:0] y_in [3];
+  // COEFFICIENTS AND BOX
   logic signed [11:0] ex_lo;                            // coarse entries, before the clamp
   logic signed [11:0] ex_hi;
   logic signed [11:0] ey_lo;
@@ -54,13 +86,6 @@ module edge_setup
   logic signed [24:0] corner_x_in;
   logic signed [24:0] corner_y_in;
   logic [11:0]        dy1_high;                         // high part of y1 - y0, which is -a2
-
-  always_comb begin
-    for (int i = 0; i < 3; i++) begin
-      x_in[i] = in_item.vtx[i].x;
-      y_in[i] = in_item.vtx[i].y;
-    end
-  end
 
   // Flooring commutes with min and max, so the compares run on the short entry numbers.
   always_comb begin
@@ -92,7 +117,6 @@ module edge_setup
   assign cx_lo_in = ex_lo[11] ? 11'd0 : ex_lo[10:0];
   assign cy_lo_in = ey_lo[11] ? 11'd0 : ey_lo[10:0];
 
-  // COEFFICIENTS
   assign a_in[0] = 25'(y_in[1]) - 25'(y_in[2]);
   assign b_in[0] = 25'(x_in[2]) - 25'(x_in[1]);
   assign a_in[1] = 25'(y_in[2]) - 25'(y_in[0]);
@@ -104,9 +128,11 @@ module edge_setup
   assign corner_y_in = $signed({2'd0, cy_lo_in, 12'd0}) - 25'(y_in[0]);
 
   // ITEM REGISTERS
-  // A marker keeps its configuration in the z0 and z1 registers, which it does not use.
+  // Depths, 1/w values and the ID only go to the plane job, so they are
+  // loaded straight from the input once the previous plane job has left.
   logic               item_marker;
   logic [3:0]         item_rate;
+  cfg_t               item_cfg;
   logic [27:0]        item_id;
   logic [23:0]        item_x0;
   logic [23:0]        item_y0;
@@ -114,8 +140,6 @@ module edge_setup
   logic [31:0]        item_q [3];
   logic signed [24:0] coef_a [3];
   logic signed [24:0] coef_b [3];
-  logic signed [24:0] corner_x;                         // box corner minus vertex 0
-  logic signed [24:0] corner_y;
   logic               item_empty;
   logic [7:0]         cx_lo;
   logic [7:0]         cx_hi;
@@ -124,22 +148,25 @@ module edge_setup
 
   always_ff @(posedge clk) begin
     if (load) begin
-      item_marker <= in_item.marker;
-      item_rate <= in_item.rate;
       item_id <= in_item.prim_id;
-      item_x0 <= x_in[0];
-      item_y0 <= y_in[0];
-      {item_z[1], item_z[0]} <= in_item.marker ? 64'(in_item.cfg) : {in_item.vtx[1].z, in_item.vtx[0].z};
-      item_z[2] <= in_item.vtx[2].z;
       for (int i = 0; i < 3; i++) begin
+        item_z[i] <= in_item.vtx[i].z;
         item_q[i] <= in_item.vtx[i].q;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      item_marker <= raw_marker;
+      item_rate <= raw_rate;
+      item_cfg <= raw_cfg;
+      item_x0 <= x_in[0];
+      item_y0 <= y_in[0];
       for (int k = 0; k < 3; k++) begin
         coef_a[k] <= a_in[k];
         coef_b[k] <= b_in[k];
       end
-      corner_x <= corner_x_in;
-      corner_y <= corner_y_in;
       item_empty <= ex_hi < 0 || ey_hi < 0 || ex_lo > $signed({4'd0, x_limit}) || ey_lo > $signed({4'd0, y_limit});
       cx_lo <= cx_lo_in[7:0];
       cy_lo <= cy_lo_in[7:0];
@@ -149,35 +176,40 @@ module edge_setup
   end
 
   // SEQUENCE
-  // Phases 0 to 2 form the products, phase 3 the edge sums, phase 4 the start
-  // values. The item stays in phase 4 until both of its jobs have left. The
-  // phase is one-hot and all zero while no item is held.
+  // Phase 0 forms the area products, phase 1 those of edge 1 and phase 2
+  // those of edge 2, each reduced to carry-save form over two cycles. Phases
+  // 3 and 4 add the edge sums, and phase 5 scales them. The item stays in
+  // phase 5 until both of its jobs have left. The phase is one-hot and all
+  // zero while no item is held.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
+      phase_copy <= '0;
       walk_done <= 1'b0;
       plane_done <= 1'b0;
     end else begin
-      if (load) begin
-        phase <= 5'b00001;
+      if (move) begin
+        phase <= 6'b000001;
+        phase_copy <= 6'b000001;
       end else if (release_item) begin
         phase <= '0;
-      end else if (!phase[4]) begin
+        phase_copy <= '0;
+      end else if (!phase[5]) begin
         phase <= phase << 1;
+        phase_copy <= phase_copy << 1;
       end
-      walk_done <= !load && !release_item && (walk_done || walk_push);
-      plane_done <= !load && !release_item && (plane_done || plane_push);
+      walk_done <= !move && !release_item && (walk_done || walk_push);
+      plane_done <= !move && !release_item && (plane_done || plane_push);
     end
   end
 
   assign busy = |phase;
 
-  // SHIFT AND ORIENTATION
-  logic [50:0]        area2;
-  logic [4:0]         shift;
-  logic               negative;
-  logic               drop;
-  logic [24:0]        size_or;
+  // SHIFT
+  logic [4:0]  shift;
+  logic [4:0]  shift_step;                              // copies for the step and start shifters
+  logic [4:0]  shift_start;
+  logic [24:0] size_or;
 
   function automatic logic [24:0] magnitude(logic signed [24:0] value);
     return value[24] ? 25'(-value) : 25'(value);
@@ -189,23 +221,31 @@ module edge_setup
     for (int k = 0; k < 3; k++) begin
       size_or = size_or | magnitude(coef_a[k]) | magnitude(coef_b[k]);
     end
+    shift = '0;
+    for (int i = 5; i < 25; i++) begin
+      if (size_or[i]) begin
+        shift = 5'(i - 4);
+      end
+    end
   end
 
-  assign negative = area2[50];
-  assign drop = area2 == '0 && !item_marker;
+  always_ff @(posedge clk) begin
+    if (phase_copy[0]) begin
+      shift_step <= shift;
+      shift_start <= shift;
+    end
+  end
 
   // SHARED PRODUCTS
-  // Two units each form x1*y1 + x2*y2 + (held << 13) on 25 x 14 bits, the
-  // second factors split at bit 13 into a signed high and an unsigned low
-  // part, high parts first. In phases 0 and 1 unit U forms the area as
-  // b1*dy1 + b2*a1 and unit V the edge 1 function at the box corner as
-  // cx*a1 + cy*b1. In phase 2 they form the high and low part of the edge 2
-  // function as cx*a2 + cy*b2, so the first factors of V are always the
-  // corner.
-  // The second factors are loaded one phase ahead, already in radix-4 Booth
-  // digits. The units leave their sums in carry-save form, and the
-  // carry-propagate adds follow in the next phase. All sums are taken
-  // modulo 2^51, which holds every edge function with its terms.
+  // Two units each form x1*y1 + x2*y2 on 25 x 14 bits, the second factors
+  // split at bit 13 into a signed high part (unit U) and an unsigned low
+  // part (unit V), so that together they form one sum of two full products
+  // per phase: b1*dy1 + b2*a1 (area), then cx*a1 + cy*b1 (edge 1) and
+  // cx*a2 + cy*b2 (edge 2). The second factors arrive as radix-4 Booth
+  // digits, each held twice to halve its fanout. Each unit reduces its rows
+  // to four in the cycle of its phase, and the next cycle merges both units
+  // to one carry-save pair. All sums are taken modulo 2^51, which holds
+  // every edge function with its terms.
   typedef struct packed {
     logic neg;
     logic one;
@@ -213,17 +253,19 @@ module edge_setup
   } booth_digit_t;
 
   typedef booth_digit_t [6:0] booth_code_t;
-  typedef logic [17:0][50:0] rows_t;
+  typedef logic [15:0][50:0] rows_t;
 
   logic signed [24:0] u_x1;
   logic signed [24:0] u_x2;
-  booth_code_t        u_y1;
-  booth_code_t        u_y2;
-  booth_code_t        v_y1;
-  booth_code_t        v_y2;
-  logic [1:0][50:0]   u_saved;                          // sum and carry of unit U
-  logic [1:0][50:0]   v_saved;
-  logic [50:0]        edge1;
+  logic signed [24:0] v_x1;
+  logic signed [24:0] v_x2;
+  booth_code_t        u_y1 [2];
+  booth_code_t        u_y2 [2];
+  booth_code_t        v_y1 [2];
+  booth_code_t        v_y2 [2];
+  logic [3:0][50:0]   u_rows;                           // reduced rows of each unit
+  logic [3:0][50:0]   v_rows;
+  logic [1:0][50:0]   saved;                            // merged sum and carry
 
   function automatic booth_code_t booth(logic [13:0] value);
     booth_code_t code;
@@ -247,12 +289,18 @@ module edge_setup
 
   // Each Booth row has its sign bit flipped, and one bias row takes back the
   // flips of both products. The increments of the negative rows fill a row
-  // of their own.
-  function automatic logic [50:0] booth_row(logic signed [24:0] factor, booth_digit_t digit, int place);
+  // of their own. The low copy of a digit drives bits 12:0 of its row.
+  function automatic logic [50:0] booth_row(logic signed [24:0] factor, booth_digit_t low, booth_digit_t high,
+                                            int place);
     logic [25:0] multiple;
     logic [25:0] row;
-    multiple = digit.one ? 26'(factor) : (digit.two ? {factor, 1'b0} : 26'd0);
-    row = digit.neg ? ~multiple : multiple;
+    for (int j = 0; j < 26; j++) begin
+      automatic booth_digit_t digit = (j < 13) ? low : high;
+      automatic logic once = (j < 25) ? factor[j] : factor[24];
+      automatic logic twice = (j > 0) ? factor[j-1] : 1'b0;
+      multiple[j] = (digit.one && once) || (digit.two && twice);
+      row[j] = digit.neg ? !multiple[j] : multiple[j];
+    end
     return 51'({~row[25], row[24:0]}) << (2 * place);
   endfunction
 
@@ -276,17 +324,15 @@ module edge_setup
 
   localparam logic [50:0] BoothBias = booth_bias();
 
-  function automatic rows_t unit_rows(logic signed [24:0] x1, booth_code_t y1, logic signed [24:0] x2,
-                                      booth_code_t y2, logic [1:0][50:0] held, logic add_held);
+  function automatic rows_t unit_rows(logic signed [24:0] x1, booth_code_t y1_low, booth_code_t y1_high,
+                                      logic signed [24:0] x2, booth_code_t y2_low, booth_code_t y2_high);
     rows_t rows;
     for (int i = 0; i < 7; i++) begin
-      rows[i] = booth_row(x1, y1[i], i);
-      rows[7+i] = booth_row(x2, y2[i], i);
+      rows[i] = booth_row(x1, y1_low[i], y1_high[i], i);
+      rows[7+i] = booth_row(x2, y2_low[i], y2_high[i], i);
     end
-    rows[14] = increments(y1) | BoothBias;
-    rows[15] = increments(y2);
-    rows[16] = add_held ? held[0] << 13 : 51'd0;
-    rows[17] = add_held ? held[1] << 13 : 51'd0;
+    rows[14] = increments(y1_high) | BoothBias;
+    rows[15] = increments(y2_high);
     return rows;
   endfunction
 
@@ -304,10 +350,22 @@ module edge_setup
     return next;
   endfunction
 
-  function automatic logic [1:0][50:0] carry_save(rows_t rows);
+  function automatic logic [3:0][50:0] reduce_unit(rows_t rows);
     rows_t level;
-    level = compress_level(rows, 18);
-    level = compress_level(level, 12);
+    level = compress_level(rows, 16);
+    level = compress_level(level, 11);
+    level = compress_level(level, 8);
+    level = compress_level(level, 6);
+    return {level[3], level[2], level[1], level[0]};
+  endfunction
+
+  function automatic logic [1:0][50:0] merge_units(logic [3:0][50:0] high, logic [3:0][50:0] low);
+    rows_t level;
+    level = '0;
+    for (int r = 0; r < 4; r++) begin
+      level[r] = high[r] << 13;
+      level[4+r] = low[r];
+    end
     level = compress_level(level, 8);
     level = compress_level(level, 6);
     level = compress_level(level, 4);
@@ -315,123 +373,157 @@ module edge_setup
     return {level[1], level[0]};
   endfunction
 
+  // Operands for the area come with the item, those of the edges follow.
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (move) begin
       u_x1 <= b_in[1];
       u_x2 <= b_in[2];
-      u_y1 <= high_part(dy1_high);
-      u_y2 <= high_part(a_in[1][24:13]);
-      v_y1 <= high_part(a_in[1][24:13]);
-      v_y2 <= high_part(b_in[1][24:13]);
-    end else if (phase[0]) begin
-      u_y1 <= low_part(13'(-coef_a[2][12:0]));
-      u_y2 <= low_part(coef_a[1][12:0]);
-      v_y1 <= low_part(coef_a[1][12:0]);
-      v_y2 <= low_part(coef_b[1][12:0]);
-    end else if (phase[1]) begin
-      u_x1 <= corner_x;
-      u_x2 <= corner_y;
-      u_y1 <= high_part(coef_a[2][24:13]);
-      u_y2 <= high_part(coef_b[2][24:13]);
-      v_y1 <= low_part(coef_a[2][12:0]);
-      v_y2 <= low_part(coef_b[2][12:0]);
-    end
-  end
-
-  // The saved sums and edge 1 are read in the next phase only, so they need
-  // no enable. Phase 1 adds the high parts saved in phase 0.
-  always_ff @(posedge clk) begin
-    u_saved <= carry_save(unit_rows(u_x1, u_y1, u_x2, u_y2, u_saved, phase[1]));
-    v_saved <= carry_save(unit_rows(corner_x, v_y1, corner_y, v_y2, v_saved, phase[1]));
-    edge1 <= v_saved[0] + v_saved[1];
-    if (phase[2]) begin
-      area2 <= u_saved[0] + u_saved[1];
-    end
-    if (phase[0]) begin
-      shift <= '0;
-      for (int i = 5; i < 25; i++) begin
-        if (size_or[i]) begin
-          shift <= 5'(i - 4);
-        end
+      v_x1 <= b_in[1];
+      v_x2 <= b_in[2];
+      for (int c = 0; c < 2; c++) begin
+        u_y1[c] <= high_part(dy1_high);
+        u_y2[c] <= high_part(a_in[1][24:13]);
+        v_y1[c] <= low_part(13'(-a_in[2][12:0]));
+        v_y2[c] <= low_part(a_in[1][12:0]);
+      end
+    end else if (phase_copy[0]) begin
+      u_x1 <= corner_x_in;
+      u_x2 <= corner_y_in;
+      v_x1 <= corner_x_in;
+      v_x2 <= corner_y_in;
+      for (int c = 0; c < 2; c++) begin
+        u_y1[c] <= high_part(coef_a[1][24:13]);
+        u_y2[c] <= high_part(coef_b[1][24:13]);
+        v_y1[c] <= low_part(coef_a[1][12:0]);
+        v_y2[c] <= low_part(coef_b[1][12:0]);
+      end
+    end else if (phase_copy[1]) begin
+      for (int c = 0; c < 2; c++) begin
+        u_y1[c] <= high_part(coef_a[2][24:13]);
+        u_y2[c] <= high_part(coef_b[2][24:13]);
+        v_y1[c] <= low_part(coef_a[2][12:0]);
+        v_y2[c] <= low_part(coef_b[2][12:0]);
       end
     end
   end
 
-  // START VALUES
-  // The products are free of the orientation. The corner and rounding terms
-  // are added in phase 3: for a negative area the sum is -T, which is floored
-  // and then negated, since ceil(T / 2^s) = -floor(-T / 2^s). Edge 0 follows
-  // from E0 = area2 - E1 - E2.
-  logic [50:0]        edge2;
-  logic signed [50:0] sum [3];                          // edge function and terms
-  logic signed [27:0] start [3];
+  // The reduced and merged rows are read in the next cycle only, so they
+  // need no enable.
+  always_ff @(posedge clk) begin
+    u_rows <= reduce_unit(unit_rows(u_x1, u_y1[0], u_y1[1], u_x2, u_y2[0], u_y2[1]));
+    v_rows <= reduce_unit(unit_rows(v_x1, v_y1[0], v_y1[1], v_x2, v_y2[0], v_y2[1]));
+    saved <= merge_units(u_rows, v_rows);
+  end
 
-  function automatic logic [50:0] corner_term(logic signed [24:0] value, logic down);
+  // AREA AND ORIENTATION
+  logic [50:0] area2_sum;
+  logic [50:0] area2;
+  logic        negative;
+  logic        negative_sum;                            // copies for the sums and the push
+  logic        negative_push;
+  logic        drop;
+
+  assign area2_sum = saved[0] + saved[1];
+
+  always_ff @(posedge clk) begin
+    if (phase_copy[2]) begin
+      area2 <= area2_sum;
+      negative <= area2_sum[50];
+      negative_sum <= area2_sum[50];
+      negative_push <= area2_sum[50];
+    end
+    if (phase_copy[3]) begin
+      drop <= area2 == '0 && !item_marker;
+    end
+  end
+
+  // EDGE SUMS
+  // The sums hold the corner terms of the oriented test but not the
+  // rounding, which is applied after the shift. Edge 0 follows from
+  // E0 = area2 - E1 - E2, and its corner terms are added ahead in phase 3.
+  logic signed [50:0] sum [3];
+  logic [50:0]        partial0;                         // area2 - E1
+  logic signed [25:0] corner0;                          // corner terms of edge 0, in units of 2^12
+
+  function automatic logic signed [25:0] corner_terms(logic signed [24:0] alpha, logic signed [24:0] beta,
+                                                      logic down);
+    logic signed [25:0] total;
+    total = 26'sd0;
+    if (alpha[24] == down) begin
+      total = total + 26'(alpha);
+    end
+    if (beta[24] == down) begin
+      total = total + 26'(beta);
+    end
+    return total;
+  endfunction
+
+  function automatic logic [50:0] corner_row(logic signed [24:0] value, logic down);
     return (value[24] == down) ? (51'(value) << 12) : 51'd0;
   endfunction
 
-  function automatic logic [50:0] offset(logic signed [24:0] alpha, logic signed [24:0] beta, logic down,
-                                         logic [4:0] amount);
-    return corner_term(alpha, down) + corner_term(beta, down) + (down ? 51'd0 : 51'((52'd1 << amount) - 52'd1));
-  endfunction
+  always_ff @(posedge clk) begin
+    if (phase_copy[3]) begin
+      sum[1] <= saved[0] + saved[1] + corner_row(coef_a[1], negative_sum) + corner_row(coef_b[1], negative_sum);
+      partial0 <= area2 - saved[0] - saved[1];
+      corner0 <= corner_terms(coef_a[0], coef_b[0], negative_sum);
+    end
+    if (phase_copy[4]) begin
+      sum[2] <= saved[0] + saved[1] + corner_row(coef_a[2], negative_sum) + corner_row(coef_b[2], negative_sum);
+      sum[0] <= partial0 - saved[0] - saved[1] + (51'(corner0) << 12);
+    end
+  end
 
-  // The clamp is symmetric, so it may come ahead of the negation. The scaled
-  // value leaves [-2^26, 2^26] exactly when the bits of the sum from 26 + s
-  // upwards are not all equal to its sign, and only the low 28 bits are
-  // shifted.
+  // START VALUES
+  // For a positive area the start is ceil(T / 2^s), the floor plus a lost
+  // remainder. For a negative one the sum is -T, which is floored and then
+  // negated, since ceil(T / 2^s) = -floor(-T / 2^s). The clamp is symmetric,
+  // so it may come ahead of the negation. The floor leaves [-2^26, 2^26 - 1]
+  // exactly when the bits of the sum from 26 + s upwards are not all equal
+  // to its sign, and the clamped value then equals the rounded one.
+  logic signed [27:0] start [3];
+
   function automatic logic signed [27:0] scaled_start(logic signed [50:0] value, logic down, logic [4:0] amount);
     logic [50:0]        upper;
+    logic [50:0]        lower;
     logic               outside;
+    logic               inexact;
     logic signed [27:0] clamped;
     upper = ~((51'd1 << (26 + amount)) - 51'd1);
+    lower = (51'd1 << amount) - 51'd1;
     outside = value[50] ? !(&(value | ~upper)) : |(value & upper);
+    inexact = |(value & lower);
     if (outside) begin
       clamped = value[50] ? -28'sd67108864 : 28'sd67108864;
     end else begin
       clamped = 28'(value >>> amount);
     end
-    return down ? -clamped : clamped;
+    return down ? -clamped : clamped + 28'(inexact && !outside);
   endfunction
-
-  assign edge2 = (u_saved[0] << 13) + (u_saved[1] << 13) + v_saved[0] + v_saved[1];
-
-  always_ff @(posedge clk) begin
-    if (phase[3]) begin
-      sum[0] <= area2 - edge1 - edge2 + offset(coef_a[0], coef_b[0], negative, shift);
-      sum[1] <= edge1 + offset(coef_a[1], coef_b[1], negative, shift);
-      sum[2] <= edge2 + offset(coef_a[2], coef_b[2], negative, shift);
-    end
-  end
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      start[k] = scaled_start(sum[k], negative, shift);
+      start[k] = scaled_start(sum[k], negative_push, shift_start);
     end
   end
 
   // STEPS
-  // Scaled steps of edge k in phase k + 2, rounded up for a positive area
-  // and down, then negated, for a negative one. The orientation is not yet
-  // known in phase 2, so edge 0's steps are held floored with a flag of a
-  // lost remainder and finished at the push.
+  // Scaled steps of edge k are floored in phase k + 1 with a flag of a lost
+  // remainder, and finished at the push: rounded up for a positive area,
+  // negated for a negative one.
   logic signed [24:0] step_a;
   logic signed [24:0] step_b;
-  logic               step_oriented;
-  logic signed [18:0] step_x;
-  logic signed [18:0] step_y;
-  logic signed [18:0] step_x_held [2];
-  logic signed [18:0] step_y_held [2];
-  logic               step_x_inexact;
-  logic               step_y_inexact;
-  logic signed [18:0] step_x0;
-  logic signed [18:0] step_y0;
+  logic signed [18:0] floor_x [3];
+  logic signed [18:0] floor_y [3];
+  logic [2:0]         inexact_x;
+  logic [2:0]         inexact_y;
+  logic signed [18:0] step_x [3];
+  logic signed [18:0] step_y [3];
 
-  function automatic logic signed [18:0] scaled_step(logic signed [24:0] value, logic down, logic oriented,
-                                                     logic [4:0] amount);
+  function automatic logic signed [18:0] floored_step(logic signed [24:0] value, logic [4:0] amount);
     logic signed [37:0] scaled;
-    scaled = (38'(value) <<< 12) + ((down || !oriented) ? 38'sd0 : $signed(38'((39'd1 << amount) - 39'd1)));
-    scaled = scaled >>> amount;
-    return (down && oriented) ? -scaled[18:0] : scaled[18:0];
+    scaled = (38'(value) <<< 12) >>> amount;
+    return scaled[18:0];
   endfunction
 
   function automatic logic lost_remainder(logic signed [24:0] value, logic [4:0] amount);
@@ -444,11 +536,11 @@ module edge_setup
 
   always_comb begin
     case (1'b1)
-      phase[2]: begin
+      phase_copy[1]: begin
         step_a = coef_a[0];
         step_b = coef_b[0];
       end
-      phase[3]: begin
+      phase_copy[2]: begin
         step_a = coef_a[1];
         step_b = coef_b[1];
       end
@@ -459,112 +551,127 @@ module edge_setup
     endcase
   end
 
-  assign step_oriented = !phase[2];
-  assign step_x = scaled_step(step_a, negative, step_oriented, shift);
-  assign step_y = scaled_step(step_b, negative, step_oriented, shift);
-  assign step_x0 = finished_step(step_x_held[0], step_x_inexact, negative);
-  assign step_y0 = finished_step(step_y_held[0], step_y_inexact, negative);
-
   always_ff @(posedge clk) begin
-    if (phase[2]) begin
-      step_x_held[0] <= step_x;
-      step_y_held[0] <= step_y;
-      step_x_inexact <= lost_remainder(step_a, shift);
-      step_y_inexact <= lost_remainder(step_b, shift);
-    end
-    if (phase[3]) begin
-      step_x_held[1] <= step_x;
-      step_y_held[1] <= step_y;
-    end
-  end
-
-  // AREA TO FP32
-  // The magnitude and its leading one are taken in phase 3, the
-  // normalization and rounding in phase 4. A zero area is dropped, so the
-  // leading one always exists.
-  logic [50:0] area_magnitude;
-  logic [50:0] magnitude_in;
-  logic [5:0]  area_lead;
-  logic [5:0]  lead;
-  logic [49:0] area_normal;                             // leading one shifted out
-  logic        area_round;
-  logic [23:0] area_fraction;
-  logic [31:0] fp_d;
-
-  assign magnitude_in = negative ? 51'(-area2) : 51'(area2);
-
-  always_comb begin
-    lead = '0;
-    for (int i = 0; i < 51; i++) begin
-      if (magnitude_in[i]) begin
-        lead = 6'(i);
+    for (int k = 0; k < 3; k++) begin
+      if (phase_copy[k+1]) begin
+        floor_x[k] <= floored_step(step_a, shift_step);
+        floor_y[k] <= floored_step(step_b, shift_step);
+        inexact_x[k] <= lost_remainder(step_a, shift_step);
+        inexact_y[k] <= lost_remainder(step_b, shift_step);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase[3]) begin
-      area_magnitude <= magnitude_in;
-      area_lead <= lead;
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      step_x[k] = finished_step(floor_x[k], inexact_x[k], negative_push);
+      step_y[k] = finished_step(floor_y[k], inexact_y[k], negative_push);
     end
   end
 
-  assign area_normal = 50'(area_magnitude << (6'd50 - area_lead));
-  assign area_round = area_normal[26] && (|area_normal[25:0] || area_normal[27]);
-  assign area_fraction = {1'b0, area_normal[49:27]} + 24'(area_round);
-  assign fp_d = {negative, 8'd127 + 8'(area_lead) + 8'(area_fraction[23]), area_fraction[22:0]};
-
-  // COEFFICIENTS TO FP32
-  // Two converters take a1 and b1 in phase 3 and a2 and b2 in phase 4.
+  // LEADING ONES
+  // The magnitudes and their leading ones are registered ahead of the
+  // normalization: the area's in phase 3, a1 and b1 in phase 2, a2 and b2
+  // in phase 3. A zero area is dropped, so its leading one always exists.
+  logic [50:0]        area_magnitude;
+  logic [5:0]         area_lead;
   logic signed [24:0] convert_a;
   logic signed [24:0] convert_b;
-  logic [31:0]        fp_a;
-  logic [31:0]        fp_b;
-  logic [31:0]        fp_a1;
-  logic [31:0]        fp_b1;
+  logic [23:0]        convert_a_magnitude;
+  logic [23:0]        convert_b_magnitude;
+  logic [4:0]         convert_a_lead;
+  logic [4:0]         convert_b_lead;
+  logic               convert_a_negative;
+  logic               convert_b_negative;
 
   function automatic logic [23:0] small_magnitude(logic signed [24:0] value);
     return value[24] ? 24'(-value) : 24'(value);
   endfunction
 
-  assign convert_a = phase[3] ? coef_a[1] : coef_a[2];
-  assign convert_b = phase[3] ? coef_b[1] : coef_b[2];
+  function automatic logic [5:0] leading_one(logic [50:0] value);
+    logic [5:0] position;
+    position = '0;
+    for (int i = 0; i < 51; i++) begin
+      if (value[i]) begin
+        position = 6'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  assign convert_a = phase_copy[2] ? coef_a[1] : coef_a[2];
+  assign convert_b = phase_copy[2] ? coef_b[1] : coef_b[2];
+
+  always_ff @(posedge clk) begin
+    if (phase_copy[3]) begin
+      area_magnitude <= negative ? 51'(-area2) : area2;
+      area_lead <= leading_one(negative ? 51'(-area2) : area2);
+    end
+    if (phase_copy[2] || phase_copy[3]) begin
+      convert_a_negative <= convert_a[24];
+      convert_b_negative <= convert_b[24];
+      convert_a_magnitude <= small_magnitude(convert_a);
+      convert_b_magnitude <= small_magnitude(convert_b);
+      convert_a_lead <= 5'(leading_one(51'(small_magnitude(convert_a))));
+      convert_b_lead <= 5'(leading_one(51'(small_magnitude(convert_b))));
+    end
+  end
+
+  // FP32 CONVERSION
+  logic [31:0] fp_d;
+  logic [31:0] fp_a;
+  logic [31:0] fp_b;
+  logic [31:0] fp_a1;
+  logic [31:0] fp_b1;
+
+  fp_from_int #(.WIDTH(51), .SCALE(0)) u_fp_d (
+    .negative  (negative),
+    .magnitude (area_magnitude),
+    .lead      (area_lead),
+    .value     (fp_d)
+  );
 
   fp_from_int #(.WIDTH(24), .SCALE(8)) u_fp_a (
-    .negative  (convert_a[24]),
-    .magnitude (small_magnitude(convert_a)),
+    .negative  (convert_a_negative),
+    .magnitude (convert_a_magnitude),
+    .lead      (convert_a_lead),
     .value     (fp_a)
   );
 
   fp_from_int #(.WIDTH(24), .SCALE(8)) u_fp_b (
-    .negative  (convert_b[24]),
-    .magnitude (small_magnitude(convert_b)),
+    .negative  (convert_b_negative),
+    .magnitude (convert_b_magnitude),
+    .lead      (convert_b_lead),
     .value     (fp_b)
   );
 
   always_ff @(posedge clk) begin
-    if (phase[3]) begin
+    if (phase_copy[3]) begin
       fp_a1 <= fp_a;
       fp_b1 <= fp_b;
     end
   end
 
   // OUTPUT FLOW
-  // Each job leaves as soon as its register is free, so the walk job may go
-  // one primitive ahead of the plane job. The item is released when both
-  // have gone, and the rooms come from flops only.
+  // The plane job may leave from phase 4 and the walk job in phase 5. The
+  // next item is taken once the plane job has left, since its depths and
+  // 1/w values load straight into the item registers, and it moves on when
+  // the item is released. The rooms come from flops only.
   logic [SEQ_W-1:0] seq;
   logic             needs_walk;
   logic             needs_plane;
+  logic             plane_free;
 
   assign needs_walk = !drop;
   assign needs_plane = !drop && !item_marker;
-  assign walk_push = phase[4] && needs_walk && !walk_done && !walk_valid;
-  assign plane_push = phase[4] && needs_plane && !plane_done && !plane_valid;
-  assign release_item = phase[4] && (walk_done || walk_push || !needs_walk)
+  assign plane_push = (phase[4] || phase[5]) && needs_plane && !plane_done && !plane_valid;
+  assign walk_push = phase[5] && needs_walk && !walk_done && !walk_valid;
+  assign release_item = phase[5] && (walk_done || walk_push || !needs_walk)
                       && (plane_done || plane_push || !needs_plane);
-  assign in_ready = !busy || release_item;
+  assign plane_free = plane_done || !plane_valid || !needs_plane;
+  assign in_ready = !raw_full && (!busy || ((phase[4] || phase[5]) && plane_free));
   assign load = in_valid && in_ready;
+  assign move = raw_full && (!busy || release_item);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -626,7 +733,7 @@ module edge_setup
   always_ff @(posedge clk) begin
     if (walk_push) begin
       walk_job.marker <= item_marker;
-      walk_job.cfg <= cfg_t'($bits(cfg_t)'({item_z[1], item_z[0]}));
+      walk_job.cfg <= item_cfg;
       walk_job.seq <= seq;
       walk_job.empty <= item_empty;
       walk_job.rate <= item_rate;
@@ -634,8 +741,8 @@ module edge_setup
       walk_job.cx_hi <= cx_hi;
       walk_job.cy_lo <= cy_lo;
       walk_job.cy_hi <= cy_hi;
-      walk_job.sx <= {step_x, step_x_held[1], step_x0};
-      walk_job.sy <= {step_y, step_y_held[1], step_y0};
+      walk_job.sx <= {step_x[2], step_x[1], step_x[0]};
+      walk_job.sy <= {step_y[2], step_y[1], step_y[0]};
       walk_job.t <= {start[2], start[1], start[0]};
     end
   end

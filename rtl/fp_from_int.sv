@@ -1,30 +1,20 @@
-// Conversion of a sign and integer magnitude to FP32, scaled by 2^SCALE, rounding to nearest even.
+// Normalization and rounding to FP32 of a sign and integer magnitude whose leading one is already found.
 module fp_from_int #(
   parameter int WIDTH = 51,
   parameter int SCALE = 0
 ) (
-  input  logic             negative,
-  input  logic [WIDTH-1:0] magnitude,
-  output logic [31:0]      value
+  input  logic                     negative,
+  input  logic [WIDTH-1:0]         magnitude,
+  input  logic [$clog2(WIDTH)-1:0] lead,              // position of the leading one
+  output logic [31:0]              value
 );
 
   localparam int POS_W = $clog2(WIDTH);
 
-  logic [POS_W-1:0] lead;
   logic [WIDTH-2:0] normal;                             // leading one shifted out
   logic [7:0]       exponent;
   logic [22:0]      fraction;
   logic             carry;
-
-  // LEADING ONE
-  always_comb begin
-    lead = '0;
-    for (int i = 0; i < WIDTH; i++) begin
-      if (magnitude[i]) begin
-        lead = POS_W'(i);
-      end
-    end
-  end
 
   assign normal = (WIDTH - 1)'(magnitude << (POS_W'(WIDTH - 1) - lead));
 
