@@ -161,3 +161,43 @@ copies per stage) was worked through the same cases again.
        ``cfg_clk`` reset the defaults are sent. Both outcomes are stated in
        the interface note.
      - ``gpu_reset``, ``cfg_reset``
+
+Changes after the review
+------------------------
+
+The first synthesis gave about twice the planned cells, and the first
+placement showed long paths. The changes below were worked through the same
+cases before they were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - case worked
+     - severity
+     - outcome
+     - covered by
+   * - C1
+     - The edge setup takes one primitive every six cycles instead of one per
+       cycle. At four lanes the plane unit also takes one every six, so no
+       lane count loses rate. A stream of zero-area primitives is dropped at
+       one per six cycles instead of one per cycle.
+     - none
+     - Accepted. The zero-area rate is not a requirement.
+     - ``workload`` (primitive interval), ``degenerate``
+   * - C2
+     - The input port register holds a primitive that a view cannot take,
+       instead of a skid buffer. With one view stalled, fewer primitives are
+       taken before ``prim_ready`` falls. With both views taking, one
+       primitive per cycle still enters.
+     - none
+     - Accepted.
+     - ``random`` (back-pressure per view)
+   * - C3
+     - The cache's job queue has three entries. Back-to-back one-entry boxes
+       would lose cycles, but walk jobs arrive at most every six cycles, and
+       boxes of 16 entries and more walk at one entry per cycle.
+     - none
+     - Accepted.
+     - ``workload`` (entries per cycle per view)

@@ -28,7 +28,7 @@ shared input stage.
 unit                instance        rate
 =================== =============== ========================================
 input stage         u_input         one primitive when both view queues have room
-edge setup          u_view*/u_edge  one primitive per cycle
+edge setup          u_view*/u_edge  one primitive every 6 cycles
 plane unit          u_view*/u_plane one primitive every 24/PLANE_LANES cycles
 rate cache          u_view*/u_cache one lookup per cycle
 region walker       u_view*/u_walker one coarse entry per cycle
@@ -46,7 +46,8 @@ markers (section "Configuration"). Each view part crosses the corner through
 one transport register to its arm.
 
 The edge setup computes the edge equations, the doubled area, the clamped
-box and the walker's start values, and gives every primitive that survives
+box and the walker's start values in six phases on two shared product
+units, which matches the plane unit's fastest interval (four lanes), and gives every primitive that survives
 the zero-area drop a sequence number. It hands the plane operands to the
 plane unit, and the walk job (box, steps, start values, rate) to the cache's
 tile sequencer and to the walker. A primitive reaches the plane unit and the
