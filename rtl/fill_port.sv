@@ -77,8 +77,11 @@ module fill_port
     end
   end
 
+  // The tile pins are sampled in every waiting cycle, so the valid pin
+  // reaches only the two control flops and never the data enables. The
+  // last sample, taken with the valid, is held once waiting falls.
   always_ff @(posedge clk) begin
-    if (waiting && pin_rsp_valid) begin
+    if (waiting) begin
       rsp_data[0] <= pin_rsp_data;
     end
   end

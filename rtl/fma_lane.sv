@@ -70,15 +70,10 @@ module fma_lane (
     end
   end
 
-  // ADDEND ALIGNMENT
-  // The window holds the product at bits 48:1 and a sticky bit at bit 0.
-  // An addend far above the product is clamped to the top, which leaves the
-  // rounding unchanged because the product is then below a quarter ulp.
+  // ALIGNMENT SHIFT
   logic signed [10:0] shift_raw;
   logic        [6:0]  shift;
   logic               clamp_top;
-  logic        [98:0] addend_wide;
-  logic        [74:0] addend_window;
   logic signed [10:0] base_exp;
 
   always_comb begin
@@ -91,8 +86,6 @@ module fma_lane (
     end else begin
       shift = shift_raw[6:0];
     end
-    addend_wide = {c_mantissa, 75'd0} >> shift;
-    addend_window = {addend_wide[98:25], |addend_wide[24:0]};
     if (clamp_top) begin
       base_exp = $signed({3'b000, c_q[30:23]});
     end else begin
@@ -101,53 +94,126 @@ module fma_lane (
   end
 
   // PARTIAL PRODUCTS
-  logic [35:0] product_part [2];
+  // Five full-adder levels reduce the 24 rows of the mantissa product to
+  // four words, which the next stage adds beside the addend shift.
+  function automatic int rows_left(input int level);
+    int count;
+    count = 24;
+    for (int i = 0; i < level; i++) begin
+      count = (count / 3) * 2 + count % 3;
+    end
+    return count;
+  endfunction
+
+  localparam int LEVELS = 5;  // 24, 16, 11, 8, 6, 4 rows
+  localparam int WORDS = rows_left(LEVELS);
+
+  logic [47:0] rows [LEVELS+1][24];
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      product_part[i] = a_mantissa * b_mantissa[12*i +: 12];
+    for (int level = 0; level <= LEVELS; level++) begin
+      for (int r = 0; r < 24; r++) begin
+        rows[level][r] = '0;
+      end
+    end
+    for (int r = 0; r < 24; r++) begin
+      rows[0][r] = b_mantissa[r] ? ({24'd0, a_mantissa} << r) : 48'd0;
+    end
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (g < rows_left(level) / 3) begin
+          rows[level+1][2*g] = rows[level][3*g] ^ rows[level][3*g+1] ^ rows[level][3*g+2];
+          rows[level+1][2*g+1] = ((rows[level][3*g] & rows[level][3*g+1]) | (rows[level][3*g] & rows[level][3*g+2])
+                                  | (rows[level][3*g+1] & rows[level][3*g+2])) << 1;
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        if (r < rows_left(level) % 3) begin
+          rows[level+1][(rows_left(level) / 3) * 2 + r] = rows[level][(rows_left(level) / 3) * 3 + r];
+        end
+      end
     end
   end
 
+  // STAGE 0
+  logic [47:0]        s0_product_word [WORDS];
+  logic [23:0]        s0_c_mantissa;
+  logic [6:0]         s0_shift;
+  logic               s0_subtract;
+  logic               s0_sign;
+  logic               s0_product_zero;
+  logic signed [10:0] s0_exp;
+  logic               s0_special;
+  logic               s0_nan;
+  logic               s0_inf;
+
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < WORDS; w++) begin
+      s0_product_word[w] <= rows[LEVELS][w];
+    end
+    s0_c_mantissa <= c_mantissa;
+    s0_shift <= shift;
+    s0_subtract <= (product_sign ^ c_q[31]) && !special;
+    s0_sign <= special ? special_sign : product_sign;
+    s0_product_zero <= product_zero;
+    s0_exp <= base_exp;
+    s0_special <= special;
+    s0_nan <= special_nan;
+    s0_inf <= special_inf;
+  end
+
+  // PRODUCT AND ADDEND ALIGNMENT
+  // The window holds the product at bits 48:1 and a sticky bit at bit 0.
+  // An addend far above the product is clamped to the top, which leaves the
+  // rounding unchanged because the product is then below a quarter ulp.
+  logic [47:0] product;
+  logic [98:0] addend_wide;
+  logic [74:0] addend_window;
+
+  always_comb begin
+    product = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      product = product + s0_product_word[w];
+    end
+    addend_wide = {s0_c_mantissa, 75'd0} >> s0_shift;
+    addend_window = {addend_wide[98:25], |addend_wide[24:0]};
+  end
+
   // STAGE 1
-  logic [35:0]        s1_product_part [2];
+  logic [47:0]        s1_product;
   logic [74:0]        s1_addend;
   logic               s1_subtract;
   logic               s1_sign;
-  logic               s1_product_zero;
   logic signed [10:0] s1_exp;
   logic               s1_special;
   logic               s1_nan;
   logic               s1_inf;
 
   always_ff @(posedge clk) begin
-    s1_product_part <= product_part;
+    s1_product <= s0_product_zero ? 48'd0 : product;
     s1_addend <= addend_window;
-    s1_subtract <= (product_sign ^ c_q[31]) && !special;
-    s1_sign <= special ? special_sign : product_sign;
-    s1_product_zero <= product_zero;
-    s1_exp <= base_exp;
-    s1_special <= special;
-    s1_nan <= special_nan;
-    s1_inf <= special_inf;
+    s1_subtract <= s0_subtract;
+    s1_sign <= s0_sign;
+    s1_exp <= s0_exp;
+    s1_special <= s0_special;
+    s1_nan <= s0_nan;
+    s1_inf <= s0_inf;
   end
 
   // SUM AND REVERSE DIFFERENCE
   // Both product minus addend and addend minus product are formed, so the
   // magnitude is ready without a negation after the adder.
-  logic [75:0] term [2];
+  logic [75:0] term;
   logic [75:0] addend_term;
   logic [75:0] sum;
   logic [74:0] reverse;
   logic        use_reverse;
 
   always_comb begin
-    for (int i = 0; i < 2; i++) begin
-      term[i] = s1_product_zero ? 76'd0 : {39'd0, s1_product_part[i], 1'b0} << (12 * i);
-    end
+    term = {27'd0, s1_product, 1'b0};
     addend_term = {1'b0, s1_addend};
-    sum = term[0] + term[1] + (s1_subtract ? ~addend_term : addend_term) + {75'd0, s1_subtract};
-    reverse = s1_addend + ~term[0][74:0] + ~term[1][74:0] + 75'd2;
+    sum = term + (s1_subtract ? ~addend_term : addend_term) + {75'd0, s1_subtract};
+    reverse = s1_addend - term[74:0];
     use_reverse = s1_subtract && sum[75];
   end
 

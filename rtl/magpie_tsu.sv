@@ -41,14 +41,20 @@ module magpie_tsu
 );
 
   // RESETS
+  // The gpu_clk synchronizer has a second copy of its last stage for the
+  // handshake gating, so the port paths do not wait on the reset tree of
+  // every flop.
   logic gpu_rst_sync_n;
+  logic gpu_gate_n;
   logic cfg_rst_sync_n;
 
-  reset_sync u_gpu_reset (
+  reset_sync #(
+    .COPIES (2)
+  ) u_gpu_reset (
     .clk         (gpu_clk),
     .rst_async_n (gpu_rst_n),
     .scan_en     (scan_en),
-    .rst_sync_n  (gpu_rst_sync_n)
+    .rst_sync_n  ({gpu_gate_n, gpu_rst_sync_n})
   );
 
   reset_sync u_cfg_reset (
@@ -169,13 +175,13 @@ module magpie_tsu
   // HANDSHAKE GATING
   // The synchronized resets assert without a clock, so these outputs fall
   // with the reset pins and no transfer completes while a domain is in reset.
-  assign prim_ready = input_ready & gpu_rst_sync_n;
-  assign desc0_valid = desc0_valid_q & gpu_rst_sync_n;
-  assign desc1_valid = desc1_valid_q & gpu_rst_sync_n;
-  assign fill0_req_valid = fill0_req_valid_q & gpu_rst_sync_n;
-  assign fill1_req_valid = fill1_req_valid_q & gpu_rst_sync_n;
-  assign fill0_rsp_ready = fill0_rsp_ready_q & gpu_rst_sync_n;
-  assign fill1_rsp_ready = fill1_rsp_ready_q & gpu_rst_sync_n;
+  assign prim_ready = input_ready & gpu_gate_n;
+  assign desc0_valid = desc0_valid_q & gpu_gate_n;
+  assign desc1_valid = desc1_valid_q & gpu_gate_n;
+  assign fill0_req_valid = fill0_req_valid_q & gpu_gate_n;
+  assign fill1_req_valid = fill1_req_valid_q & gpu_gate_n;
+  assign fill0_rsp_ready = fill0_rsp_ready_q & gpu_gate_n;
+  assign fill1_rsp_ready = fill1_rsp_ready_q & gpu_gate_n;
   assign reg_ack = reg_ack_q & cfg_rst_sync_n;
 
   // SCAN

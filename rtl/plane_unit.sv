@@ -17,7 +17,7 @@ module plane_unit
 
   localparam int OPS = 24;
   localparam int II = OPS / LANES;  // cycles between jobs
-  localparam int LAT = 6;           // lane: operands in cycle t, result readable in t + LAT
+  localparam int LAT = 7;           // fma_lane's register stages: operands in cycle t, result readable in t + LAT
 
   // OPERAND CODES
   localparam int WORD_D = 0;
@@ -275,7 +275,7 @@ module plane_unit
   logic [31:0] lane_result [LANES];
   logic [LANES-1:0] issue_q;
   logic [LANES-1:0] issue_next;
-  logic [4:0]  busy_q [LANES];
+  logic [LAT-2:0] busy_q [LANES];  // issue_q delayed, one bit per lane stage after the operand register
   logic [LANES-1:0] lane_clk;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -320,7 +320,7 @@ module plane_unit
     end else begin
       issue_q <= issue_next;
       for (int l = 0; l < LANES; l++) begin
-        busy_q[l] <= {busy_q[l][3:0], issue_q[l]};
+        busy_q[l] <= {busy_q[l][LAT-3:0], issue_q[l]};
       end
     end
   end

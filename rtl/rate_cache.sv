@@ -265,6 +265,7 @@ module rate_cache
   logic [2:0]   issue_ptr;
   logic [2:0]   read_ptr;
   logic [2:0]   queued_count;   // pushed, not issued
+  logic [2:0]   queued_pushed;  // with this cycle's push, before the miss selects
   logic [2:0]   ready_count;    // loaded, not read
 
   logic         issue;
@@ -275,6 +276,8 @@ module rate_cache
 
   logic         fill_idle;
   logic         fill_write;
+  logic [127:0] valid_way0;
+  logic [127:0] valid_way1;
 
   logic         t_valid;
   logic [2:0]   t_slot;
@@ -297,18 +300,20 @@ module rate_cache
 
   // Slot reads as AND-OR selects, since the pointers never reach the
   // unused codes 5 to 7.
-  logic [20:0] queued_addr;
+  logic [20:0]  queued_addr;
+  logic [255:0] next_tile;      // slot behind the head
 
   always_comb begin
     queued_addr = '0;
-    win_tile = '0;
+    next_tile = '0;
     for (int i = 0; i < SLOTS; i++) begin
       queued_addr = queued_addr | (slot_addr[i] & {21{issue_ptr == 3'(i)}});
-      win_tile = win_tile | (slot_tile[i] & {256{read_ptr == 3'(i)}});
+      next_tile = next_tile | (slot_tile[i] & {256{slot_next(read_ptr) == 3'(i)}});
     end
   end
 
   assign issue_addr = (queued_count != 3'd0) ? queued_addr : seg_addr;
+  assign queued_pushed = queued_count + 3'(seg_push);
   assign win_pop = win_valid & win_ready;
 
   always_ff @(posedge clk) begin
@@ -341,7 +346,7 @@ module rate_cache
         read_ptr <= slot_next(read_ptr);
       end
       alloc_count <= alloc_count + 3'(seg_push) - 3'(win_pop);
-      queued_count <= queued_count + 3'(seg_push) - 3'(issue_kept) + 3'(miss);
+      queued_count <= miss ? queued_pushed + 3'd1 : queued_pushed - 3'(issue);
       ready_count <= ready_count + 3'(d_valid) - 3'(win_pop);
     end
   end
@@ -386,14 +391,17 @@ module rate_cache
     .rdata  (tag_rdata[1])
   );
 
+  // The valid bits are read with the tag. Neither a fill nor an invalidate
+  // can fall in an issue cycle, so they still hold at the compare.
+  logic [1:0] t_valid_ways;
+
   always_ff @(posedge clk) begin
     t_slot <= issue_ptr;
     t_addr <= issue_addr;
+    t_valid_ways <= {valid_way1[issue_addr[6:0]], valid_way0[issue_addr[6:0]]};
   end
 
   // TAG COMPARE
-  logic [127:0] valid_way0;
-  logic [127:0] valid_way1;
   logic [127:0] lru;          // way to replace next
   logic [27:0]  tag_word;
   logic [6:0]   t_set;
@@ -404,9 +412,32 @@ module rate_cache
   assign t_set = t_addr[6:0];
   assign t_tag = t_addr[20:7];
   assign tag_word = t_set[0] ? tag_rdata[1] : tag_rdata[0];
-  assign hit_way0 = valid_way0[t_set] & (tag_word[13:0] == t_tag);
-  assign hit_way1 = valid_way1[t_set] & (tag_word[27:14] == t_tag);
+  assign hit_way0 = t_valid_ways[0] & (tag_word[13:0] == t_tag);
+  assign hit_way1 = t_valid_ways[1] & (tag_word[27:14] == t_tag);
   assign miss = t_valid & ~hit_way0 & ~hit_way1;
+
+  // A hit moves its LRU bit a cycle later, from registers, which keeps the
+  // compare off the 128 bit enables. A miss in that cycle on the same set
+  // takes the pending value.
+  logic       lru_pending;
+  logic [6:0] lru_pending_set;
+  logic       lru_pending_way;
+  logic       lru_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lru_pending <= 1'b0;
+    end else begin
+      lru_pending <= t_valid & ~miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lru_pending_set <= t_set;
+    lru_pending_way <= ~hit_way1;
+  end
+
+  assign lru_way = (lru_pending & (lru_pending_set == t_set)) ? lru_pending_way : lru[t_set];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -443,8 +474,8 @@ module rate_cache
       end
       if (fill_write) begin
         lru[miss_addr[6:0]] <= ~miss_way;
-      end else if (t_valid & ~miss) begin
-        lru[t_set] <= ~hit_way1;
+      end else if (lru_pending) begin
+        lru[lru_pending_set] <= lru_pending_way;
       end
     end
   end
@@ -463,8 +494,8 @@ module rate_cache
   always_ff @(posedge clk) begin
     if (miss) begin
       miss_addr <= t_addr;
-      miss_way <= lru[t_set];
-      keep_tag <= lru[t_set] ? tag_word[13:0] : tag_word[27:14];
+      miss_way <= lru_way;
+      keep_tag <= lru_way ? tag_word[13:0] : tag_word[27:14];
     end
   end
 
@@ -529,10 +560,31 @@ module rate_cache
   );
 
   // WINDOW LOAD
+  logic [255:0] data_tile;
+
+  assign data_tile = {data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]};
+
   always_ff @(posedge clk) begin
     if (d_valid) begin
-      slot_tile[d_slot] <= {data_rdata[3], data_rdata[2], data_rdata[1], data_rdata[0]};
+      slot_tile[d_slot] <= data_tile;
     end
   end
+
+  // QUEUE HEAD
+  // The walker's window mux reads a copy of the oldest loaded slot from
+  // here, so its path starts at a flop rather than behind the read pointer's
+  // select. A tile that arrives for an empty head is copied in the same
+  // cycle as its slot, which keeps the load-to-step latency.
+  logic [255:0] head_tile;
+
+  always_ff @(posedge clk) begin
+    if (win_pop & (ready_count != 3'd1)) begin
+      head_tile <= next_tile;
+    end else if (d_valid & (win_pop | ~win_valid)) begin
+      head_tile <= data_tile;
+    end
+  end
+
+  assign win_tile = head_tile;
 
 endmodule

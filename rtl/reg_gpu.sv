@@ -63,18 +63,27 @@ module reg_gpu
   end
 
   // COUNTERS
+  // Each counter is two 16-bit halves. The high half steps on a flag that
+  // was registered when the low half reached all ones, so no carry runs
+  // through 32 bits in a cycle and the value is still exact in every cycle.
   logic [4:0]       pulse_q;
   logic [4:0][31:0] count;
+  logic [4:0]       low_full;   // low half is all ones
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pulse_q <= '0;
       count <= '0;
+      low_full <= '0;
     end else begin
       pulse_q <= count_pulse;
       for (int i = 0; i < 5; i++) begin
         if (pulse_q[i]) begin
-          count[i] <= count[i] + 32'd1;
+          count[i][15:0] <= count[i][15:0] + 16'd1;
+          low_full[i] <= count[i][15:0] == 16'hFFFE;
+        end
+        if (pulse_q[i] & low_full[i]) begin
+          count[i][31:16] <= count[i][31:16] + 16'd1;
         end
       end
     end

@@ -162,13 +162,17 @@ module region_walker
   end
 
   // WINDOW READ AND COMBINE
-  logic [255:0] tile;
+  // The code is read from both the queue head and the held window, and
+  // seg_start picks between the two codes rather than the two tiles.
+  logic [3:0]   head_code;
+  logic [3:0]   window_code;
   logic [3:0]   map_code;
   logic [3:0]   rate;
   logic         accept;
 
-  assign tile = seg_start ? win_tile : window;
-  assign map_code = tile[{cy[2:0], cx[2:0], 2'b00} +: 4];
+  assign head_code = win_tile[{cy[2:0], cx[2:0], 2'b00} +: 4];
+  assign window_code = window[{cy[2:0], cx[2:0], 2'b00} +: 4];
+  assign map_code = seg_start ? head_code : window_code;
 
   always_comb begin
     case (combine)
