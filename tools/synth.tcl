@@ -32,7 +32,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_cell_usage -flat > $out_dir/cells.rpt

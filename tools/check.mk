@@ -1,0 +1,55 @@
+# Rules that run the simulator and the equivalence checker for the project's own checks. The top-level
+# Makefile sets RTL, SYNTH_DIR and BUILD and includes this file.
+
+SIM_TOOL := poppy sim
+EQUIV_TOOL := eqcheck
+LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
+
+.PHONY: check-model equiv-synth tools-present
+
+# TOOLS ON THIS MACHINE
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "FAIL: $$tool is not installed"; exit 1; }; \
+	done
+
+# MODEL ARITHMETIC AGAINST EXACT RATIONALS
+check-model:
+	python3 scripts/check_model_fp.py --sim "$(SIM_TOOL)" $(BUILD)/model_fp
+
+# SYNTHESIZED NETLIST AGAINST THE RTL
+# The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below. Scan is held off; both clocks are listed, and glitches and
+# crossings are left to the sign-off crossing check.
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(foreach group,SIMPLE AO OA,\
+  $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+equiv-synth: $(SYNTH_DIR)/magpie_tsu.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
+	cp $(SYNTH_DIR)/magpie_tsu.v $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	gatesyn ref --top magpie_tsu $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
+	  --findings $(EQUIV_DIR)/in/findings.txt $(RTL) > $(EQUIV_DIR)/out/ref.log 2>&1 || { tail -5 $(EQUIV_DIR)/out/ref.log; exit 1; }
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'magpie_tsu'"; \
+	  echo "verilog_design2_top: 'magpie_tsu'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['gpu_clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: 4"; \
+	  echo "report_json: 'out/report.json'"; \
+	  echo "log_file: 'out/equiv.log'"; } > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > out/stdout.txt 2>&1; status=$$?; \
+	  grep -h 'Verdict' out/stdout.txt; exit $$status
+
+comma := ,
