@@ -365,6 +365,10 @@ module tsu_tb;
     logic [DESC_W-1:0] desc_held_data = '0;
     bit fill_held = 1'b0;
     logic [TADDR_W-1:0] fill_held_addr = '0;
+    bit desc_sent = 1'b0;              // a transfer since the last reset
+    logic [DESC_W-1:0] desc_sent_data = '0;
+    bit fill_sent = 1'b0;
+    logic [TADDR_W-1:0] fill_sent_addr = '0;
     bit rsp_raised = 1'b0;
     logic [TADDR_W-1:0] fill_addr = '0;
     int fill_wait = 0;
@@ -375,6 +379,8 @@ module tsu_tb;
       if (!gpu_rst_n) begin
         desc_held = 1'b0;
         fill_held = 1'b0;
+        desc_sent = 1'b0;
+        fill_sent = 1'b0;
         fill_busy[v] = 1'b0;
         rsp_raised = 1'b0;
         desc_ready[v] <= 1'b1;
@@ -387,8 +393,12 @@ module tsu_tb;
         if (desc_held && (desc_valid[v] !== 1'b1 || desc_data[v] !== desc_held_data))
           fail($sformatf("view %0d: descriptor withdrawn or changed before it was taken", v));
         desc_held = 1'b0;
+        if (desc_sent && desc_valid[v] === 1'b0 && desc_data[v] !== desc_sent_data)
+          fail($sformatf("view %0d: desc_data changed while desc_valid is 0 (in%s)", v, desc_diff(desc_data[v], desc_sent_data)));
         if (desc_valid[v] === 1'b1 && desc_ready[v]) begin
           take_descriptor(v, desc_data[v]);
+          desc_sent = 1'b1;
+          desc_sent_data = desc_data[v];
         end else if (desc_valid[v] === 1'b1) begin
           desc_held = 1'b1;
           desc_held_data = desc_data[v];
@@ -406,10 +416,14 @@ module tsu_tb;
         if (fill_held && (fill_req_valid[v] !== 1'b1 || fill_req_addr[v] !== fill_held_addr))
           fail($sformatf("view %0d: fill request withdrawn or changed before it was taken", v));
         fill_held = 1'b0;
+        if (fill_sent && fill_req_valid[v] === 1'b0 && fill_req_addr[v] !== fill_sent_addr)
+          fail($sformatf("view %0d: fill_req_addr changed from %06h to %06h while fill_req_valid is 0", v, fill_sent_addr, fill_req_addr[v]));
         if (fill_req_valid[v] === 1'b1 && fill_req_ready[v]) begin
           if (fill_busy[v])
             fail($sformatf("view %0d: second fill request while one is outstanding", v));
           take_fill(v, fill_req_addr[v]);
+          fill_sent = 1'b1;
+          fill_sent_addr = fill_req_addr[v];
           fill_busy[v] = 1'b1;
           fill_addr = fill_req_addr[v];
           fill_wait = port_rng[v].range(fill_latency_lo[v], fill_latency_hi[v]);
@@ -1031,6 +1045,8 @@ module tsu_tb;
         @(posedge gpu_clk);
     end
 
+    send_rounding_cases();
+
     // largest triangles on a map of four tiles, then one on the full map
     wait_port_idle();
     reg_write(R_MAP_SIZE, 32'h0101);
@@ -1041,6 +1057,56 @@ module tsu_tb;
     verts = stim.box_triangle(COORD_MIN, COORD_MAX, COORD_MIN, COORD_MAX, 3);
     send(stim.make_prim(stim.new_id(), 4'hF, verts, stim.off_map_triangle()));
     send_random(30, 5);
+  endtask
+
+  // EDGE ROUNDING CASES
+  // On a map of one tile, each case is a triangle whose walk changes if one of edge 0's scaled steps or one
+  // start value is off by a unit. Steps are taken exact and rounded up too far at every shift, and inexact
+  // in exactly one bit of the remainder for shifts above 12. Shift 19 is the largest that 16.8 vertices reach.
+  task automatic send_directed(int shift, int term, int low_bit, int amount);
+    vertex_t [2:0] verts;
+    bit found;
+    verts = stim.rounding_triangle(shadow_cfg(1'b0), shift, term, low_bit, amount, found);
+    if (!found)
+      fail($sformatf("no rounding case found for shift %0d, term %0d, remainder bit %0d", shift, term, low_bit));
+    send(stim.make_prim(stim.new_id(), 4'(rng.next()), verts, verts));
+    while (prim_queue.size() > 6)
+      @(posedge gpu_clk);
+  endtask
+
+  task automatic send_rounding_cases();
+    wait_port_idle();
+    reg_write(R_MAP_SIZE, 32'h0000);
+    for (int shift = 0; shift <= 19; shift++) begin
+      send_directed(shift, MOVE_SX, -1, 1);
+      send_directed(shift, MOVE_SY, -1, 1);
+      for (int low_bit = 0; low_bit < shift - 12 && shift < 19; low_bit++) begin
+        send_directed(shift, MOVE_SX, low_bit, -1);
+        send_directed(shift, MOVE_SY, low_bit, -1);
+      end
+    end
+    for (int k = 0; k < 12; k++)
+      send_directed(k % 3, MOVE_T, -1, -1);
+    wait_port_idle();
+    reg_write(R_MAP_SIZE, 32'h0F11);
+  endtask
+
+  // coefficients a1, b1, a2 and b2 of every bit length, so that each converts with its own leading one
+  task automatic send_length_cases();
+    vertex_t [2:0] verts;
+    bit found;
+    wait_port_idle();
+    reg_write(R_MAP_SIZE, 32'h0000);
+    for (int length = 1; length <= 24; length++) begin
+      verts = stim.length_triangle(shadow_cfg(1'b0), length, found);
+      if (!found)
+        fail($sformatf("no triangle found with coefficients of bit length %0d", length));
+      send(stim.make_prim(stim.new_id(), 4'(rng.next()), verts, verts));
+      while (prim_queue.size() > 6)
+        @(posedge gpu_clk);
+    end
+    wait_port_idle();
+    reg_write(R_MAP_SIZE, 32'h0F11);
   endtask
 
   // TEST: GPU RESET
@@ -1323,6 +1389,7 @@ module tsu_tb;
     ready_mode = '{1, 0};
     ready_percent = '{70, 100};
     reg_write(R_CONTROL, 32'h1);
+    send_length_cases();
     for (int k = 0; k < 700; k++) begin
       if (k == 350) begin
         wait_port_idle();

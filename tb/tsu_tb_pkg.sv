@@ -1,5 +1,6 @@
 package tsu_tb_pkg;
   import tsu_pkg::*;
+  import tsu_model_pkg::*;
 
   localparam int ENTRY = 4096;            // one coarse entry in 16.8 units
   localparam int COORD_MAX = 8388607;
@@ -51,6 +52,60 @@ package tsu_tb_pkg;
     if (value < longint'(COORD_MIN))
       return COORD_MIN;
     return int'(value);
+  endfunction
+
+  // WALK ACCEPT MAPS
+  // The walker's reject test on a model walk job, and the same job with one scaled term moved by a unit.
+  localparam int MOVE_SX = 0;
+  localparam int MOVE_SY = 1;
+  localparam int MOVE_T = 2;
+
+  function automatic bit entry_accepted(edge_setup_t setup, longint cx, longint cy);
+    longint acc;
+    for (int k = 0; k < 3; k++) begin
+      acc = setup.t[k] + (cx - setup.cx_lo) * setup.sx[k] + (cy - setup.cy_lo) * setup.sy[k];
+      if (acc < 0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int accepted_entries(edge_setup_t setup);
+    int count;
+    count = 0;
+    if (setup.drop || setup.empty)
+      return 0;
+    for (longint cy = setup.cy_lo; cy <= setup.cy_hi; cy++)
+      for (longint cx = setup.cx_lo; cx <= setup.cx_hi; cx++)
+        count += int'(entry_accepted(setup, cx, cy));
+    return count;
+  endfunction
+
+  function automatic edge_setup_t moved_term(edge_setup_t setup, int term, int edge_index, int amount);
+    edge_setup_t moved;
+    moved = setup;
+    case (term)
+      MOVE_SX: moved.sx[edge_index] += longint'(amount);
+      MOVE_SY: moved.sy[edge_index] += longint'(amount);
+      default: moved.t[edge_index] += longint'(amount);
+    endcase
+    return moved;
+  endfunction
+
+  function automatic bit walk_differs(edge_setup_t setup, edge_setup_t other);
+    if (setup.drop || setup.empty)
+      return 1'b0;
+    for (longint cy = setup.cy_lo; cy <= setup.cy_hi; cy++)
+      for (longint cx = setup.cx_lo; cx <= setup.cx_hi; cx++)
+        if (entry_accepted(setup, cx, cy) != entry_accepted(other, cx, cy))
+          return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int magnitude_length(logic [25:0] value);
+    longint wide;
+    wide = longint'($signed(value));
+    return bit_length(abs_long(wide));
   endfunction
 
   // STIMULUS
@@ -375,6 +430,211 @@ package tsu_tb_pkg;
           pick[2*k] = rng.range(-ENTRY, 4 * ENTRY);
         verts[k].x = 24'(pick[2*k]);
         verts[k].y = 24'(pick[2*k+1]);
+      end
+      return verts;
+    endfunction
+
+    // EDGE ROUNDING CASES
+    // The walker's reject outcome depends on the last unit of one scaled term. Edge 0 has coefficients near
+    // a multiple of 2^(shift - 12), so its steps are a few units and often land on the boundary, and vertex 0
+    // or edge 0's other coefficient sets the shift. Candidates are tried on the model until the walk changes
+    // when the chosen term moves by one unit.
+    function vertex_t [2:0] rounding_triangle(cfg_t cfg, int shift, int term, int low_bit, int amount, output bit found);
+      vertex_t [2:0] verts;
+      view_item_t item;
+      edge_setup_t setup;
+      longint grain;
+      longint a0;
+      longint b0;
+      longint x1;
+      longint y1;
+      longint x0;
+      longint y0;
+      longint reach;
+      int window;
+      int map_entries;
+      found = 1'b0;
+      grain = (shift > 12) ? (longint'(1) << (shift - 12)) : 1;
+      map_entries = 8 * (int'(cfg.width_m1) + 1);
+      window = (shift > 12) ? 4 << (shift - 12) : 6;
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+
+        // edge 0 from the step's low bits
+        a0 = grain * longint'(rng.range(1, 3)) * (rng.chance(50) ? -1 : 1);
+        b0 = grain * longint'(rng.range(1, 3)) * (rng.chance(50) ? -1 : 1);
+        if (shift <= 12 && rng.chance(50)) begin
+          a0 = longint'(rng.range(-3, 3));
+          b0 = longint'(rng.range(-3, 3));
+        end
+        // For a step rounded up too far, edge 0 is the long edge and the other coefficient sets the shift.
+        if (amount > 0 && term != MOVE_T) begin
+          reach = (shift == 0) ? longint'(rng.range(8, 31)) : longint'(rng.range(1 << (shift + 4), (1 << (shift + 5)) - 1));
+          if (term == MOVE_SX)
+            b0 = rng.chance(50) ? reach : -reach;
+          else
+            a0 = rng.chance(50) ? reach : -reach;
+        end
+        if (low_bit >= 0) begin
+          if (term == MOVE_SX)
+            a0 = a0 + (longint'(1) << low_bit);
+          else
+            b0 = b0 + (longint'(1) << low_bit);
+        end
+        if (a0 == 0 && b0 == 0)
+          continue;
+
+        // vertex 1 next to an entry corner inside the map, vertex 2 along edge 0
+        x1 = longint'(ENTRY) * longint'(rng.range(1, map_entries - 2)) + longint'(rng.range(-window, window));
+        y1 = longint'(ENTRY) * longint'(rng.range(1, map_entries - 2)) + longint'(rng.range(-window, window));
+
+        // vertex 0 off to one side, at a distance that gives the shift
+        reach = (shift == 0) ? longint'(rng.range(4, 31)) : longint'(rng.range(1 << (shift + 4), (1 << (shift + 5)) - 1));
+        if (amount > 0 && term != MOVE_T)
+          reach = reach / 2 + 1;
+        x0 = x1 + (rng.chance(50) ? reach : -reach);
+        y0 = y1 + longint'(rng.range(-int'(reach), int'(reach)));
+        if (rng.chance(50)) begin
+          longint swap;
+          swap = x0 - x1;
+          x0 = x1 + (y0 - y1);
+          y0 = y1 + swap;
+        end
+        if (x0 > longint'(COORD_MAX) || x0 < longint'(COORD_MIN) || y0 > longint'(COORD_MAX) || y0 < longint'(COORD_MIN))
+          continue;
+        verts[0] = vertex(int'(x0), int'(y0), fp_random(118, 126, 1'b0), fp_random(120, 130, 1'b0));
+        verts[1] = vertex(int'(x1), int'(y1), fp_random(118, 126, 1'b0), fp_random(120, 130, 1'b0));
+        verts[2] = vertex(int'(x1 + b0), int'(y1 - a0), fp_random(118, 126, 1'b0), fp_random(120, 130, 1'b0));
+
+        // a positive area, where the edge 0 steps are rounded up
+        item = '0;
+        item.vtx = verts;
+        setup = edge_setup(item, cfg);
+        if (setup.drop || setup.shift != shift)
+          continue;
+        if ($signed(setup.fields.area2) < 0) begin
+          vertex_t swap;
+          swap = verts[1];
+          verts[1] = verts[2];
+          verts[2] = swap;
+          item.vtx = verts;
+          setup = edge_setup(item, cfg);
+        end
+        if (amount > 0 && term != MOVE_T)
+          tune_edge(verts, setup, cfg, term);
+        if (term != MOVE_T && walk_differs(setup, moved_term(setup, term, 0, amount))) begin
+          found = 1'b1;
+          return verts;
+        end
+        if (term == MOVE_T) begin
+          for (int k = 0; k < 3; k++) begin
+            if (walk_differs(setup, moved_term(setup, term, k, amount))) begin
+              found = 1'b1;
+              return verts;
+            end
+          end
+        end
+      end
+      return verts;
+    endfunction
+
+    // Edges 1 and 2 stay put while vertices 1 and 2 slide along the step's axis, which moves edge 0's test
+    // values by fractions of a unit, until the nearest rejected entry sits at -1.
+    function void tune_edge(ref vertex_t [2:0] verts, ref edge_setup_t setup, input cfg_t cfg, input int term);
+      view_item_t item;
+      longint best;
+      longint acc [3];
+      longint slope;
+      longint move;
+      bit seen;
+      for (int pass = 0; pass < 6; pass++) begin
+        seen = 1'b0;
+        best = 0;
+        for (longint cy = setup.cy_lo; cy <= setup.cy_hi; cy++) begin
+          for (longint cx = setup.cx_lo; cx <= setup.cx_hi; cx++) begin
+            if ((term == MOVE_SX ? cx - setup.cx_lo : cy - setup.cy_lo) == 0)
+              continue;
+            for (int k = 0; k < 3; k++)
+              acc[k] = setup.t[k] + (cx - setup.cx_lo) * setup.sx[k] + (cy - setup.cy_lo) * setup.sy[k];
+            if (acc[0] < 0 && acc[1] >= 0 && acc[2] >= 0 && (!seen || acc[0] > best)) begin
+              best = acc[0];
+              seen = 1'b1;
+            end
+          end
+        end
+        if (!seen || best == -1)
+          return;
+        slope = (term == MOVE_SX) ? longint'($signed(setup.fields.a0)) : longint'($signed(setup.fields.b0));
+        if ($signed(setup.fields.area2) < 0)
+          slope = -slope;
+        if (slope == 0)
+          return;
+        move = ((best + 1) * (longint'(1) << setup.shift)) / slope;
+        if (move == 0)
+          move = (slope > 0) == (best + 1 > 0) ? 1 : -1;
+        for (int k = 1; k < 3; k++) begin
+          if (term == MOVE_SX)
+            verts[k].x = 24'(clamp_coord(longint'($signed(verts[k].x)) + move));
+          else
+            verts[k].y = 24'(clamp_coord(longint'($signed(verts[k].y)) + move));
+        end
+        item = '0;
+        item.vtx = verts;
+        setup = edge_setup(item, cfg);
+        if (setup.drop || $signed(setup.fields.area2) < 0)
+          return;
+      end
+    endfunction
+
+    // a1, b1, a2 and b2 all of the given bit length, with a point of the map inside the triangle
+    function vertex_t [2:0] length_triangle(cfg_t cfg, int length, output bit found);
+      vertex_t [2:0] verts;
+      view_item_t item;
+      edge_setup_t setup;
+      longint d [4];
+      longint px;
+      longint py;
+      longint x0;
+      longint y0;
+      int u;
+      int w;
+      int map_units;
+      found = 1'b0;
+      map_units = ENTRY * 8 * (int'(cfg.width_m1) + 1);
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        for (int k = 0; k < 4; k++) begin
+          d[k] = (length == 1) ? 1 : longint'(rng.range(1 << (length - 1), (1 << length) - 1));
+          if (length < 24 && rng.chance(50))
+            d[k] = -d[k];
+        end
+        if (length == 24 && rng.chance(50)) begin
+          d[0] = -d[0];
+          d[2] = -d[2];
+        end
+        if (length == 24 && rng.chance(50)) begin
+          d[1] = -d[1];
+          d[3] = -d[3];
+        end
+
+        // vertex 0 from a point of the map at weights u and w of the two edges
+        px = longint'(rng.range(0, map_units - 1));
+        py = longint'(rng.range(0, map_units - 1));
+        u = rng.range(0, 100);
+        w = rng.range(0, 100 - u);
+        x0 = px - (longint'(u) * d[0] + longint'(w) * d[2]) / 100;
+        y0 = py - (longint'(u) * d[1] + longint'(w) * d[3]) / 100;
+        verts[0] = vertex(clamp_coord(x0), clamp_coord(y0), fp_random(118, 126, 1'b1), fp_random(120, 130, 1'b0));
+        verts[1] = vertex(clamp_coord(x0 + d[0]), clamp_coord(y0 + d[1]), fp_random(118, 126, 1'b1), fp_random(120, 130, 1'b0));
+        verts[2] = vertex(clamp_coord(x0 + d[2]), clamp_coord(y0 + d[3]), fp_random(118, 126, 1'b1), fp_random(120, 130, 1'b0));
+        item = '0;
+        item.vtx = verts;
+        setup = edge_setup(item, cfg);
+        if (setup.drop || accepted_entries(setup) == 0)
+          continue;
+        if (magnitude_length(setup.fields.a1) != length || magnitude_length(setup.fields.b1) != length ||
+            magnitude_length(setup.fields.a2) != length || magnitude_length(setup.fields.b2) != length)
+          continue;
+        found = 1'b1;
+        return verts;
       end
       return verts;
     endfunction
