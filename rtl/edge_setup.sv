@@ -177,10 +177,10 @@ module edge_setup
 
   // SEQUENCE
   // Phase 0 forms the area products, phase 1 those of edge 1 and phase 2
-  // those of edge 2, each reduced to carry-save form over two cycles. Phases
-  // 3 and 4 add the edge sums, and phase 5 scales them. The item stays in
-  // phase 5 until both of its jobs have left. The phase is one-hot and all
-  // zero while no item is held.
+  // those of edge 2, each reduced to carry-save form over two cycles. Phase
+  // 3 gathers every edge sum in carry-save form, phase 4 adds them and
+  // phase 5 scales them. The item stays in phase 5 until both of its jobs
+  // have left. The phase is one-hot and all zero while no item is held.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= '0;
@@ -244,8 +244,8 @@ module edge_setup
   // cx*a2 + cy*b2 (edge 2). The second factors arrive as radix-4 Booth
   // digits, each held twice to halve its fanout. Each unit reduces its rows
   // to four in the cycle of its phase, and the next cycle merges both units
-  // to one carry-save pair. All sums are taken modulo 2^51, which holds
-  // every edge function with its terms.
+  // and one extra row to one carry-save pair. All sums are taken modulo
+  // 2^51, which holds every edge function with its terms.
   typedef struct packed {
     logic neg;
     logic one;
@@ -265,6 +265,7 @@ module edge_setup
   booth_code_t        v_y2 [2];
   logic [3:0][50:0]   u_rows;                           // reduced rows of each unit
   logic [3:0][50:0]   v_rows;
+  logic [50:0]        extra_row;                        // corner terms of edge 2 in phase 3, else zero
   logic [1:0][50:0]   saved;                            // merged sum and carry
 
   function automatic booth_code_t booth(logic [13:0] value);
@@ -359,14 +360,16 @@ module edge_setup
     return {level[3], level[2], level[1], level[0]};
   endfunction
 
-  function automatic logic [1:0][50:0] merge_units(logic [3:0][50:0] high, logic [3:0][50:0] low);
+  // Nine rows still take four levels.
+  function automatic logic [1:0][50:0] merge_units(logic [3:0][50:0] high, logic [3:0][50:0] low, logic [50:0] extra);
     rows_t level;
     level = '0;
     for (int r = 0; r < 4; r++) begin
       level[r] = high[r] << 13;
       level[4+r] = low[r];
     end
-    level = compress_level(level, 8);
+    level[8] = extra;
+    level = compress_level(level, 9);
     level = compress_level(level, 6);
     level = compress_level(level, 4);
     level = compress_level(level, 3);
@@ -412,7 +415,7 @@ module edge_setup
   always_ff @(posedge clk) begin
     u_rows <= reduce_unit(unit_rows(u_x1, u_y1[0], u_y1[1], u_x2, u_y2[0], u_y2[1]));
     v_rows <= reduce_unit(unit_rows(v_x1, v_y1[0], v_y1[1], v_x2, v_y2[0], v_y2[1]));
-    saved <= merge_units(u_rows, v_rows);
+    saved <= merge_units(u_rows, v_rows, extra_row);
   end
 
   // AREA AND ORIENTATION
@@ -439,11 +442,17 @@ module edge_setup
 
   // EDGE SUMS
   // The sums hold the corner terms of the oriented test but not the
-  // rounding, which is applied after the shift. Edge 0 follows from
-  // E0 = area2 - E1 - E2, and its corner terms are added ahead in phase 3.
+  // rounding, which is applied after the shift. Phase 3 brings every sum to
+  // carry-save form and phase 4 adds the pairs. Edge 1 adds its corner terms
+  // to its merged pair. Edge 2 takes them as the extra row of its merge.
+  // Edge 0 follows from E0 = area2 - E1 - E2 in a tree of its own, fed with
+  // the rows of edge 2 straight from the units. Each product enters it
+  // inverted, and a row holds the increments that complete the negations.
   logic signed [50:0] sum [3];
-  logic [50:0]        partial0;                         // area2 - E1
-  logic signed [25:0] corner0;                          // corner terms of edge 0, in units of 2^12
+  logic signed [25:0] corner2_up;                       // corner terms of edge 2 in phase 3, else zero
+  logic signed [25:0] corner2_down;
+  logic [1:0][50:0]   edge0_pair;
+  logic [1:0][50:0]   edge1_pair;
 
   function automatic logic signed [25:0] corner_terms(logic signed [24:0] alpha, logic signed [24:0] beta,
                                                       logic down);
@@ -462,15 +471,64 @@ module edge_setup
     return (value[24] == down) ? (51'(value) << 12) : 51'd0;
   endfunction
 
+  function automatic logic [1:0][50:0] edge0_rows(logic [50:0] area, logic [50:0] own_a, logic [50:0] own_b,
+                                                  logic [1:0][50:0] first, logic [3:0][50:0] high,
+                                                  logic [3:0][50:0] low);
+    rows_t level;
+    level = '0;
+    for (int r = 0; r < 4; r++) begin
+      level[r] = ~(high[r] << 13);
+      level[4+r] = ~low[r];
+    end
+    level[8] = area;
+    level[9] = own_a | 51'd10;                          // 8 + 2 increments, below the corner term
+    level[10] = own_b;
+    level[11] = ~first[0];
+    level[12] = ~first[1];
+    level = compress_level(level, 13);
+    level = compress_level(level, 9);
+    level = compress_level(level, 6);
+    level = compress_level(level, 4);
+    level = compress_level(level, 3);
+    return {level[1], level[0]};
+  endfunction
+
+  function automatic logic [1:0][50:0] edge1_rows(logic [1:0][50:0] products, logic [50:0] own_a, logic [50:0] own_b);
+    rows_t level;
+    level = '0;
+    level[0] = products[0];
+    level[1] = products[1];
+    level[2] = own_a;
+    level[3] = own_b;
+    level = compress_level(level, 4);
+    level = compress_level(level, 3);
+    return {level[1], level[0]};
+  endfunction
+
+  // Both orientations are summed ahead, so that only a select remains in
+  // front of the merge.
+  always_ff @(posedge clk) begin
+    if (phase_copy[2]) begin
+      corner2_up <= corner_terms(coef_a[2], coef_b[2], 1'b0);
+      corner2_down <= corner_terms(coef_a[2], coef_b[2], 1'b1);
+    end else begin
+      corner2_up <= '0;
+      corner2_down <= '0;
+    end
+  end
+
+  assign extra_row = negative_sum ? (51'(corner2_down) << 12) : (51'(corner2_up) << 12);
+
   always_ff @(posedge clk) begin
     if (phase_copy[3]) begin
-      sum[1] <= saved[0] + saved[1] + corner_row(coef_a[1], negative_sum) + corner_row(coef_b[1], negative_sum);
-      partial0 <= area2 - saved[0] - saved[1];
-      corner0 <= corner_terms(coef_a[0], coef_b[0], negative_sum);
+      edge0_pair <= edge0_rows(area2, corner_row(coef_a[0], negative_sum), corner_row(coef_b[0], negative_sum),
+                               saved, u_rows, v_rows);
+      edge1_pair <= edge1_rows(saved, corner_row(coef_a[1], negative_sum), corner_row(coef_b[1], negative_sum));
     end
     if (phase_copy[4]) begin
-      sum[2] <= saved[0] + saved[1] + corner_row(coef_a[2], negative_sum) + corner_row(coef_b[2], negative_sum);
-      sum[0] <= partial0 - saved[0] - saved[1] + (51'(corner0) << 12);
+      sum[0] <= edge0_pair[0] + edge0_pair[1];
+      sum[1] <= edge1_pair[0] + edge1_pair[1];
+      sum[2] <= saved[0] + saved[1];
     end
   end
 
