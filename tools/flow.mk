@@ -27,7 +27,13 @@ $(SYNTH_DIR)/magpie_tsu.v: $(SYNTH_DIR)/synth.sum
 
 # LAYOUT STAGES
 LAYOUT_COMMON := flow/settings.tcl flow/libraries.tcl $(FUNC_SDC)
-LAYOUT_RUN = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/magpie_tsu.v $(LAYOUT_TOOL) -exit
+# Each stage's wall time in seconds goes beside its log.
+LAYOUT_RUN = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/magpie_tsu.v CTS_ARGS='$(CTS_ARGS)' \
+  /usr/bin/time -f %e -o $(basename $@).time $(LAYOUT_TOOL) -exit
+
+# The layout tool's tree builder spends skew on timing unless it is bounded. The bound leaves room under the
+# sign-off limit on port registers (5% of 851 ps) for the SRAMs and the routes.
+CTS_ARGS := -max_skew 35
 
 $(LAYOUT_DIR)/floorplan.sum: $(SYNTH_DIR)/magpie_tsu.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl \
     flow/pins.tcl flow/power.tcl flow/scan_swap.tcl FORCE
@@ -55,6 +61,36 @@ $(LAYOUT_DIR)/place.sum: $(LAYOUT_DIR)/repair.odb $(LAYOUT_COMMON) flow/detail_p
 $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.sum
 	$(LAYOUT_RUN) flow/detail_place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
 	@head -3 $(LAYOUT_DIR)/reports/place_timing.rpt
+
+$(LAYOUT_DIR)/cts.sum: $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON) flow/report.tcl flow/cts.tcl tools/flow.mk FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sum
+	$(LAYOUT_RUN) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/cts.rpt
+
+$(LAYOUT_DIR)/global_route.sum: $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON) flow/report.tcl flow/global_route.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/global_route.sum
+	$(LAYOUT_RUN) flow/global_route.tcl > $(LAYOUT_DIR)/global_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/global_route.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/global_route.rpt
+
+$(LAYOUT_DIR)/detail_route.sum: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_COMMON) flow/report.tcl flow/detail_route.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/detail_route.sum
+	$(LAYOUT_RUN) flow/detail_route.tcl > $(LAYOUT_DIR)/detail_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/detail_route.log; exit 1; }
+
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_COMMON) flow/report.tcl flow/finish.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sum
+	$(LAYOUT_RUN) flow/finish.tcl > $(LAYOUT_DIR)/final.log 2>&1 || { tail -20 $(LAYOUT_DIR)/final.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/final.rpt
+
+# The finish stage writes the DEF, netlist and parasitics under the design's name.
+$(LAYOUT_DIR)/magpie_tsu.def $(LAYOUT_DIR)/magpie_tsu.v $(LAYOUT_DIR)/magpie_tsu.spef: $(LAYOUT_DIR)/final.odb ;
 
 # Each DEF is written beside its database.
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
