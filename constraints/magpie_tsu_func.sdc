@@ -87,3 +87,15 @@ set_max_delay -ignore_clock_latency 851 -from [get_clocks cfg_clk] -to $gpu_capt
 set_false_path -hold -from [get_clocks cfg_clk] -to $gpu_captures
 set_max_delay -ignore_clock_latency 851 -from [get_clocks gpu_clk] -to $cfg_captures
 set_false_path -hold -from [get_clocks gpu_clk] -to $cfg_captures
+
+# SCAN LOCKUP LATCHES
+# A lockup latch hands a chain from one clock to the other, so its output
+# reaches a scan input of the unrelated clock. Those scan inputs are not
+# selected while scan_en is 0, and the hop crosses unrelated clocks, so one
+# gpu_clk period bounds it and hold is not checked. The latches come with
+# the chains after global placement, and earlier stages find none.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set_max_delay -ignore_clock_latency 851 -through $lockup_outputs
+  set_false_path -hold -through $lockup_outputs
+}

@@ -30,10 +30,20 @@ set notch_x [snap [expr {$die_width - $notch_width}] $site_width]
 set notch_y [snap [expr {$die_height - $notch_height}] $row_height]
 set notch [list $notch_x $notch_y $die_width $die_height]
 create_blockage -region $notch
+# The descriptor pins end on the notch floor (M5, M7) and wall (M4, M6). On those layers the obstruction
+# stands back from that edge by more than the end-of-line spacing, and the layers across keep it at the edge,
+# so that no wire of ours can run along the strip left free.
+set notch_clearance 0.1
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    create_obstruction -region $notch -layer [$layer getName]
+  if {[$layer getType] ne "ROUTING"} continue
+  set name [$layer getName]
+  set region $notch
+  if {$name in {M5 M7}} {
+    set region [list $notch_x [expr {$notch_y + $notch_clearance}] $die_width $die_height]
+  } elseif {$name in {M4 M6}} {
+    set region [list [expr {$notch_x + $notch_clearance}] $notch_y $die_width $die_height]
   }
+  create_obstruction -region $region -layer $name
 }
 
 source flow/macros.tcl

@@ -6,16 +6,25 @@ foreach vt {L R SL} {
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeram7_64x28.lef
 
-# SLOW CORNER
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  foreach group {SIMPLE AO OA} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+# CORNERS
+# Stages up to placement time the slow corner alone. From the clock tree on, a stage sets corners to
+# {slow fast} before sourcing this file, so that repair sees setup at SS and hold at FF in one session.
+if {![info exists corners]} { set corners slow }
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty {*}$scope $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      read_liberty {*}$scope $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
   }
+  # The SRAMs have one typical view, which serves both corners.
+  read_liberty {*}$scope $lib_dir/fakeram_256x64.lib
+  read_liberty {*}$scope $lib_dir/fakeram7_64x28.lib
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_64x28.lib
 
 # Flops stay LVT, as synthesis chose them, and every flop keeps a scan twin.
 set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*}

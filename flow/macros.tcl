@@ -36,11 +36,16 @@ set channel_mouths {}
 proc put_macro {pattern x y orient width height} {
   global block macro_halo pin_side_keepout macro_keepouts site_width row_height
   set inst [find_macro $block $pattern]
-  # Down onto the site and row grid, so that no macro passes the core's edge.
+  # Down onto the site and row grid, so that no macro passes the core's edge. The placer then moves it by
+  # less than a track pitch so that its pins lie on tracks, which the router needs to reach them, and the
+  # keep-out follows the place it took.
   set x [expr {floor($x / $site_width + 1e-6) * $site_width}]
   set y [expr {floor($y / $row_height + 1e-6) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set x [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}]
+  set y [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]
   lappend macro_keepouts [keepout_of $x $y $width $height $orient $macro_halo $pin_side_keepout]
   return [list $x $y]
 }

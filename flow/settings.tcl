@@ -7,8 +7,8 @@ set threads 8
 # FLOORPLAN
 # The die is the bounding box of the L at 1.3:1, and the notch is its upper right corner. The size is set
 # from a placement so that cells and macros fill 62% of the L, which is 0.82 of the box.
-set die_width 267.3
-set die_height 205.6
+set die_width 238.2
+set die_height 183.2
 set notch_width [expr {0.4 * $die_width}]
 set notch_height [expr {0.45 * $die_height}]
 set core_margin 1.08
@@ -26,3 +26,25 @@ set ground_net VSS
 # PLACEMENT
 set place_density 0.70
 set signal_layers M2-M7
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# TIMING REPAIR
+# The hold margin covers what separates the placement and global-route estimates from the routed extraction
+# at FF: about 6 ps between a multi-corner estimate and per-corner extraction, and 4 ps for the detours of
+# detailed routing.
+set hold_margin 10
+
+# ROUTING
+set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
+
+# FILL
+# Each flavour has its own fillers, so that a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set tap_cell TAPCELL_ASAP7_75t_L

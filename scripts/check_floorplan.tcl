@@ -52,6 +52,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    # Fill of a routed design takes no part in utilization.
   } else {
     set cell_area [expr {$cell_area + $area}]
   }

@@ -47,10 +47,11 @@ proc clock_root {iterm} {
 }
 set clock_roots {}
 
-# The scan or lockup input that a net feeds, searched through repair buffers.
+# The scan or lockup input that a net feeds, searched through repair buffers and inverters.
 proc next_stage {net} {
   set queue [list $net]
   set seen {}
+  set ports {}
   while {[llength $queue] && [dict size $seen] < 256} {
     set queue [lassign $queue net]
     if {[dict exists $seen [$net getName]]} continue
@@ -65,15 +66,21 @@ proc next_stage {net} {
           if {[[$load getMTerm] getName] eq "D"} { return [list pin $load] }
         }
       }
-      if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+      # Repair leaves buffers, delay cells and inverter pairs on the chains.
+      if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} { lappend queue $output }
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} { return [list port $bterm] }
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports $bterm }
     }
   }
+  # A chain's last flop also feeds functional outputs through inverters: its scan output wins.
+  foreach bterm $ports {
+    if {[string match scan_out* [$bterm getName]]} { return [list port $bterm] }
+  }
+  if {[llength $ports]} { return [list port [lindex $ports 0]] }
   return ""
 }
 

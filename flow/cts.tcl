@@ -1,0 +1,121 @@
+source flow/settings.tcl
+set corners {slow fast}
+source flow/libraries.tcl
+source flow/report.tcl
+read_db $build_dir/place.odb
+read_sdc constraints/magpie_tsu_func.sdc
+source $platform_dir/setRC.tcl
+set_thread_count $threads
+set_routing_layers -signal $signal_layers
+
+# CLOCK WIRES
+# The platform prices clock wires at 51 ohm/um, about the lowest layers. The tree is routed on the middle
+# layers, so it is estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM CLOCK PINS
+# The SRAMs come off the clock before the tree is built. Left on, they get a macro tree of their own that
+# clocks them well ahead of their registers, which costs hold buffers on every bank input.
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  lappend sram_pins $pin
+  $pin disconnect
+}
+
+# CLOCK TREES
+# The limit on skew comes from the layout tool's settings, since it is no option of OpenROAD's tree builder.
+set tree_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
+
+# Leaf nets of a clock port: nets that drive register clock pins through buffers and an even number of
+# inverters from the port, with no clock gate on the way.
+proc ungated_leaves {block port} {
+  set leaves {}
+  set queue [list [list [[$block findBTerm $port] getNet] 0]]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[regexp {^(BUF|INV)} $name]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inverted ^ [string match INV* $name]}]]
+        }
+      } elseif {[regexp {^SDF} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers && !$inverted} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# A clock port that still drives registers directly gets a buffer: the tree builder leaves a clock of a
+# few registers without a tree.
+foreach port {gpu_clk cfg_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set direct {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend direct [get_pins [[$iterm getInst] getName]/CLK]
+    }
+  }
+  if {[llength $direct]} {
+    puts "clock port $port drives [llength $direct] clock pins directly: buffered"
+    insert_buffer -buffer_cell [lindex $clock_buffers end] -load_pins $direct -buffer_name ${port}_root
+  }
+}
+
+# The SRAM clock pins hang on the nearest leaf net of the gpu_clk register tree.
+set leaves [ungated_leaves $block gpu_clk]
+if {![llength $leaves]} { error "gpu_clk has no ungated leaf net for the SRAMs" }
+foreach pin $sram_pins {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $pin connect $best
+  puts [format "SRAM [[$pin getInst] getName] clocked from [$best getName], %.1f um from its driver" \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# PORT BUDGETS FROM THE TREE
+# The port delays count from the mean clock arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc constraints/magpie_tsu_func.sdc
+estimate_parasitics -placement
+report_stage cts_built
+
+# POST-TREE REPAIR
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+
+write_db $build_dir/cts.odb
+write_def $build_dir/cts.def

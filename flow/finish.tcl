@@ -1,0 +1,44 @@
+source flow/settings.tcl
+set corners {slow fast}
+source flow/libraries.tcl
+source flow/report.tcl
+read_db $build_dir/detail_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/magpie_tsu_func.sdc
+source $platform_dir/setRC.tcl
+set_thread_count $threads
+
+# FILL
+# Plain fillers in every gap of the rows; decap cells placed after routing could break spacing to the wires.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build_dir/final.odb
+write_def $build_dir/magpie_tsu.def
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/magpie_tsu.v
+
+# ROUTED TIMING
+# One extraction serves both corners, as the kit has one set of rules.
+set report_dir $build_dir/reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/magpie_tsu.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/magpie_tsu.spef
+}
+
+# ROUTER FIGURES
+# Counted from the reports of the routing stages, so that the final summary holds them all.
+proc count_lines {path pattern} {
+  if {![file exists $path]} { return "no report" }
+  set count 0
+  foreach line [split [read [open $path]] "\n"] {
+    if {[string match $pattern $line]} { incr count }
+  }
+  return $count
+}
+report_stage final [list \
+  "global route: [count_lines $report_dir/congestion_timing.rpt {violation type:*}] gcell edges over the adjusted capacity" \
+  "detailed route: [count_lines $report_dir/route_drc.rpt {violation type:*}] violations" \
+  "antennas: [count_lines $report_dir/antenna.rpt {*violat*}] report lines on violations"]

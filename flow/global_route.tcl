@@ -1,0 +1,42 @@
+source flow/settings.tcl
+set corners {slow fast}
+source flow/libraries.tcl
+source flow/report.tcl
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/magpie_tsu_func.sdc
+source $platform_dir/setRC.tcl
+set_thread_count $threads
+set_routing_layers -signal $signal_layers
+
+# LAYER ADJUSTMENTS
+# Set here only, so that placement saw the full capacity. M2 loses most to pin access and the rails.
+foreach {layer share} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+# GLOBAL ROUTE
+set report_dir $build_dir/reports
+file mkdir $report_dir
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_routed
+
+# REPAIR AT GLOBAL ROUTE
+# The routes that repair changes are routed again after legalisation.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
+check_placement
+
+estimate_parasitics -global_routing
+report_stage global_route
+
+write_db $build_dir/global_route.odb

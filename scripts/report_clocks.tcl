@@ -1,0 +1,117 @@
+# Clock trees of a layout after the tree is built, read from its DEF: insertion delay and skew of each clock at
+# SS, TT and FF, the spread of the port registers' arrivals about the mean against the sign-off limit (5% of
+# the period or 30 ps, whichever is more), and the worst clock pin slew against the 60 ps allowed at TT.
+# Parasitics come from SPEF where given, else from the placement.
+set platform_dir /opt/orfs/flow/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+read_lef $platform_dir/lef/fakeram7_64x28.lef
+set corners {slow typical fast}
+define_corners {*}$corners
+foreach corner $corners process {SS TT FF} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
+  }
+  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+  read_liberty -corner $corner $lib_dir/fakeram7_64x28.lib
+}
+read_def $::env(CHECK_DEF)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  foreach corner $corners { read_spef -corner $corner $::env(SPEF) }
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+set slew_limit 60.0
+set ps 1e12
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+# Registers that a port path starts or ends at.
+set port_registers {}
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+               [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  set name [get_full_name $pin]
+  if {[string first / $name] < 0} continue
+  dict set port_registers [file dirname $name] 1
+}
+
+# INSERTION DELAY AND SKEW
+puts [format "%-8s %-8s %6s %9s %9s %9s %9s %10s %9s %7s" clock corner sinks "min ps" "mean ps" "max ps" "skew ps" "port regs" "spread ps" "limit"]
+foreach clock {gpu_clk cfg_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $pins]} {
+    fail "$clock has no propagated arrivals at its registers"
+    continue
+  }
+  set period [get_property [get_clocks $clock] period]
+  set limit [expr {max(0.05 * $period, 30.0)}]
+  foreach corner $corners {
+    set times {}
+    set spread 0.0
+    set worst ""
+    set counted 0
+    set mean [expr {[dict get $means $corner] * $ps}]
+    dict for {pin arrivals} $pins {
+      if {![dict exists $arrivals $corner]} continue
+      set time [expr {[dict get $arrivals $corner] * $ps}]
+      lappend times $time
+      set owner [file dirname [get_full_name $pin]]
+      if {[dict exists $port_registers $owner]} {
+        incr counted
+        if {abs($time - $mean) > $spread} {
+          set spread [expr {abs($time - $mean)}]
+          set worst [get_full_name $pin]
+        }
+      }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts [format "%-8s %-8s %6d %9.1f %9.1f %9.1f %9.1f %10d %9.1f %7.1f" $clock $corner [llength $times] \
+      $low $mean $high [expr {$high - $low}] $counted $spread $limit]
+    if {$spread > $limit} { fail "$clock at $corner: port register $worst is [format %.1f $spread] ps from the mean" }
+  }
+}
+
+# PATH SKEW
+foreach corner $corners {
+  report_clock_skew -setup -corner $corner -digits 1
+}
+
+# CLOCK PIN SLEW
+# The worst slew over the corners is the one at SS, which bounds the TT slew that the limit is for.
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$slew > $slew_limit} { incr over }
+}
+puts [format "CHECK clock pin slew, worst corner: %.1f ps at %s, %d pins over %.0f ps" $worst_slew $worst_pin $over $slew_limit]
+if {$over} { fail "$over register clock pins over $slew_limit ps at the worst corner; judge them at TT" }
+
+if {$failures} {
+  puts "FAIL clocks: $failures findings"
+  exit 1
+}
+puts "PASS clocks"
