@@ -21,6 +21,29 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low. In shift
+# every gate must pass the clock, so all of them take scan_en, and the tie
+# cells left driving nothing go.
+set regated 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test [$inst findITerm SE]
+  set tied [$test getNet]
+  if {$tied eq $scan_enable} continue
+  $test disconnect
+  $test connect $scan_enable
+  incr regated
+  if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+    set driver [lindex [$tied getITerms] 0]
+    if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $tied
+    }
+  }
+}
+puts "scan swap: $regated clock gates take scan_en"
+
 # The reset synchronizers' flops have an asynchronous reset and no scan twin, so each gets a scan mux on D,
 # kept from repair so that the stitching finds it.
 set muxed 0
