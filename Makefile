@@ -7,24 +7,40 @@ FUNC_SDC := constraints/magpie_tsu_func.sdc
 SHIFT_SDC := constraints/magpie_tsu_shift.sdc
 OPENROAD := openroad -exit -no_init -threads 8
 
-.PHONY: all synth floorplan place picture checks
+.PHONY: all synth floorplan place cts route gds picture picture-route checks
 all: place picture checks
 
 include tools/flow.mk
+include tools/check.mk
 
 synth: $(SYNTH_DIR)/magpie_tsu.v
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
+cts: $(LAYOUT_DIR)/cts.def
+route: $(LAYOUT_DIR)/magpie_tsu.def
+gds: $(LAYOUT_DIR)/magpie_tsu.gds
 
 # PICTURE
 picture: $(LAYOUT_DIR)/place.png
 $(LAYOUT_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ BUILD_DIR=$(LAYOUT_DIR) $(OPENROAD) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 
+# ROUTED PICTURE
+picture-route: $(LAYOUT_DIR)/route.png
+$(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/magpie_tsu.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ BUILD_DIR=$(LAYOUT_DIR) $(OPENROAD) flow/picture.tcl > $(LAYOUT_DIR)/picture_route.log 2>&1
+
+# GDS
+# The routed DEF streamed with the kit's cell layouts. The SRAMs have no layout and stay empty cells.
+PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
+$(LAYOUT_DIR)/magpie_tsu.gds: $(LAYOUT_DIR)/magpie_tsu.def flow/gds.py
+	klayout -zz -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+
 # PROJECT CHECKS
 CHECK_DIR := $(LAYOUT_DIR)/checks
 checks: check-floorplan check-scan check-vt check-walker
-.PHONY: check-floorplan check-scan check-vt check-walker report-paths
+.PHONY: check-floorplan check-scan check-vt check-walker report-paths report-clocks checks-route
 
 check-floorplan: $(LAYOUT_DIR)/place.def
 	@mkdir -p $(CHECK_DIR)
@@ -53,3 +69,49 @@ report-paths: $(LAYOUT_DIR)/place.def
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DEF=$< SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_long_paths.tcl > $(CHECK_DIR)/long_paths.txt 2>&1; \
 	  grep -A40 '^RTL PATHS' $(CHECK_DIR)/long_paths.txt
+
+# CLOCK TREES
+# After the tree, with estimated wires; the routed design's clocks are in checks-route.
+report-clocks: $(LAYOUT_DIR)/cts.def
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$< SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_clocks.tcl > $(CHECK_DIR)/clocks_cts.txt 2>&1; \
+	  sed -n '/^clock /,/^[A-Z]* clocks/p' $(CHECK_DIR)/clocks_cts.txt; grep -q '^PASS clocks' $(CHECK_DIR)/clocks_cts.txt
+
+# ROUTED CHECKS
+# The floorplan, scan and Vt checks and the clock report on the routed DEF, with the extracted wires.
+ROUTED_DEF := $(LAYOUT_DIR)/magpie_tsu.def
+checks-route: $(ROUTED_DEF)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) scripts/check_floorplan.tcl > $(CHECK_DIR)/route_floorplan.txt 2>&1; \
+	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/route_floorplan.txt
+	CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) scripts/check_scan.tcl > $(CHECK_DIR)/route_scan.txt 2>&1; \
+	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/route_scan.txt
+	python3 scripts/check_vt.py $(ROUTED_DEF) > $(CHECK_DIR)/route_vt.txt; cat $(CHECK_DIR)/route_vt.txt
+	CHECK_DEF=$(ROUTED_DEF) SPEF=$(LAYOUT_DIR)/magpie_tsu.spef SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_clocks.tcl \
+	  > $(CHECK_DIR)/route_clocks.txt 2>&1; sed -n '/^clock /,/^[A-Z]* clocks/p' $(CHECK_DIR)/route_clocks.txt
+	grep -q '^PASS floorplan' $(CHECK_DIR)/route_floorplan.txt
+	grep -q '^PASS scan' $(CHECK_DIR)/route_scan.txt
+	grep -q '^PASS vt' $(CHECK_DIR)/route_vt.txt
+	grep -q '^PASS clocks' $(CHECK_DIR)/route_clocks.txt
+include tools/dft.mk
+
+# CONTINUOUS INTEGRATION
+# The test command. The layout runs first, since it fails soonest; then the
+# sign-off command's early checks on the placed design and its function
+# checks, and the equivalence proof of the synthesized netlist. A miss that
+# signoff/pending does not list fails the run.
+SIGNOFF := signoff run signoff/magpie_tsu.toml -j 4
+.PHONY: ci ci-place ci-route ci-early ci-function
+ci: tools-present check-model ci-place ci-route ci-early ci-function equiv-synth
+
+ci-place: place checks
+	python3 scripts/ci_gate.py $(LAYOUT_DIR)/reports/place_timing.rpt --stage place
+
+ci-route: route
+	python3 scripts/ci_gate.py $(LAYOUT_DIR)/reports/final.rpt --stage route --hold --drc
+
+ci-early: $(LAYOUT_DIR)/place.def
+	$(SIGNOFF) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function

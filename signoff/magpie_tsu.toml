@@ -4,8 +4,8 @@ patience = 3.0
 
 [files]
 synth = "build/synth/magpie_tsu.v"
-def = "build/route/magpie_tsu.def"
-gds = "build/final/magpie_tsu.gds"
+def = "build/flow/magpie_tsu.def"
+gds = "build/flow/magpie_tsu.gds"
 
 # OWN MODELS OF THE SRAM MACROS
 [[macro]]
