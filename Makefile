@@ -102,7 +102,7 @@ include tools/dft.mk
 # signoff/pending does not list fails the run.
 SIGNOFF := signoff run signoff/magpie_tsu.toml -j 4
 .PHONY: ci ci-place ci-route ci-early ci-function
-ci: tools-present check-model ci-place ci-route ci-early ci-function equiv-synth
+ci: tools-present check-model ci-place scan-sim xcheck ci-route ci-early ci-function equiv-synth
 
 ci-place: place checks
 	python3 scripts/ci_gate.py $(LAYOUT_DIR)/reports/place_timing.rpt --stage place

@@ -7,8 +7,8 @@ set threads 8
 # FLOORPLAN
 # The die is the bounding box of the L at 1.3:1, and the notch is its upper right corner. The size is set
 # from a placement so that cells and macros fill 62% of the L, which is 0.82 of the box.
-set die_width 238.2
-set die_height 183.2
+set die_width 243.9
+set die_height 187.6
 set notch_width [expr {0.4 * $die_width}]
 set notch_height [expr {0.45 * $die_height}]
 set core_margin 1.08
