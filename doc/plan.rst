@@ -24,17 +24,17 @@ Pipeline
 The two views are identical pipelines (``u_view0``, ``u_view1``) behind a
 shared input stage.
 
-=================== =============== ========================================
-unit                instance        rate
-=================== =============== ========================================
-input stage         u_input         one primitive when both view queues have room
-edge setup          u_view*/u_edge  one primitive every 6 cycles
-plane unit          u_view*/u_plane one primitive every 24/PLANE_LANES cycles
-rate cache          u_view*/u_cache one lookup per cycle
+=================== ================ =============================================
+unit                instance         rate
+=================== ================ =============================================
+input stage         u_input          one primitive when both view queues have room
+edge setup          u_view*/u_edge   one primitive every 6 cycles
+plane unit          u_view*/u_plane  one primitive every 24/PLANE_LANES cycles
+rate cache          u_view*/u_cache  one lookup per cycle
 region walker       u_view*/u_walker one coarse entry per cycle
 rescale and output  u_view*/u_output one descriptor per cycle
-control             u_regs          one register access per handshake
-=================== =============== ========================================
+control             u_regs           one register access per handshake
+=================== ================ =============================================
 
 ``PLANE_LANES`` is the number of FP32 FMA lanes per view (1 to 4). At 3
 lanes a view sets up one primitive every 8 cycles.
@@ -465,3 +465,19 @@ order, and every fill address against the model, and reads the registers
 back. Its runs are listed in the review table next to the cases they cover,
 and one of them is the sustained workload that measures the walker rate and
 the primitive interval and gives the activity for power.
+
+Status
+------
+
+``PLANE_LANES`` is 1. The first whole-top synthesis gave 171,000 cells at
+three lanes, and the reworked RTL gives about 90,000 synthesized and about
+96,000 placed cells at one lane, the value nearest the planned 80,000. One
+lane sets up a stereo primitive every 24 cycles, and the walkers still step
+one coarse entry per cycle. The planned size is corrected to about 100,000
+placed cells before hold buffers. The excess over 80,000 is scan flops and
+the registers that the six-phase edge setup, the seventh FMA stage and the
+flopped window need to meet the clock. No function was cut for size.
+
+The outline is 243.9 x 187.6 um, set from the placed design so that cells,
+taps and macros fill 61.6% of the L (37,516 um2). RTL freeze is not yet
+declared: the outline is frozen with it.

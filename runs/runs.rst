@@ -3,18 +3,21 @@ Runs
 
 One row per run that decided something. Slack is in ps at SS for setup and
 at FF for hold (before the clock tree: ideal clocks, estimated wires).
-Area is the synthesized cell area including the macros.
+Cells and area are the synthesized netlist's, area including the macros.
 
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 run    what                     stage    WNS     TNS ns  hold    overflow  DRC   cells     area um2
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 R01    three lanes, first RTL   synth    -229    n/a     n/a     n/a       n/a   171,389   30,418
-R01    one lane, gates, reworked synth   -154    n/a     n/a     n/a       n/a   83,168    18,906
+R01    one lane, reworked RTL   synth    -154    n/a     n/a     n/a       n/a   83,168    18,906
 R02    three lanes, first RTL   place    -113.7  -30.7   -9.3    n/a       n/a   130,958   24,199
 R02    one lane, gates inferred place    -273.3  -21.6   -7.2    n/a       n/a   83,153    18,994
 R02    after the path fixes     place    -60.9   -0.51   -9.6    n/a       n/a   88,978    19,950
 R02    edge sums in carry-save  place    +29.6   0       -10.6   n/a       n/a   90,293    20,213
+R03    outline for 62%          place    +10.7   0       -10.9   n/a       n/a   90,293    20,213
+R03    outline for 62%          route    +48.1   0       +1.9    0         0     90,293    20,213
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
-placements and the RTL paths they exposed.
+placements and the RTL paths they exposed; R03 first routing; R04 scan
+shift simulation.

@@ -1,0 +1,73 @@
+Magpie-TSU integration notes
+============================
+
+These notes are for the chip team that places Magpie-TSU in the GPU. The
+ports, fields and registers are in the Magpie-TSU interface note. The
+figures here are from the current layout and change until the design is
+signed off.
+
+Outline and pins
+----------------
+
+The block's bounding rectangle is 243.9 x 187.6 um. The upper-right
+0.4 W by 0.45 H (97.56 x 84.46 um) belongs to the rasterizer's macro: our
+layout holds no cell, row, pin or wire there. The die in our database is
+the full rectangle with the notch blocked on every layer, and the abstract
+for the parent describes the L.
+
+======================= ============ ========== ==================================
+pins                    edge         layers     notes
+======================= ============ ========== ==================================
+prim_*                  left         M4, M6     spread along the edge
+desc0_*                 notch floor  M5, M7     the horizontal edge inside the L
+desc1_*                 notch wall   M4, M6     the vertical edge inside the L
+fill0_*, fill1_*        bottom       M5, M7
+reg_*, clocks, resets   bottom       M5, M7
+scan_en, scan_*         bottom       M5, M7
+VDD, VSS                over all     M8, M9     the mesh straps
+======================= ============ ========== ==================================
+
+Signals use M1 to M7 only. M8 and M9 carry power, so the parent may route
+over the block on M8 and above only where its own grid allows.
+
+Clocks and resets
+-----------------
+
+``gpu_clk`` runs at 851 ps and ``cfg_clk`` at 5 ns, asynchronous to each
+other. Each port's budget counts from the mean clock arrival at the block's
+port registers, so the parent should balance its tree to the block's clock
+pins with the block's own insertion delay taken into account. The clock
+report of each layout gives that insertion delay.
+
+Both resets are asynchronous and active low. They must overlap for at
+least two ``cfg_clk`` edges at power-up, with both clocks running, so that
+neither side sees a stale handshake from the other before its own reset.
+After that, each reset may be asserted alone at any time, with the outcomes
+given in the interface note.
+
+Scan
+----
+
+``scan_en`` at 1 shifts all 16 chains. Both clocks must then come from the
+tester at 10 ns, in phase. Every chain starts at ``scan_in[n]`` and ends at
+``scan_out[n]`` on the bottom edge. The chains hold 1,818 or 1,819 flops,
+and all but one invert (the scan flops have only an inverted output). The
+shift simulation reports each chain's length and inversion. In functional
+use ``scan_en`` must be tied to 0.
+
+Power
+-----
+
+The block's supply pins are its M8 and M9 mesh straps. The static drop is to
+be judged with feed points on the M9 straps at the parent grid's via pitch.
+It has not been run yet. The 3% limit per rail is this block's share. The parent's own grid drop adds to it, so the
+parent must hold its share to its own limit. The SRAM macros are estimated
+at 1.5 mW per 256x64 bank and 0.4 mW per 64x28 array.
+
+Hand-off views
+--------------
+
+``make`` builds the GDS, LEF, Liberty at SS and FF, the final netlist, SPEF
+and SDC under ``build/``. At this stage the GDS, DEF, netlist and SPEF are
+built from the routed database. The LEF abstract and the Liberty timing
+views are not built yet.
