@@ -20,4 +20,4 @@ R03    outline for 62%          route    +48.1   0       +1.9    0         0    
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
 placements and the RTL paths they exposed; R03 first routing; R04 scan
-shift simulation.
+shift simulation; R05 the project's own checks, each seen to fail.
