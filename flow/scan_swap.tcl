@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
   if {![string match DFFASRHQN* [[$inst getMaster] getName]]} continue
   set data [[$inst findITerm D] getNet]
   set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_L] scan_mux_$muxed]
-  set invert [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] scan_mux_${muxed}_enable_n]
+  set invert [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_L] scan_mux_${muxed}_inverter]
   set enable_n [odb::dbNet_create $block scan_mux_${muxed}_enable_n]
   set muxed_data [odb::dbNet_create $block scan_mux_${muxed}_d]
   [$invert findITerm A] connect $scan_enable

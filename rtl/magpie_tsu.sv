@@ -48,13 +48,22 @@ module magpie_tsu
   logic gpu_gate_n;
   logic cfg_rst_sync_n;
 
-  reset_sync #(
-    .COPIES (2)
-  ) u_gpu_reset (
+  reset_sync u_gpu_reset (
     .clk         (gpu_clk),
     .rst_async_n (gpu_rst_n),
     .scan_en     (scan_en),
-    .rst_sync_n  ({gpu_gate_n, gpu_rst_sync_n})
+    .rst_sync_n  (gpu_rst_sync_n)
+  );
+
+  // The handshake outputs' gating has a synchronizer of its own, so that its
+  // path to the pins is short. The two may release a cycle apart, which is
+  // harmless: every gated output is still 0 then, and prim_ready is held
+  // until the configuration arrives.
+  reset_sync u_gpu_gate_reset (
+    .clk         (gpu_clk),
+    .rst_async_n (gpu_rst_n),
+    .scan_en     (scan_en),
+    .rst_sync_n  (gpu_gate_n)
   );
 
   reset_sync u_cfg_reset (

@@ -1,4 +1,4 @@
-include = "signoff/magpie_tsu.limits.toml"
+include = ["signoff/magpie_tsu.limits.toml", "signoff/magpie_tsu.power.toml"]
 design = "design.json"
 patience = 3.0
 
@@ -69,3 +69,38 @@ output_ns = [0.0, 0.465]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_cfg.count_req", "u_regs.u_cfg.update_req", "u_regs.u_gpu.count_ack", "u_regs.u_gpu.update_ack", "u_regs.u_gpu.waiting"]
+reason = "request and acknowledge levels of the configuration and counter handshakes, and the pipeline's waiting level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_cfg.update_data"]
+to = ["u_regs.u_gpu.marker_cfg"]
+reason = "held configuration word, loaded only while the handshake is idle and captured on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_gpu.count_data"]
+to = ["u_regs.u_cfg.count_copy"]
+reason = "held counter word, loaded on the synchronized counter request and captured on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n", "gpu_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through each domain's reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has bits above 20, so the top bits of the write data are read by nothing"
