@@ -1074,6 +1074,18 @@ module tsu_tb;
       @(posedge gpu_clk);
   endtask
 
+  // Edges 1 and 2 have their own round-up flags, so each of their steps gets a case with a remainder.
+  task automatic send_inexact(int shift, int term, int edge_index);
+    vertex_t [2:0] verts;
+    bit found;
+    verts = stim.inexact_triangle(shadow_cfg(1'b0), shift, term, edge_index, found);
+    if (!found)
+      fail($sformatf("no inexact step case found for shift %0d, term %0d, edge %0d", shift, term, edge_index));
+    send(stim.make_prim(stim.new_id(), 4'(rng.next()), verts, verts));
+    while (prim_queue.size() > 6)
+      @(posedge gpu_clk);
+  endtask
+
   task automatic send_rounding_cases();
     wait_port_idle();
     reg_write(R_MAP_SIZE, 32'h0000);
@@ -1087,6 +1099,12 @@ module tsu_tb;
     end
     for (int k = 0; k < 12; k++)
       send_directed(k % 3, MOVE_T, -1, -1);
+    for (int shift = 13; shift <= 19; shift++) begin
+      for (int edge_index = 1; edge_index < 3; edge_index++) begin
+        send_inexact(shift, MOVE_SX, edge_index);
+        send_inexact(shift, MOVE_SY, edge_index);
+      end
+    end
     wait_port_idle();
     reg_write(R_MAP_SIZE, 32'h0F11);
   endtask

@@ -102,6 +102,16 @@ package tsu_tb_pkg;
     return 1'b0;
   endfunction
 
+  function automatic longint step_coefficient(edge_setup_t setup, int term, int edge_index);
+    logic [25:0] value;
+    case (edge_index)
+      0: value = (term == MOVE_SX) ? setup.fields.a0 : setup.fields.b0;
+      1: value = (term == MOVE_SX) ? setup.fields.a1 : setup.fields.b1;
+      default: value = (term == MOVE_SX) ? setup.fields.a2 : setup.fields.b2;
+    endcase
+    return longint'($signed(value));
+  endfunction
+
   function automatic int magnitude_length(logic [25:0] value);
     longint wide;
     wide = longint'($signed(value));
@@ -583,6 +593,99 @@ package tsu_tb_pkg;
         if (setup.drop || $signed(setup.fields.area2) < 0)
           return;
       end
+    endfunction
+
+    // Edge 1 or 2 is a short edge from vertex 0 next to an entry corner, and the vertex opposite it lies far
+    // off to set the shift. The chosen step of the short edge has a remainder, so it is rounded up, and
+    // candidates are tried on the model until the walk changes when that step is floored instead.
+    function vertex_t [2:0] inexact_triangle(cfg_t cfg, int shift, int term, int edge_index, output bit found);
+      vertex_t [2:0] verts;
+      vertex_t swap;
+      view_item_t item;
+      edge_setup_t setup;
+      longint grain;
+      longint along;
+      longint across;
+      longint a;
+      longint b;
+      longint x0;
+      longint y0;
+      longint base;
+      longint room;
+      longint reach;
+      longint lowest;
+      longint highest;
+      longint far_point [2];
+      int axis;
+      int side;
+      int other;
+      int window;
+      int map_entries;
+      found = 1'b0;
+      grain = longint'(1) << (shift - 12);
+      window = 4 << (shift - 12);
+      map_entries = 8 * (int'(cfg.width_m1) + 1);
+      lowest = longint'(1) << (shift + 4);
+      highest = (longint'(1) << (shift + 5)) - 1;
+      other = 3 - edge_index;
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+
+        // short edge coefficients, the chosen one with a remainder
+        along = grain * longint'(rng.range(0, 3)) + longint'(rng.range(1, int'(grain) - 1));
+        across = grain * longint'(rng.range(0, 3)) + (rng.chance(50) ? longint'(rng.range(0, int'(grain) - 1)) : 0);
+        if (rng.chance(50))
+          along = -along;
+        if (rng.chance(50))
+          across = -across;
+        a = (term == MOVE_SX) ? along : across;
+        b = (term == MOVE_SX) ? across : along;
+
+        // vertex 0 next to an entry corner, the other end of the edge from its coefficients
+        x0 = longint'(ENTRY) * longint'(rng.range(1, map_entries - 1)) + longint'(rng.range(-window, window));
+        y0 = longint'(ENTRY) * longint'(rng.range(1, map_entries - 1)) + longint'(rng.range(-window, window));
+        verts[0] = vertex(int'(x0), int'(y0), fp_random(118, 126, 1'b0), fp_random(120, 130, 1'b0));
+        if (edge_index == 1)
+          verts[2] = vertex(int'(x0 - b), int'(y0 + a), fp_random(118, 126, 1'b0), fp_random(120, 130, 1'b0));
+        else
+          verts[1] = vertex(int'(x0 + b), int'(y0 - a), fp_random(118, 126, 1'b0), fp_random(120, 130, 1'b0));
+
+        // The far vertex goes to whichever side has room, since at shift 19 only the negative side does.
+        axis = rng.range(0, 1);
+        side = rng.chance(50) ? 1 : -1;
+        base = (axis == 0) ? x0 : y0;
+        room = (side > 0) ? longint'(COORD_MAX) - base - 1024 : base - longint'(COORD_MIN) - 1024;
+        if (room < lowest) begin
+          side = -side;
+          room = (side > 0) ? longint'(COORD_MAX) - base - 1024 : base - longint'(COORD_MIN) - 1024;
+        end
+        if (room < lowest)
+          continue;
+        reach = longint'(rng.range(int'(lowest), int'((room < highest) ? room : highest)));
+        far_point[axis] = base + longint'(side) * reach;
+        far_point[1 - axis] = ((axis == 0) ? y0 : x0) + longint'(rng.range(-int'(reach), int'(reach)));
+        verts[edge_index] = vertex(clamp_coord(far_point[0]), clamp_coord(far_point[1]), fp_random(118, 126, 1'b0), fp_random(120, 130, 1'b0));
+
+        // a positive area, where the steps are rounded up
+        item = '0;
+        item.vtx = verts;
+        setup = edge_setup(item, cfg);
+        if (setup.drop)
+          continue;
+        if ($signed(setup.fields.area2) < 0) begin
+          swap = verts[0];
+          verts[0] = verts[other];
+          verts[other] = swap;
+          item.vtx = verts;
+          setup = edge_setup(item, cfg);
+        end
+        if (setup.shift != shift || (step_coefficient(setup, term, edge_index) & (grain - 1)) == 0)
+          continue;
+        if (walk_differs(setup, moved_term(setup, term, edge_index, -1))) begin
+          found = 1'b1;
+          return verts;
+        end
+      end
+      return verts;
     endfunction
 
     // a1, b1, a2 and b2 all of the given bit length, with a point of the map inside the triangle
