@@ -63,6 +63,29 @@ foreach inst [$block getInsts] {
 set total [llength $flops]
 if {$total < $chain_count} { error "only $total scan flops" }
 
+# SYNCHRONIZER PAIRS
+# A synchronizer's first stage may feed its second stage and nothing else, so on a chain it stands right
+# ahead of its second stage, whose functional input it already drives. The pairs are found by name.
+proc second_stage_name {name} {
+  if {[regsub {\.meta_n(\$)} $name {.sync_n\1} second]} { return $second }
+  if {[regsub {\.meta(\[[0-9]+\]\$)} $name {.q\1} second]} { return $second }
+  return ""
+}
+set first_of {}
+set kept {}
+foreach member $flops {
+  set name [[lindex $member 0] getName]
+  set second [second_stage_name $name]
+  if {$second eq ""} {
+    lappend kept $member
+    continue
+  }
+  if {[$block findInst $second] eq "NULL"} { error "no second stage $second for $name" }
+  dict set first_of $second $member
+}
+set flops $kept
+puts "scan chains: [dict size $first_of] synchronizer first stages kept ahead of their second stages"
+
 # Equal shares by x, each an upright strip that the chain climbs on its left half and descends on its
 # right, so that both ends are near the scan pins on the bottom edge.
 proc split_even {items parts} {
@@ -108,9 +131,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set half [expr {[llength $fast] / 2}]
   set order [concat [lrange $fast 0 [expr {$half - 1}]] $slow [lrange $fast $half end]]
-  if {[is_sync_first_stage [lindex $order end 0]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+  set paired {}
+  foreach member $order {
+    set name [[lindex $member 0] getName]
+    if {[dict exists $first_of $name]} { lappend paired [dict get $first_of $name] }
+    lappend paired $member
   }
+  set order $paired
+  if {[is_sync_first_stage [lindex $order end 0]]} { error "chain $chain ends on a synchronizer's first stage" }
 
   set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous ""
