@@ -11,31 +11,35 @@ rasterizer's macro, and holds 12 SRAM macros.
 
 ![placed layout](doc/images/magpie_tsu_placed.png)
 
-The picture is the placed design of commit 66f50a2 (run R02): view 1's tile
-banks along the top edge, view 0's along the bottom of the right arm, the
-notch at the upper right.
+The picture is the placed design of commit b03b1d1 (run R03): view 1's
+tile banks along the top edge, view 0's along the bottom of the right arm,
+the notch at the upper right.
 
 ## Targets and results
 
-Figures are from commit 66f50a2 unless a row says otherwise. Placement
-figures use estimated wires and ideal clocks, before the clock tree, and
-involve the SRAM macros' typical-only timing, so they are estimates.
+Figures are from commit b03b1d1, as `make ci` ran them on a clean clone,
+unless a row says otherwise. Placement figures use estimated wires and ideal
+clocks. Routed figures use the flow's own extraction, not the sign-off
+command's. Every figure that involves the SRAM macros rests on their
+typical-only timing with a 10% derate, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| gpu_clk setup at SS | 851 ps, no negative slack | +29.6 ps worst, after placement | R02 |
-| hold at SS and FF | no negative slack | -10.6 ps before hold repair (placement) | R02 |
+| gpu_clk setup at SS | 851 ps, no negative slack | +36.8 ps placed; +27.4 ps routed | R03 |
+| hold at SS and FF | no negative slack | routed: +5.4 ps at FF, +19.1 ps at SS | R03 |
+| router violations, overflow | none | 0 violations, no overflow | R03 |
 | walker rate | 1 coarse entry per cycle per view | 1.001 (view 0), 1.003 (view 1) | bench `workload` |
 | primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | bench `workload` |
-| walker loop | one cycle, no exception | +69.9 ps setup at SS, +26.3 ps hold at FF, 762 endpoints (placement) | R02 |
-| size | about 80,000 placed cells | 100,324 placed, 90,293 synthesized | R01, R02 |
-| outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H | 238.2 x 183.2 um | R02 |
-| utilization over the L | 62% at RTL freeze | 65.0% | R02 |
-| scan | 16 chains balanced within 10% | 16 chains of 1,818 to 1,819 flops | R02 |
-| SLVT share | at most 32% of cells | 6.5% | R02 |
-| equivalence | synthesized netlist equals the RTL | proved (scan held off) | CI |
+| walker loop | one cycle, no exception | 762 endpoints, worst +62.8 ps setup at SS, +25.5 ps hold at FF (placement) | R03 |
+| size | about 80,000 placed cells | 90,262 synthesized; 95,631 placed; 115,500 routed with 19,382 hold buffers | R01 to R03 |
+| outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H | 243.9 x 187.6 um | R03 |
+| utilization over the L | 62% at RTL freeze | 61.5% placed, 65.4% routed | R03 |
+| scan | 16 chains balanced within 10% | 16 chains of 1,818 to 1,822 flops, all shifting | R03, R04 |
+| SLVT share | at most 32% of cells | 5.2% placed | R03 |
+| equivalence | synthesized netlist equals the RTL | proved, scan held off | `make ci` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (draw before the last bench change) | R05 |
 | static IR drop | at most 3% per rail | not run yet | |
-| routing, DRC, LVS, sign-off | SIGNOFF PASS at every locked limit | not run yet: the design is not routed | |
+| DRC, LVS, full sign-off | SIGNOFF PASS at every locked limit | not run yet | |
 
 ## Status
 
@@ -45,28 +49,33 @@ Closed:
   lane, and the testbench, whose eleven runs pass in both simulators.
 - Constraints for the functional and shift modes, synthesis, the L-shaped
   floorplan with macro, pin and power-grid scripts, scan swap and
-  stitching, and placement with no failing setup endpoint at SS.
+  stitching, placement, clock tree, routing and fill, with no negative
+  slack in the flow's own timing and no router violation.
+- The sign-off command's early checks pass on the placed design, and its
+  crossing and structure checks on the routed one.
 
 Open:
-- Clock tree, routing, GDS and the full sign-off run. The design is not
-  signed off.
-- The placed size is about 100,000 cells against the plan's 80,000 (run
-  R02 gives the reason), and utilization over the L is 65% against 62%.
-- Coverage is not measured yet. Mutants: the last full draw caught 25 of 30
-  over all modules. The bench was strengthened for the survivors since.
+- The full sign-off run (timing with its extraction, power, IR drop, DRC,
+  LVS, gate-level simulation, coverage). The design is not signed off.
+- The placed size is about 96,000 cells against the plan's 80,000 (run R02
+  gives the reason), and hold repair adds 19,000 buffers, mostly on the
+  scan connections.
+- RTL freeze is not declared.
 - signoff/pending lists every known miss with its figure.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It
-runs the model's FP32 check, `signoff run --only lock,design,bench,mutants`,
-synthesis and the layout flow through detailed placement, the project's
-checks of the placed design (floorplan, scan, Vt mix, walker loop, placed
-slack), `signoff run --early` on the placed DEF, and the equivalence proof
-of the synthesized netlist against the RTL.
+runs the model's FP32 check, synthesis and the layout flow through
+detailed routing with the project's checks (floorplan, scan chains, Vt mix,
+walker loop, scan shift simulation, four-state check, placed and routed
+slack, router violations), `signoff run --early` on the placed DEF,
+`signoff run --only lock,design,bench,mutants`, and the equivalence proof of
+the synthesized netlist against the RTL. It takes about 35 minutes.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
-`make checks`, `make report-paths`. Results go under `build/`.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make gds`, `make picture`, `make checks`, `make scan-sim`,
+`make xcheck`, `make report-paths`. Results go under `build/`.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools listed in tools/README.rst (which
@@ -80,5 +89,6 @@ at `$FLOW_HOME`.
   cache, the walk order, the floorplan, clocking, resets and modes.
 - doc/interface.rst: ports, field layouts, registers and ordering outcomes.
 - doc/design_review.rst: the review table.
+- doc/integration.rst: notes for the chip team.
 - runs/runs.rst: the table of runs, and a record of each run that decided
   something.
