@@ -115,3 +115,10 @@ ci-early: $(LAYOUT_DIR)/place.def
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+# SIGN-OFF
+# The whole level from a clean checkout to GDS, then the sign-off command and
+# the project's own checks. It runs outside CI.
+.PHONY: signoff
+signoff: gds checks scan-sim xcheck
+	signoff run signoff/magpie_tsu.toml -j 4
