@@ -1074,13 +1074,25 @@ module tsu_tb;
       @(posedge gpu_clk);
   endtask
 
-  // Edges 1 and 2 have their own round-up flags, so each of their steps gets a case with a remainder.
+  // Edges 1 and 2 have their own round-up flags, so each of their steps gets a case with a remainder and
+  // an exact one. A flag stuck at either value then changes a walk.
   task automatic send_inexact(int shift, int term, int edge_index);
     vertex_t [2:0] verts;
     bit found;
     verts = stim.inexact_triangle(shadow_cfg(1'b0), shift, term, edge_index, found);
     if (!found)
       fail($sformatf("no inexact step case found for shift %0d, term %0d, edge %0d", shift, term, edge_index));
+    send(stim.make_prim(stim.new_id(), 4'(rng.next()), verts, verts));
+    while (prim_queue.size() > 6)
+      @(posedge gpu_clk);
+  endtask
+
+  task automatic send_turned(int shift, int term, int edge_index);
+    vertex_t [2:0] verts;
+    bit found;
+    verts = stim.turned_triangle(shadow_cfg(1'b0), shift, term, edge_index, found);
+    if (!found)
+      fail($sformatf("no exact step case found for shift %0d, term %0d, edge %0d", shift, term, edge_index));
     send(stim.make_prim(stim.new_id(), 4'(rng.next()), verts, verts));
     while (prim_queue.size() > 6)
       @(posedge gpu_clk);
@@ -1103,6 +1115,8 @@ module tsu_tb;
       for (int edge_index = 1; edge_index < 3; edge_index++) begin
         send_inexact(shift, MOVE_SX, edge_index);
         send_inexact(shift, MOVE_SY, edge_index);
+        send_turned(shift, MOVE_SX, edge_index);
+        send_turned(shift, MOVE_SY, edge_index);
       end
     end
     wait_port_idle();

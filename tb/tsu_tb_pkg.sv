@@ -688,6 +688,24 @@ package tsu_tb_pkg;
       return verts;
     endfunction
 
+    // An exact step of edge 1 or 2 rounded up too far changes the walk in an edge 0 case with its vertices
+    // turned, since a turn keeps the area, the box and the shift and moves each edge function to another
+    // edge. A short edge from vertex 0 leaves no rejected entry for such a step to admit.
+    function vertex_t [2:0] turned_triangle(cfg_t cfg, int shift, int term, int edge_index, output bit found);
+      vertex_t [2:0] verts;
+      vertex_t [2:0] turned;
+      view_item_t item;
+      edge_setup_t setup;
+      verts = rounding_triangle(cfg, shift, term, -1, 1, found);
+      for (int k = 0; k < 3; k++)
+        turned[k] = verts[(k + 3 - edge_index) % 3];
+      item = '0;
+      item.vtx = turned;
+      setup = edge_setup(item, cfg);
+      found = found && walk_differs(setup, moved_term(setup, term, edge_index, 1));
+      return turned;
+    endfunction
+
     // a1, b1, a2 and b2 all of the given bit length, with a point of the map inside the triangle
     function vertex_t [2:0] length_triangle(cfg_t cfg, int length, output bit found);
       vertex_t [2:0] verts;
