@@ -56,3 +56,16 @@ set_input_delay {*}$outside -max 2250 [get_ports {reg_req reg_we reg_addr[*] reg
 set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set_output_delay {*}$outside -max 2250 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# CLOCK CROSSINGS
+# The configuration and counter handshakes cross between the clocks only
+# into the synchronizers' first stages and the held-word captures. Their
+# functional data inputs are not selected while scan_en is 1, and in
+# functional use the clocks are unrelated, so the crossings keep the bound of
+# the functional mode and no hold check.
+set gpu_captures [get_cells {u_regs.u_gpu.u_sync.meta* u_regs.u_gpu.marker_cfg*}]
+set cfg_captures [get_cells {u_regs.u_cfg.u_sync.meta* u_regs.u_cfg.count_copy*}]
+set_max_delay -ignore_clock_latency 851 -from [get_clocks cfg_clk] -to $gpu_captures
+set_false_path -hold -from [get_clocks cfg_clk] -to $gpu_captures
+set_max_delay -ignore_clock_latency 851 -from [get_clocks gpu_clk] -to $cfg_captures
+set_false_path -hold -from [get_clocks gpu_clk] -to $cfg_captures

@@ -6,9 +6,36 @@ source $platform_dir/setRC.tcl
 set_thread_count $threads
 set_routing_layers -signal $signal_layers
 
+# PORT BUFFERS
+# Every signal port whose net meets logic, rather than only buffers and inverters, gets a buffer at its
+# pin, so that the pin's load and drive are a buffer's. The clock ports get their root buffers in the tree.
+set block [ord::get_db_block]
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[lsearch -exact {gpu_clk cfg_clk} [$bterm getName]] >= 0} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+    -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_${port_buffer_count}_net
+  incr port_buffer_count
+}
+puts "port buffers: $port_buffer_count"
+
 # PLACEMENT REPAIR
 # Slew, capacitance, fanout and long wires, which also builds the scan enable's buffer tree and drives the
 # chain ends across to the scan pins.
+# The scan enable is constant by case analysis in functional mode, and would
+# be left unrepaired; its tree is built for shift, where it switches.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -max_wire_length 150
 
