@@ -17,25 +17,25 @@ the notch at the upper right.
 
 ## Targets and results
 
-Figures are from commit b03b1d1, as `make ci` ran them on a clean clone,
-unless a row says otherwise. Placement figures use estimated wires and ideal
+Figures are from commit ee4e652 (runs R06 and R07) unless a row says
+otherwise. Placement figures use estimated wires and ideal
 clocks. Routed figures use the flow's own extraction, not the sign-off
 command's. Every figure that involves the SRAM macros rests on their
 typical-only timing with a 10% derate, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| gpu_clk setup at SS | 851 ps, no negative slack | +36.8 ps placed; +27.4 ps routed | R03 |
-| hold at SS and FF | no negative slack | routed: +5.4 ps at FF, +19.1 ps at SS | R03 |
-| router violations, overflow | none | 0 violations, no overflow | R03 |
+| gpu_clk setup at SS | 851 ps, no negative slack | +4.4 ps placed; +10.7 ps routed | R06 |
+| hold at SS and FF | no negative slack | routed: +4.6 ps at FF, +21.4 ps at SS | R06 |
+| router violations, overflow | none | 0 violations, no overflow | R06 |
 | walker rate | 1 coarse entry per cycle per view | 1.001 (view 0), 1.003 (view 1) | bench `workload` |
 | primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | bench `workload` |
-| walker loop | one cycle, no exception | 762 endpoints, worst +62.8 ps setup at SS, +25.5 ps hold at FF (placement) | R03 |
-| size | about 80,000 placed cells | 90,262 synthesized; 95,631 placed; 115,500 routed with 19,382 hold buffers | R01 to R03 |
+| walker loop | one cycle, no exception | 762 endpoints, worst +59.8 ps setup at SS, +25.0 ps hold at FF (placement) | R06 |
+| size | about 80,000 placed cells | 90,262 synthesized; 96,895 placed; 115,103 routed with 17,674 hold buffers | R01 to R06 |
 | outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H | 243.9 x 187.6 um | R03 |
-| utilization over the L | 62% at RTL freeze | 61.5% placed, 65.4% routed | R03 |
+| utilization over the L | 62% at RTL freeze | 61.8% placed, 65.3% routed | R06 |
 | scan | 16 chains balanced within 10% | 16 chains of 1,818 to 1,822 flops, all shifting | R03, R04 |
-| SLVT share | at most 32% of cells | 5.2% placed | R03 |
+| SLVT share | at most 32% of cells | 5.2% placed | R06 |
 | equivalence | synthesized netlist equals the RTL | proved, scan held off | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (draw before the last bench change) | R05 |
 | static IR drop | at most 3% per rail | not run yet | |
