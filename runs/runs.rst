@@ -16,8 +16,12 @@ R02    after the path fixes     place    -60.9   -0.51   -9.6    n/a       n/a  
 R02    edge sums in carry-save  place    +29.6   0       -10.6   n/a       n/a   90,293    20,213
 R03    outline for 62%          place    +10.7   0       -10.9   n/a       n/a   90,293    20,213
 R03    outline for 62%          route    +48.1   0       +1.9    0         0     90,293    20,213
+R06    port buffers, shift SDC  place    +4.4    0       +15.9   n/a       n/a   90,262    20,211
+R06    port buffers, shift SDC  route    +10.7   0       +4.6    0         0     90,262    20,211
+R07    sign-off of that layout  signoff  met     0       met     n/a       0     90,262    20,211
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
 placements and the RTL paths they exposed; R03 first routing; R04 scan
-shift simulation; R05 the project's own checks, each seen to fail.
+shift simulation; R05 the project's own checks, each seen to fail; R06 first full sign-off
+run; R07 full sign-off run of the rebuilt layout.

@@ -38,8 +38,11 @@ typical-only timing with a 10% derate, so it is an estimate.
 | SLVT share | at most 32% of cells | 5.2% placed | R06 |
 | equivalence | synthesized netlist equals the RTL | proved, scan held off | `make ci` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (draw before the last bench change) | R05 |
-| static IR drop | at most 3% per rail | not run yet | |
-| DRC, LVS, full sign-off | SIGNOFF PASS at every locked limit | not run yet | |
+| static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89% (estimate: macro power from the specification) | R07 |
+| sign-off timing | no negative slack, both modes, SS/TT/FF, sign-off extraction | 39 of 39 items pass | R07 |
+| LVS, routing, grid, crossings, coverage | pass | pass | R07 |
+| electrical | slew, capacitance, port buffers | 8 scan-enable pins at 320.4 ps against 320 ps; the two reset ports unbuffered | R07, pending |
+| DRC, gate-level simulation, full sign-off verdict | SIGNOFF PASS at every locked limit | not reported yet: the run outlasted the session | R07 |
 
 ## Status
 
@@ -55,8 +58,10 @@ Closed:
   crossing and structure checks on the routed one.
 
 Open:
-- The full sign-off run (timing with its extraction, power, IR drop, DRC,
-  LVS, gate-level simulation, coverage). The design is not signed off.
+- The design is not signed off. The last whole sign-off run (R07) failed
+  the electrical check on three items, which signoff/pending lists, and had
+  not reported DRC, gate-level simulation, mutants, clocks, sdc, goals and
+  faults when the session ended.
 - The placed size is about 96,000 cells against the plan's 80,000 (run R02
   gives the reason), and hold repair adds 19,000 buffers, mostly on the
   scan connections.
