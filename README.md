@@ -40,9 +40,9 @@ typical-only timing with a 10% derate, so it is an estimate.
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (draw before the last bench change) | R05 |
 | static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89% (estimate: macro power from the specification) | R07 |
 | sign-off timing | no negative slack, both modes, SS/TT/FF, sign-off extraction | 39 of 39 items pass | R07 |
-| LVS, routing, grid, crossings, coverage, gate-level simulation, RTL comparison | pass | pass | R07 |
+| DRC, LVS, routing, grid, crossings, coverage, gate-level simulation, RTL comparison | pass | pass | R07 |
 | electrical | slew, capacitance, port buffers | 8 scan-enable pins at 320.4 ps against 320 ps; the two reset ports unbuffered | R07, pending |
-| DRC, full sign-off verdict | SIGNOFF PASS at every locked limit | not reported yet: the run outlasted the session | R07 |
+| full sign-off verdict | SIGNOFF PASS at every locked limit | not reported yet: the run outlasted the session | R07 |
 
 ## Status
 
@@ -60,7 +60,7 @@ Closed:
 Open:
 - The design is not signed off. The last whole sign-off run (R07) failed
   the electrical check on three items, which signoff/pending lists, and had
-  not reported DRC, mutants, clocks, sdc, goals and faults when the session
+  not reported mutants, clocks, sdc, goals and faults when the session
   ended.
 - The placed size is about 96,000 cells against the plan's 80,000 (run R02
   gives the reason), and hold repair adds 19,000 buffers, mostly on the
