@@ -12,7 +12,7 @@ These passed: lock, size, design, structure, placement, grid, bench, LVS,
 equivalence of the final netlist with the synthesized one, crossings,
 coverage, macros, parasitics, slack (39 of 39 items: setup and hold in both
 modes at SS, TT and FF with the sign-off command's own extraction), corners,
-power, static IR drop, routing, DRC, the RTL comparison and gate-level
+power, static IR drop, routing, DRC, mutants, the RTL comparison and gate-level
 simulation (every bench run on the synthesized and the final netlist, from
 random and all-ones starts). Antenna, frozen and rebuilt are not
 applicable. The static drop, at the 78 feed points of each supply on the M9
@@ -33,9 +33,11 @@ One check failed, with three items::
         fail slew/shift/SS: the same 8 pins
         fail port_buffers: 2 ports meet logic with no buffer or pad between: cfg_rst_n, gpu_rst_n
 
-Not reported before the end of the session: mutants, clocks, sdc,
+Not reported before the end of the session: clocks, sdc,
 constrained, exceptions, goals, faults and record. The same layout passed the early run's sdc, constrained
-and exceptions checks in CI, and the function run's mutants, on their own.
+and exceptions checks in CI on their own. The mutants left two survivors
+over all modules, both a plane lane's clock gate held open, and none in
+control logic.
 
 Diagnosis
 ---------

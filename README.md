@@ -37,7 +37,7 @@ typical-only timing with a 10% derate, so it is an estimate.
 | scan | 16 chains balanced within 10% | 16 chains of 1,818 to 1,822 flops, all shifting | R03, R04 |
 | SLVT share | at most 32% of cells | 5.2% placed | R06 |
 | equivalence | synthesized netlist equals the RTL | proved, scan held off | `make ci` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (draw before the last bench change) | R05 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, none surviving in control (two survivors only hold a lane's clock gate open) | R07 |
 | static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89% (estimate: macro power from the specification) | R07 |
 | sign-off timing | no negative slack, both modes, SS/TT/FF, sign-off extraction | 39 of 39 items pass | R07 |
 | DRC, LVS, routing, grid, crossings, coverage, gate-level simulation, RTL comparison | pass | pass | R07 |
@@ -60,8 +60,7 @@ Closed:
 Open:
 - The design is not signed off. The last whole sign-off run (R07) failed
   the electrical check on three items, which signoff/pending lists, and had
-  not reported mutants, clocks, sdc, goals and faults when the session
-  ended.
+  not reported clocks, sdc, goals and faults when the session ended.
 - The placed size is about 96,000 cells against the plan's 80,000 (run R02
   gives the reason), and hold repair adds 19,000 buffers, mostly on the
   scan connections.
