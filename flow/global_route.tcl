@@ -23,8 +23,11 @@ estimate_parasitics -global_routing
 report_stage global_routed
 
 # REPAIR AT GLOBAL ROUTE
-# The routes that repair changes are routed again after legalisation.
-repair_design
+# The routes that repair changes are routed again after legalisation. The scan enable is freed for
+# repair_design, as at placement, so that its tree is checked against the global routes too.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

@@ -7,13 +7,14 @@ set_thread_count $threads
 set_routing_layers -signal $signal_layers
 
 # PORT BUFFERS
-# Every signal port whose net meets logic, rather than only buffers and inverters, gets a buffer at its
-# pin, so that the pin's load and drive are a buffer's. The clock ports get their root buffers in the tree.
+# Every port whose net meets logic, rather than only buffers and inverters, gets a buffer at its pin, so
+# that the pin's load and drive are a buffer's. That includes the reset ports, whose nets the reader types
+# as resets rather than signals. The clock ports get their root buffers in the tree.
 set block [ord::get_db_block]
 set port_buffer_count 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
   if {[lsearch -exact {gpu_clk cfg_clk} [$bterm getName]] >= 0} continue
   set bare 0
   foreach iterm [$net getITerms] {
@@ -35,9 +36,11 @@ puts "port buffers: $port_buffer_count"
 # chain ends across to the scan pins.
 # The scan enable is constant by case analysis in functional mode, and would
 # be left unrepaired; its tree is built for shift, where it switches.
+# The slew margin keeps the enable's pins under the limit once the routed wires replace the estimate: with
+# no margin, 8 pins of that tree came out at 320.4 ps against 320 (run R07).
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -max_wire_length 150
+repair_design -max_wire_length 150 -slew_margin 10
 
 write_db $build_dir/repair.odb
 write_def $build_dir/repair.def
