@@ -5,7 +5,7 @@ SIM_TOOL := poppy sim
 EQUIV_TOOL := eqcheck
 LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
 
-.PHONY: check-model equiv-synth tools-present
+.PHONY: check-model equiv-synth equiv-route tools-present
 
 # TOOLS ON THIS MACHINE
 tools-present:
@@ -25,13 +25,15 @@ EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(foreach group,SIMPLE AO OA,\
   $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_64x28.lib
 EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_ROUTE_DIR = $(realpath $(BUILD))/equiv_route
+ROUTED_NETLIST ?= $(LAYOUT_DIR)/magpie_tsu.v
 
-equiv-synth: $(SYNTH_DIR)/magpie_tsu.v
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
-	cp $(SYNTH_DIR)/magpie_tsu.v $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	gatesyn ref --top magpie_tsu $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
-	  --findings $(EQUIV_DIR)/in/findings.txt $(RTL) > $(EQUIV_DIR)/out/ref.log 2>&1 || { tail -5 $(EQUIV_DIR)/out/ref.log; exit 1; }
+# equiv_job: the reference of the RTL, the job file and the proof, in folder $(1), for the netlist already
+# copied to $(1)/in/net.v; $(2) are the reference's extra flags.
+define equiv_job
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	gatesyn ref --top magpie_tsu $(addprefix --lib ,$(EQUIV_LIBS)) $(2) -o $(1)/in/ref.v \
+	  --findings $(1)/in/findings.txt $(RTL) > $(1)/out/ref.log 2>&1 || { tail -5 $(1)/out/ref.log; exit 1; }
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -48,8 +50,22 @@ equiv-synth: $(SYNTH_DIR)/magpie_tsu.v
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: 4"; \
 	  echo "report_json: 'out/report.json'"; \
-	  echo "log_file: 'out/equiv.log'"; } > $(EQUIV_DIR)/job.yaml
-	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > out/stdout.txt 2>&1; status=$$?; \
+	  echo "log_file: 'out/equiv.log'"; } > $(1)/job.yaml
+	cd $(1) && $(EQUIV_TOOL) --config job.yaml > out/stdout.txt 2>&1; status=$$?; \
 	  grep -h 'Verdict' out/stdout.txt; exit $$status
+endef
+
+equiv-synth: $(SYNTH_DIR)/magpie_tsu.v
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in $(EQUIV_DIR)/out
+	cp $(SYNTH_DIR)/magpie_tsu.v $(EQUIV_DIR)/in/net.v
+	$(call equiv_job,$(EQUIV_DIR),)
+
+# ROUTED NETLIST AGAINST THE RTL
+# The routed netlist drives scan_out from the chain ends, where the RTL ties it low: the port is taken off
+# the reference and made an internal wire in a copy of the netlist. Scan is held off as above.
+equiv-route: $(ROUTED_NETLIST)
+	rm -rf $(EQUIV_ROUTE_DIR) && mkdir -p $(EQUIV_ROUTE_DIR)/in $(EQUIV_ROUTE_DIR)/out
+	python3 scripts/remove_ports.py $(ROUTED_NETLIST) --top magpie_tsu --port scan_out --out $(EQUIV_ROUTE_DIR)/in/net.v
+	$(call equiv_job,$(EQUIV_ROUTE_DIR),--remove-port scan_out)
 
 comma := ,

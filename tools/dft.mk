@@ -4,7 +4,7 @@
 DFT_SIM := poppy sim --threads 4 --seed 1
 DFT_DIR := $(BUILD)/dft
 DFT_DEF ?= $(LAYOUT_DIR)/place.def
-DFT_NETLIST ?= $(DFT_DIR)/place.v
+DFT_NETLIST ?= $(DFT_DIR)/netlist.v
 DFT_BENCH_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv
 
 .PHONY: scan-sim xcheck
@@ -16,7 +16,7 @@ DFT_LIBS := $(foreach vt,LVT RVT SLVT,$(DFT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nl
   $(DFT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(foreach group,SIMPLE AO OA,\
   $(DFT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz))
 
-$(DFT_DIR)/place.v: $(DFT_DEF) scripts/write_netlist.tcl
+$(DFT_DIR)/netlist.v: $(DFT_DEF) scripts/write_netlist.tcl
 	@mkdir -p $(DFT_DIR)
 	NETLIST_DEF=$< NETLIST_V=$@ openroad -exit -no_init -threads 4 scripts/write_netlist.tcl > $(DFT_DIR)/netlist.log 2>&1 \
 	  || { tail -5 $(DFT_DIR)/netlist.log; exit 1; }

@@ -94,3 +94,17 @@ $(LAYOUT_DIR)/magpie_tsu.def $(LAYOUT_DIR)/magpie_tsu.v $(LAYOUT_DIR)/magpie_tsu
 
 # Each DEF is written beside its database.
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+
+# HAND-OFF VIEWS
+# One session for each corner's Liberty model; the LEF abstract comes with the slow one.
+VIEW_DIR := $(BUILD)/views
+VIEW_RUN = BUILD_DIR=$(LAYOUT_DIR) VIEW_SDC=$(VIEW_DIR)/magpie_tsu_views.sdc /usr/bin/time -f %e -o $(basename $@).time \
+  $(LAYOUT_TOOL) -exit
+
+$(VIEW_DIR)/magpie_tsu_SS.lib $(VIEW_DIR)/magpie_tsu.lef: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/magpie_tsu_views.sdc flow/views.tcl
+	VIEW_CORNER=slow VIEW_LIB=$(VIEW_DIR)/magpie_tsu_SS.lib VIEW_LEF=$(VIEW_DIR)/magpie_tsu.lef $(VIEW_RUN) flow/views.tcl \
+	  > $(VIEW_DIR)/views_SS.log 2>&1 || { tail -20 $(VIEW_DIR)/views_SS.log; exit 1; }
+
+$(VIEW_DIR)/magpie_tsu_FF.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/magpie_tsu_views.sdc flow/views.tcl
+	VIEW_CORNER=fast VIEW_LIB=$@ $(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/views_FF.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_FF.log; exit 1; }
