@@ -93,7 +93,41 @@ checks-route: $(ROUTED_DEF)
 	grep -q '^PASS scan' $(CHECK_DIR)/route_scan.txt
 	grep -q '^PASS vt' $(CHECK_DIR)/route_vt.txt
 	grep -q '^PASS clocks' $(CHECK_DIR)/route_clocks.txt
+
+# ROUTED WALKER LOOP
+# Every walker loop endpoint with its setup slack at SS and hold slack at FF, on the routed design with the
+# extracted parasitics and the built tree.
+.PHONY: check-walker-route
+check-walker-route: $(ROUTED_DEF)
+	@mkdir -p $(CHECK_DIR)
+	CORNER=ss WALKER_TSV=$(CHECK_DIR)/route_walker_ss.tsv CHECK_DEF=$(ROUTED_DEF) SPEF=$(LAYOUT_DIR)/magpie_tsu.spef \
+	  SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_walker_loop.tcl > $(CHECK_DIR)/route_walker_ss.txt 2>&1; \
+	  grep -e '^CHECK' -e '^FAIL' $(CHECK_DIR)/route_walker_ss.txt
+	CORNER=ff WALKER_TSV=$(CHECK_DIR)/route_walker_ss.tsv CHECK_DEF=$(ROUTED_DEF) SPEF=$(LAYOUT_DIR)/magpie_tsu.spef \
+	  SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_walker_loop.tcl > $(CHECK_DIR)/route_walker.txt 2>&1; \
+	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/route_walker.txt; \
+	  grep -q '^PASS walker' $(CHECK_DIR)/route_walker.txt
 include tools/dft.mk
+
+# ROUTED SCAN SHIFT AND FOUR-STATE CHECK
+# The same two simulations on the final netlist, in a folder of their own.
+.PHONY: dft-route
+dft-route: $(ROUTED_DEF)
+	$(MAKE) scan-sim xcheck DFT_DEF=$(ROUTED_DEF) DFT_DIR=$(BUILD)/dft_route
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, Liberty at SS and FF, the final netlist, its parasitics and the constraints of both
+# modes, gathered in build/views. The views' constraints are the functional ones without the ports'
+# driving cells.
+.PHONY: views
+views: $(VIEW_DIR)/magpie_tsu_SS.lib $(VIEW_DIR)/magpie_tsu_FF.lib $(VIEW_DIR)/magpie_tsu.lef $(LAYOUT_DIR)/magpie_tsu.gds
+	cp $(LAYOUT_DIR)/magpie_tsu.gds $(LAYOUT_DIR)/magpie_tsu.v $(LAYOUT_DIR)/magpie_tsu.spef $(LAYOUT_DIR)/magpie_tsu.def $(VIEW_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
+	@ls -l $(VIEW_DIR)
+
+$(VIEW_DIR)/magpie_tsu_views.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $< > $@
 
 # CONTINUOUS INTEGRATION
 # The test command. The layout runs first, since it fails soonest; then the
@@ -120,5 +154,5 @@ ci-function:
 # The whole level from a clean checkout to GDS, then the sign-off command and
 # the project's own checks. It runs outside CI.
 .PHONY: signoff
-signoff: gds checks scan-sim xcheck
-	signoff run signoff/magpie_tsu.toml -j 4
+signoff: gds views checks checks-route check-walker-route dft-route equiv-route
+	signoff run signoff/magpie_tsu.toml -j 4 --out $(BUILD)/signoff/full

@@ -1,6 +1,7 @@
 # Walker loop endpoints of the placed design: every register inside u_view*/u_walker whose data comes from a
 # u_view*/u_walker register, with its setup slack at SS (CORNER=ss, written to WALKER_TSV) and its hold slack
-# at FF (CORNER=ff, joined with the SS file into the report). Estimated parasitics from the placement.
+# at FF (CORNER=ff, joined with the SS file into the report). Estimated parasitics from the placement, or
+# with SPEF set, the routed design's extracted parasitics and its built clock tree.
 set platform_dir /opt/orfs/flow/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set corner $::env(CORNER)
@@ -22,9 +23,17 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_64x28.lib
 read_def $::env(CHECK_DEF)
+set routed [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$routed} { set ::clock_tree_built 1 }
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(SPEF)
+  puts "CHECK parasitics extracted from $::env(SPEF), clocks propagated"
+} else {
+  estimate_parasitics -placement
+  puts "CHECK parasitics estimated from the placement, ideal clocks"
+}
 
 # One search forward from every walker register's output finds the loop's ends.
 set walker {^u_view[01][./]u_walker[./]}
