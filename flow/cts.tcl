@@ -100,6 +100,8 @@ foreach pin $sram_pins {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+source flow/scan_reorder.tcl
+
 # PORT BUDGETS FROM THE TREE
 # The port delays count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
 source flow/report.tcl
-read_db $build_dir/detail_route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/magpie_tsu_func.sdc
 source $platform_dir/setRC.tcl
@@ -41,4 +41,5 @@ proc count_lines {path pattern} {
 report_stage final [list \
   "global route: [count_lines $report_dir/congestion_timing.rpt {violation type:*}] gcell edges over the adjusted capacity" \
   "detailed route: [count_lines $report_dir/route_drc.rpt {violation type:*}] violations" \
+  "routed ECO: [count_lines $report_dir/eco_drc.rpt {violation type:*}] violations" \
   "antennas: [count_lines $report_dir/antenna.rpt {*violat*}] report lines on violations"]

@@ -37,6 +37,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # at FF: about 6 ps between a multi-corner estimate and per-corner extraction, and 4 ps for the detours of
 # detailed routing.
 set hold_margin 10
+# After detailed routing the extraction is the routed one, and only the step from the flow's extraction to
+# sign-off's remains, so the routed ECO keeps a smaller margin.
+set eco_hold_margin 5
 
 # ROUTING
 set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
