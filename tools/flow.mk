@@ -62,7 +62,7 @@ $(LAYOUT_DIR)/place.odb: $(LAYOUT_DIR)/place.sum
 	$(LAYOUT_RUN) flow/detail_place.tcl > $(LAYOUT_DIR)/place.log 2>&1 || { tail -20 $(LAYOUT_DIR)/place.log; exit 1; }
 	@head -3 $(LAYOUT_DIR)/reports/place_timing.rpt
 
-$(LAYOUT_DIR)/cts.sum: $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON) flow/report.tcl flow/cts.tcl tools/flow.mk FORCE
+$(LAYOUT_DIR)/cts.sum: $(LAYOUT_DIR)/place.odb $(LAYOUT_COMMON) flow/report.tcl flow/cts.tcl flow/scan_reorder.tcl tools/flow.mk FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sum
@@ -82,7 +82,14 @@ $(LAYOUT_DIR)/detail_route.sum: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_COMMON) 
 $(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/detail_route.sum
 	$(LAYOUT_RUN) flow/detail_route.tcl > $(LAYOUT_DIR)/detail_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/detail_route.log; exit 1; }
 
-$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_COMMON) flow/report.tcl flow/finish.tcl FORCE
+$(LAYOUT_DIR)/eco.sum: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_COMMON) flow/report.tcl flow/eco.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sum
+	$(LAYOUT_RUN) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/eco.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/eco_before.rpt
+
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/eco.odb $(LAYOUT_COMMON) flow/report.tcl flow/finish.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sum
