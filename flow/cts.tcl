@@ -76,9 +76,13 @@ foreach port {gpu_clk cfg_clk} {
   }
 }
 
-# The SRAM clock pins hang on the nearest leaf net of the gpu_clk register tree.
+# The SRAM clock pins hang beside the nearest leaf of the gpu_clk register tree: each gets a buffer of its
+# own, of the leaf buffer's kind and driven from the leaf buffer's input, so that it is clocked with that
+# leaf's registers. Hung on the leaf net itself, an SRAM's 25 fF clock pin slowed the leaf's edges to
+# 147 ps at TT against the 60 ps allowed (run R09).
 set leaves [ungated_leaves $block gpu_clk]
 if {![llength $leaves]} { error "gpu_clk has no ungated leaf net for the SRAMs" }
+set sram_count 0
 foreach pin $sram_pins {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -87,18 +91,39 @@ foreach pin $sram_pins {
   foreach net $leaves {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
-      lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} continue
+      lassign [$driver getLocation] leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best $driver
         set best_distance $distance
       }
     }
   }
-  $pin connect $best
-  puts [format "SRAM [[$pin getInst] getName] clocked from [$best getName], %.1f um from its driver" \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  if {$best eq ""} { error "no buffered leaf of gpu_clk for [[$pin getInst] getName]" }
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$sram_count]
+  set net [odb::dbNet_create $block sram_clock_$sram_count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # Outside the macro's halo on its pin side, level with the pin; legalisation moves it onto a row.
+  set macro_box [[$pin getInst] getBBox]
+  set clearance [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
+    set buffer_x [expr {[$macro_box xMin] - $clearance}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $clearance}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM [[$pin getInst] getName] clocked by %s, beside leaf buffer [$best getName] %.1f um away" \
+    [$buffer getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  incr sram_count
 }
+global_connect
 
 source flow/scan_reorder.tcl
 

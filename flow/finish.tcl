@@ -38,7 +38,25 @@ proc count_lines {path pattern} {
   }
   return $count
 }
+# Signal nets with two or more pins and no wire, and supply pins on no supply net.
+set block [ord::get_db_block]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set unsupplied 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} { incr unsupplied }
+  }
+}
 report_stage final [list \
+  "unrouted nets: $unrouted" \
+  "unconnected supply pins: $unsupplied" \
   "global route: [count_lines $report_dir/congestion_timing.rpt {violation type:*}] gcell edges over the adjusted capacity" \
   "detailed route: [count_lines $report_dir/route_drc.rpt {violation type:*}] violations" \
   "routed ECO: [count_lines $report_dir/eco_drc.rpt {violation type:*}] violations" \

@@ -29,6 +29,16 @@ foreach bterm [$block getBTerms] {
     -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_${port_buffer_count}_net
   incr port_buffer_count
 }
+# The port buffers are kept through later repairs, whose buffer removal took the reset ports' buffers
+# out (run R08). The tool adds a number to each given name.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match port_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != $port_buffer_count} { error "$port_buffer_count port buffers inserted, $kept found" }
 puts "port buffers: $port_buffer_count"
 
 # PLACEMENT REPAIR
