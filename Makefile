@@ -72,10 +72,13 @@ report-paths: $(LAYOUT_DIR)/place.def
 
 # CLOCK TREES
 # After the tree, with estimated wires; the routed design's clocks are in checks-route.
+# One session a corner.
 report-clocks: $(LAYOUT_DIR)/cts.def
 	@mkdir -p $(CHECK_DIR)
-	CHECK_DEF=$< SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_clocks.tcl > $(CHECK_DIR)/clocks_cts.txt 2>&1; \
-	  sed -n '/^clock /,/^[A-Z]* clocks/p' $(CHECK_DIR)/clocks_cts.txt; grep -q '^PASS clocks' $(CHECK_DIR)/clocks_cts.txt
+	for corner in ss tt ff; do \
+	  CORNER=$$corner CHECK_DEF=$< SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_clocks.tcl > $(CHECK_DIR)/clocks_cts_$$corner.txt 2>&1; \
+	  grep -e '^clock ' -e '^[gc][a-z]*_clk ' -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/clocks_cts_$$corner.txt; \
+	done; for corner in ss tt ff; do grep -q '^PASS clocks' $(CHECK_DIR)/clocks_cts_$$corner.txt || exit 1; done
 
 # ROUTED CHECKS
 # The floorplan, scan and Vt checks and the clock report on the routed DEF, with the extracted wires.
@@ -87,12 +90,15 @@ checks-route: $(ROUTED_DEF)
 	CHECK_DEF=$(ROUTED_DEF) $(OPENROAD) scripts/check_scan.tcl > $(CHECK_DIR)/route_scan.txt 2>&1; \
 	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/route_scan.txt
 	python3 scripts/check_vt.py $(ROUTED_DEF) > $(CHECK_DIR)/route_vt.txt; cat $(CHECK_DIR)/route_vt.txt
-	CHECK_DEF=$(ROUTED_DEF) SPEF=$(LAYOUT_DIR)/magpie_tsu.spef SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_clocks.tcl \
-	  > $(CHECK_DIR)/route_clocks.txt 2>&1; sed -n '/^clock /,/^[A-Z]* clocks/p' $(CHECK_DIR)/route_clocks.txt
+	for corner in ss tt ff; do \
+	  CORNER=$$corner CHECK_DEF=$(ROUTED_DEF) SPEF=$(LAYOUT_DIR)/magpie_tsu.spef SDC=$(FUNC_SDC) $(OPENROAD) \
+	    scripts/report_clocks.tcl > $(CHECK_DIR)/route_clocks_$$corner.txt 2>&1; \
+	  grep -e '^clock ' -e '^[gc][a-z]*_clk ' -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/route_clocks_$$corner.txt; \
+	done
 	grep -q '^PASS floorplan' $(CHECK_DIR)/route_floorplan.txt
 	grep -q '^PASS scan' $(CHECK_DIR)/route_scan.txt
 	grep -q '^PASS vt' $(CHECK_DIR)/route_vt.txt
-	grep -q '^PASS clocks' $(CHECK_DIR)/route_clocks.txt
+	for corner in ss tt ff; do grep -q '^PASS clocks' $(CHECK_DIR)/route_clocks_$$corner.txt || exit 1; done
 
 # ROUTED WALKER LOOP
 # Every walker loop endpoint with its setup slack at SS and hold slack at FF, on the routed design with the

@@ -26,7 +26,12 @@ PATTERNS = [
     ("max", r"^setup SS\s+WNS\s+(-?[0-9.]+) ps"),
     ("min", r"^hold FF\s+WNS\s+(-?[0-9.]+) ps"),
     ("drc", r"^detailed route: ([0-9]+) violations\s*$"),
+    ("eco_drc", r"^routed ECO: ([0-9]+) violations\s*$"),
+    ("unrouted", r"^unrouted nets: ([0-9]+)\s*$"),
+    ("unsupplied", r"^unconnected supply pins: ([0-9]+)\s*$"),
 ]
+# Counts that must be zero.
+COUNTS = ("drc", "eco_drc", "unrouted", "unsupplied")
 
 
 def read_figures(path):
@@ -60,13 +65,16 @@ def main():
         checks.append(("min", f"{args.stage}_hold_slack"))
     if args.drc:
         checks.append(("drc", f"{args.stage}_router_violations"))
+        checks.append(("eco_drc", f"{args.stage}_eco_router_violations"))
+        checks.append(("unrouted", f"{args.stage}_unrouted_nets"))
+        checks.append(("unsupplied", f"{args.stage}_unconnected_supply_pins"))
 
     failed = 0
     for kind, key in checks:
         if kind not in figures:
-            print(f"FAIL {key}: no 'worst slack {kind}' line in {args.report}")
+            print(f"FAIL {key}: no line for '{kind}' in {args.report}")
             failed += 1
-        elif (figures[kind] >= 0 if kind != "drc" else figures[kind] == 0):
+        elif (figures[kind] == 0 if kind in COUNTS else figures[kind] >= 0):
             print(f"PASS {key} {figures[kind]:g}")
         elif key in listed:
             print(f"OPEN {key} {figures[kind]:g}, pending: {listed[key]}")

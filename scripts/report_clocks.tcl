@@ -1,7 +1,7 @@
-# Clock trees of a layout after the tree is built, read from its DEF: insertion delay and skew of each clock at
-# SS, TT and FF, the spread of the port registers' arrivals about the mean against the sign-off limit (5% of
-# the period or 30 ps, whichever is more), and the worst clock pin slew against the 60 ps allowed at TT.
-# Parasitics come from SPEF where given, else from the placement.
+# Clock trees of a layout after the tree is built, read from its DEF, at one corner a session (CORNER = ss, tt
+# or ff): insertion delay and skew of each clock, the spread of the port registers' arrivals about the mean
+# against the sign-off limit (5% of the period or 30 ps, whichever is more), and at tt the worst clock pin
+# slew against the 60 ps allowed there. Parasitics come from SPEF where given, else from the placement.
 set platform_dir /opt/orfs/flow/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -10,25 +10,23 @@ foreach vt {L R SL} {
 }
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_lef $platform_dir/lef/fakeram7_64x28.lef
-set corners {slow typical fast}
-define_corners {*}$corners
-foreach corner $corners process {SS TT FF} {
-  foreach vt {LVT RVT SLVT} {
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-    foreach group {SIMPLE AO OA} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
-    }
+set corner $::env(CORNER)
+set process [dict get {ss SS tt TT ff FF} $corner]
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
   }
-  read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
-  read_liberty -corner $corner $lib_dir/fakeram7_64x28.lib
 }
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_64x28.lib
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  foreach corner $corners { read_spef -corner $corner $::env(SPEF) }
+  read_spef $::env(SPEF)
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
@@ -62,56 +60,61 @@ foreach clock {gpu_clk cfg_clk} {
   }
   set period [get_property [get_clocks $clock] period]
   set limit [expr {max(0.05 * $period, 30.0)}]
-  foreach corner $corners {
-    set times {}
-    set spread 0.0
-    set worst ""
-    set counted 0
-    set mean [expr {[dict get $means $corner] * $ps}]
-    dict for {pin arrivals} $pins {
-      if {![dict exists $arrivals $corner]} continue
-      set time [expr {[dict get $arrivals $corner] * $ps}]
-      lappend times $time
-      set owner [file dirname [get_full_name $pin]]
-      if {[dict exists $port_registers $owner]} {
-        incr counted
-        if {abs($time - $mean) > $spread} {
-          set spread [expr {abs($time - $mean)}]
-          set worst [get_full_name $pin]
-        }
+  if {[dict size $means] != 1} { fail "$clock: [dict size $means] corners where one is loaded" }
+  set times {}
+  set spread 0.0
+  set worst ""
+  set counted 0
+  set mean [expr {[lindex [dict values $means] 0] * $ps}]
+  dict for {pin arrivals} $pins {
+    if {[dict size $arrivals] != 1} continue
+    set time [expr {[lindex [dict values $arrivals] 0] * $ps}]
+    lappend times $time
+    set owner [file dirname [get_full_name $pin]]
+    if {[dict exists $port_registers $owner]} {
+      incr counted
+      if {abs($time - $mean) > $spread} {
+        set spread [expr {abs($time - $mean)}]
+        set worst [get_full_name $pin]
       }
     }
-    set low [tcl::mathfunc::min {*}$times]
-    set high [tcl::mathfunc::max {*}$times]
-    puts [format "%-8s %-8s %6d %9.1f %9.1f %9.1f %9.1f %10d %9.1f %7.1f" $clock $corner [llength $times] \
-      $low $mean $high [expr {$high - $low}] $counted $spread $limit]
-    if {$spread > $limit} { fail "$clock at $corner: port register $worst is [format %.1f $spread] ps from the mean" }
   }
+  if {![llength $times]} {
+    fail "$clock has no arrival at $corner"
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts [format "%-8s %-8s %6d %9.1f %9.1f %9.1f %9.1f %10d %9.1f %7.1f" $clock $corner [llength $times] \
+    $low $mean $high [expr {$high - $low}] $counted $spread $limit]
+  if {$spread > $limit} { fail "$clock at $corner: port register $worst is [format %.1f $spread] ps from the mean" }
 }
 
 # PATH SKEW
-foreach corner $corners {
-  report_clock_skew -setup -corner $corner -digits 1
-}
+report_clock_skew -setup -digits 1
 
 # CLOCK PIN SLEW
-# The worst slew over the corners is the one at SS, which bounds the TT slew that the limit is for.
+# Judged at tt, where the limit stands; the other corners print their worst pin only.
 set worst_slew 0.0
 set worst_pin ""
-set over 0
+set over {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew > $worst_slew} {
     set worst_slew $slew
     set worst_pin [get_full_name $pin]
   }
-  if {$slew > $slew_limit} { incr over }
+  if {$slew > $slew_limit} { lappend over [get_full_name $pin] }
 }
-puts [format "CHECK clock pin slew, worst corner: %.1f ps at %s, %d pins over %.0f ps" $worst_slew $worst_pin $over $slew_limit]
-if {$over} { fail "$over register clock pins over $slew_limit ps at the worst corner; judge them at TT" }
+puts [format "CHECK clock pin slew at %s: worst %.1f ps at %s, %d pins over %.0f ps" $corner $worst_slew $worst_pin \
+  [llength $over] $slew_limit]
+if {$corner eq "tt" && [llength $over]} {
+  foreach pin [lrange [lsort $over] 0 19] { puts "OVER $pin" }
+  fail "[llength $over] register clock pins over $slew_limit ps at tt"
+}
 
 if {$failures} {
-  puts "FAIL clocks: $failures findings"
+  puts "FAIL clocks at $corner: $failures findings"
   exit 1
 }
-puts "PASS clocks"
+puts "PASS clocks at $corner"
