@@ -69,3 +69,15 @@ equiv-route: $(ROUTED_NETLIST)
 	$(call equiv_job,$(EQUIV_ROUTE_DIR),--remove-port scan_out)
 
 comma := ,
+
+# CLOCK GATES AT REST
+# The RTL with its gated clocks probed from inside: each runs while reset is held and stays still once
+# the block is idle.
+GATE_IDLE_DIR = $(BUILD)/gate_idle
+GATE_IDLE_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv
+.PHONY: gate-idle
+gate-idle: tests/gate_idle_tb.sv $(RTL) $(GATE_IDLE_MODELS)
+	@mkdir -p $(GATE_IDLE_DIR)
+	cd $(GATE_IDLE_DIR) && $(SIM_TOOL) --threads 4 --seed 1 --top gate_idle_tb $(abspath tests/gate_idle_tb.sv $(RTL) \
+	  $(GATE_IDLE_MODELS)) > sim.log 2>&1; status=$$?; grep -e '^CLOCK' -e '^FAIL' -e '^PASS' sim.log; \
+	  test $$status -eq 0 && grep -q '^PASS gate idle' sim.log
