@@ -26,5 +26,7 @@ foreach corner $corners {
   read_liberty {*}$scope $lib_dir/fakeram7_64x28.lib
 }
 
-# Flops stay LVT, as synthesis chose them, and every flop keeps a scan twin.
-set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*}
+# Flops stay LVT, as synthesis chose them, and every flop keeps a scan twin. The clock inverters, which the
+# tree does not use, stay out of data paths, where repair had sized a scan hop's inverter up to a
+# CKINVDCx20 (run R09).
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_* CKINV*}

@@ -28,7 +28,7 @@ proc output_net_of {inst} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # The element behind a net, through buffers and inverters: an instance, or a port's name.

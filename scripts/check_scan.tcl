@@ -67,7 +67,7 @@ proc next_stage {net} {
         }
       }
       # Repair leaves buffers, delay cells and inverter pairs on the chains.
-      if {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A"} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} { lappend queue $output }
       }

@@ -12,7 +12,7 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|\S+)\s*;", re.M)
 # Stages that pass a scan bit: the pin it enters, the pin it leaves, whether it inverts
 PASSING = [
     (re.compile(r"^(BUF|HB)"), "A", "Y", False),
-    (re.compile(r"^INV"), "A", "Y", True),
+    (re.compile(r"^(CK)?INV"), "A", "Y", True),
 ]
 
 
