@@ -136,13 +136,15 @@ $(VIEW_DIR)/magpie_tsu_views.sdc: $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 # CONTINUOUS INTEGRATION
-# The test command. The layout runs first, since it fails soonest; then the
-# sign-off command's early checks on the placed design and its function
-# checks, and the equivalence proof of the synthesized netlist. A miss that
-# signoff/pending does not list fails the run.
+# The test command. The model's arithmetic check and the clock gating test run first; then the layout
+# through detailed routing and the routed ECO, with the project's checks on the placed design and the gate
+# on the routed figures; the scan shift and four-state simulations on the final netlist; the equivalence
+# proof of the final netlist against the RTL; the sign-off command's early checks on the placed design;
+# and its function checks, with coverage from RTL freeze on. A miss that signoff/pending does not list
+# fails the run.
 SIGNOFF := signoff run signoff/magpie_tsu.toml -j 4
 .PHONY: ci ci-place ci-route ci-early ci-function
-ci: tools-present check-model ci-place scan-sim xcheck ci-route ci-early ci-function equiv-synth
+ci: tools-present check-model gate-idle ci-place ci-route dft-route equiv-route ci-early ci-function
 
 ci-place: place checks
 	python3 scripts/ci_gate.py $(LAYOUT_DIR)/reports/place_timing.rpt --stage place
@@ -154,7 +156,7 @@ ci-early: $(LAYOUT_DIR)/place.def
 	$(SIGNOFF) --early $(LAYOUT_DIR)/place.def --out $(BUILD)/signoff/early
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # SIGN-OFF
 # The whole level from a clean checkout to GDS, then the sign-off command and
