@@ -80,15 +80,23 @@ foreach net [$block getNets] {
     }
   }
 }
+# Signal wires, segment by segment along each wire's paths.
 set signal_wire_layers {}
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getGeometry] {
-    set layer [[$shape getTechLayer] getName]
-    dict set signal_wire_layers $layer 1
-    if {[overlaps $shape $notch_x $notch_y $width $height]} { fail "wire of [$net getName] in the notch" }
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} continue
+      dict set signal_wire_layers [[$shape getTechLayer] getName] 1
+      if {[overlaps $shape $notch_x $notch_y $width $height]} { fail "wire of [$net getName] in the notch" }
+    }
   }
 }
 foreach layer [dict keys $signal_wire_layers] {
