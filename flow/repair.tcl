@@ -25,8 +25,17 @@ foreach bterm [$block getBTerms] {
   set dbu [$block getDbUnitsPerMicron]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
-    -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_${port_buffer_count}_net
+  # An input port's buffer drives the whole net. An output port's buffer drives the port alone, so that
+  # logic which shares the output's driver (a chain end, a read-back register) keeps its own wire: buffering
+  # the whole net at the pin put a die-edge detour into gpu_clk's counter carry chain, -50.4 ps at placement
+  # (run R09).
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] -location [list $x $y] \
+      -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_${port_buffer_count}_net
+  } else {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+      -buffer_name port_buffer_$port_buffer_count -net_name port_buffer_${port_buffer_count}_net
+  }
   incr port_buffer_count
 }
 # The port buffers are kept through later repairs, whose buffer removal took the reset ports' buffers
