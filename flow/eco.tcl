@@ -95,7 +95,17 @@ proc destroy_wires {nets} {
 }
 destroy_wires $changed
 puts "eco: [dict size $changed] nets to route again"
+file delete -force $report_dir/congestion_eco.rpt
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+set overflow 0
+if {[file exists $report_dir/congestion_eco.rpt]} {
+  foreach line [split [read [open $report_dir/congestion_eco.rpt]] "\n"] {
+    if {[string match {violation type:*} $line]} { incr overflow }
+  }
+}
+set out [open $report_dir/overflow_eco.txt w]
+puts $out "gcell edges over the adjusted capacity: $overflow"
+close $out
 detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
 
 # Up to three more rounds for nets that the router left with violations, each from fresh wires.

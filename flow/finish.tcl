@@ -38,6 +38,12 @@ proc count_lines {path pattern} {
   }
   return $count
 }
+# The routing stages write their overflow counts; a missing count reads as no report.
+proc overflow_of {path} {
+  if {![file exists $path]} { return "no report" }
+  if {![regexp {: ([0-9]+)} [read [open $path]] -> count]} { return "no report" }
+  return $count
+}
 # Signal nets with two or more pins and no wire, and supply pins on no supply net.
 set block [ord::get_db_block]
 set unrouted 0
@@ -57,7 +63,8 @@ foreach inst [$block getInsts] {
 report_stage final [list \
   "unrouted nets: $unrouted" \
   "unconnected supply pins: $unsupplied" \
-  "global route: [count_lines $report_dir/congestion_timing.rpt {violation type:*}] gcell edges over the adjusted capacity" \
+  "global route: [overflow_of $report_dir/overflow_global_route.txt] gcell edges over the adjusted capacity" \
+  "ECO global route: [overflow_of $report_dir/overflow_eco.txt] gcell edges over the adjusted capacity" \
   "detailed route: [count_lines $report_dir/route_drc.rpt {violation type:*}] violations" \
   "routed ECO: [count_lines $report_dir/eco_drc.rpt {violation type:*}] violations" \
   "antennas: [count_lines $report_dir/antenna.rpt {*violat*}] report lines on violations"]

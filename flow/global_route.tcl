@@ -18,6 +18,9 @@ foreach {layer share} $route_adjustments {
 # GLOBAL ROUTE
 set report_dir $build_dir/reports
 file mkdir $report_dir
+# The router writes a congestion report only where it leaves overflow, so reports of an earlier run are
+# removed first, and a missing report after a finished route means no overflow.
+file delete -force {*}[glob -nocomplain $report_dir/congestion*.rpt]
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_routed
@@ -37,6 +40,15 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt
+set overflow 0
+if {[file exists $report_dir/congestion_timing.rpt]} {
+  foreach line [split [read [open $report_dir/congestion_timing.rpt]] "\n"] {
+    if {[string match {violation type:*} $line]} { incr overflow }
+  }
+}
+set out [open $report_dir/overflow_global_route.txt w]
+puts $out "gcell edges over the adjusted capacity: $overflow"
+close $out
 check_placement
 
 estimate_parasitics -global_routing

@@ -42,7 +42,9 @@ set hold_margin 10
 set eco_hold_margin 5
 
 # ROUTING
-set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
+# At 0.2 on M4 to M7 one gcell edge stayed one track over in the middle of the die (79.8, 92.3) after
+# every repair; at 0.15 none did, with the same slack and no router violation (run R09).
+set route_adjustments {M2 0.5 M3 0.3 M4-M7 0.15}
 
 # FILL
 # Each flavour has its own fillers, so that a gap takes the implant of its neighbours.

@@ -29,9 +29,11 @@ PATTERNS = [
     ("eco_drc", r"^routed ECO: ([0-9]+) violations\s*$"),
     ("unrouted", r"^unrouted nets: ([0-9]+)\s*$"),
     ("unsupplied", r"^unconnected supply pins: ([0-9]+)\s*$"),
+    ("overflow", r"^global route: ([0-9]+) gcell edges over the adjusted capacity\s*$"),
+    ("eco_overflow", r"^ECO global route: ([0-9]+) gcell edges over the adjusted capacity\s*$"),
 ]
 # Counts that must be zero.
-COUNTS = ("drc", "eco_drc", "unrouted", "unsupplied")
+COUNTS = ("drc", "eco_drc", "unrouted", "unsupplied", "overflow", "eco_overflow")
 
 
 def read_figures(path):
@@ -68,6 +70,8 @@ def main():
         checks.append(("eco_drc", f"{args.stage}_eco_router_violations"))
         checks.append(("unrouted", f"{args.stage}_unrouted_nets"))
         checks.append(("unsupplied", f"{args.stage}_unconnected_supply_pins"))
+        checks.append(("overflow", f"{args.stage}_global_route_overflow"))
+        checks.append(("eco_overflow", f"{args.stage}_eco_global_route_overflow"))
 
     failed = 0
     for kind, key in checks:
