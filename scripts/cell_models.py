@@ -42,9 +42,20 @@ def read_cells(paths, wanted):
                         else:
                             group = None
                 elif cell is not None and depth == 3 and group is not None:
-                    attribute = ATTRIBUTE.match(line)
-                    if attribute:
-                        group.setdefault(attribute.group(1), attribute.group(2).strip())
+                    if group.get("kind") == "statetable" and ("table" in group or re.match(r"^\s*table\s*:", line)):
+                        # A state table's rows run over continued lines up to the closing quote.
+                        if "rows" not in group:
+                            group["table"] = ""
+                            group["rows"] = None
+                        group["table"] += line.split(":", 1)[1] if not group["table"] else line
+                        if '"' in group["table"] and group["table"].count('"') >= 2:
+                            body = group["table"].split('"')[1].replace("\\", " ")
+                            group["rows"] = [row.split(":") for row in body.split(",") if row.strip()]
+                            group["table"] = "read"
+                    else:
+                        attribute = ATTRIBUTE.match(line)
+                        if attribute:
+                            group.setdefault(attribute.group(1), attribute.group(2).strip())
                 depth += line.count("{") - line.count("}")
                 if depth <= 1:
                     cell = None
@@ -87,8 +98,13 @@ def write_module(name, cell, out):
     # Outputs of flops and latches update in the NBA region, so that zero-delay clock gates ahead of a
     # flop cannot race the data it samples.
     for state in cell["state"]:
-        true_var, false_var = state["vars"][0], state["vars"][1]
-        out.write(f"  reg {true_var};\n  wire {false_var} = ~{true_var};\n")
+        if state["kind"] == "statetable":
+            # The group names its inputs, then its internal state.
+            true_var = state["vars"][1]
+            out.write(f"  reg {true_var};\n")
+        else:
+            true_var, false_var = state["vars"][0], state["vars"][1]
+            out.write(f"  reg {true_var};\n  wire {false_var} = ~{true_var};\n")
         if state["kind"] == "ff":
             clock = verilog_expression(state["clocked_on"])
             data = verilog_expression(state["next_state"])
@@ -114,6 +130,33 @@ def write_module(name, cell, out):
             enable = verilog_expression(state["enable"])
             data = verilog_expression(state["data_in"])
             out.write(f"  always @*\n    if ({enable}) {true_var} <= {data};\n")
+        elif state["kind"] == "statetable" and state.get("rows"):
+            # Rows of "inputs : current state : next state" in L, H and '-'; N keeps the state, which
+            # makes the table a latch. Every input combination is looked up, the first matching row
+            # deciding, and the model writes the next state as a sum of products, so that an unknown
+            # input makes the state unknown rather than keeping the old value.
+            inputs_of = state["vars"][0].split()
+            rows = []
+            for row in state["rows"]:
+                if len(row) != 3:
+                    raise ValueError(f"{name}: cannot read state table row {':'.join(row)!r}")
+                values, current, following = row[0].split(), row[1].strip(), row[2].strip()
+                if len(values) != len(inputs_of) or current != "-" or following not in ("L", "H", "N"):
+                    raise ValueError(f"{name}: no model is written for state table row {':'.join(row)!r}")
+                rows.append((values, following))
+            hold_terms, high_terms = [], []
+            for combination in range(2 ** len(inputs_of)):
+                levels = ["H" if combination >> (len(inputs_of) - 1 - index) & 1 else "L"
+                          for index in range(len(inputs_of))]
+                decided = next((following for values, following in rows
+                                if all(value in ("-", level) for value, level in zip(values, levels))), None)
+                if decided is None:
+                    raise ValueError(f"{name}: the state table has no row for {' '.join(levels)}")
+                term = " & ".join(f"{'~' if level == 'L' else ''}{pin}" for pin, level in zip(inputs_of, levels))
+                {"N": hold_terms, "H": high_terms}.get(decided, []).append(f"({term})")
+            hold = " | ".join(hold_terms) or "1'b0"
+            high = " | ".join(high_terms) or "1'b0"
+            out.write(f"  always @*\n    if (!({hold})) {true_var} <= {high};\n")
         else:
             raise ValueError(f"{name}: no model is written for a {state['kind']}")
     for pin in outputs:
