@@ -19,9 +19,14 @@ R03    outline for 62%          route    +48.1   0       +1.9    0         0    
 R06    port buffers, shift SDC  place    +4.4    0       +15.9   n/a       n/a   90,262    20,211
 R06    port buffers, shift SDC  route    +10.7   0       +4.6    0         0     90,262    20,211
 R07    sign-off of that layout  signoff  met     0       met     n/a       0     90,262    20,211
+R08    sign-off, fb9c142        signoff  met     0       met     n/a       1     90,262    20,211
+R09    port buffer on port      place    +33.9   0       +17.3   n/a       n/a   90,262    20,211
+R09    adjustment 0.15          route    +46.2   0       +10.0   0         0     90,262    20,211
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
 placements and the RTL paths they exposed; R03 first routing; R04 scan
 shift simulation; R05 the project's own checks, each seen to fail; R06 first full sign-off
-run; R07 full sign-off run of the rebuilt layout.
+run; R07 full sign-off run of the rebuilt layout; R08 full sign-off run after the
+R07 fixes (DRC counts sign-off markers); R09 output port buffers and the last
+global-route overflow.

@@ -11,7 +11,8 @@ rasterizer's macro, and holds 12 SRAM macros.
 
 ![placed layout](doc/images/magpie_tsu_placed.png)
 
-The picture is the placed design of commit b03b1d1 (run R03): view 1's
+doc/images/magpie_tsu_routed.png is the routed design of commit f3b9980
+(run R09). The picture above is the placed design of commit b03b1d1 (run R03): view 1's
 tile banks along the top edge, view 0's along the bottom of the right arm,
 the notch at the upper right.
 
@@ -58,9 +59,13 @@ Closed:
   crossing and structure checks on the routed one.
 
 Open:
-- The design is not signed off. The last whole sign-off run (R07) failed
-  the electrical check on three items, which signoff/pending lists, and had
-  not reported clocks, sdc, goals and faults when the session ended.
+- The design is not signed off. The last whole sign-off run (R08, layout
+  of commit fb9c142) failed drc (one V0.M1.AUX.3 marker), clocks (clock pin
+  slew at TT, 42 pins over 60 ps), electrical (the two reset ports'
+  buffers) and record; signoff/pending lists each with its figure. The
+  layouts of run R09 (commit 0307528: setup +46.2 ps at SS, hold +10.0 ps at
+  FF, no overflow, no router violation, in the flow's own extraction) carry
+  the fixes for clocks and port buffers but have not been through sign-off.
 - The placed size is about 96,000 cells against the plan's 80,000 (run R02
   gives the reason), and hold repair adds 19,000 buffers, mostly on the
   scan connections.
