@@ -478,6 +478,29 @@ placed cells before hold buffers. The excess over 80,000 is scan flops and
 the registers that the six-phase edge setup, the seventh FMA stage and the
 flopped window need to meet the clock. No function was cut for size.
 
-The outline is 243.9 x 187.6 um, set from the placed design so that cells,
-taps and macros fill 61.6% of the L (37,516 um2). RTL freeze is not yet
-declared: the outline is frozen with it.
+The outline is 243.9 x 187.6 um (W x H), set from the placed design.
+
+RTL freeze is declared. The RTL last changed in commit 09cd0dd (the own
+synchronizer for the output gating, since the sign-off crossing check
+refused a reset synchronizer whose first stage fed two second-stage
+copies); the layouts since then, up to run R10, called for
+no RTL change: every miss they showed was in the layout. At freeze the
+outline is 243.9 x 187.6 um, and on the placed design of commit f8445b4
+(run R10) cells, taps and macros fill 61.7% of the L (17,190.5 um2 of cells
+and taps and 5,969.0 um2 of macros over 37,515.7 um2), measured by the
+project's floorplan check. The routed design fills 63.7%, with the tree and
+the hold buffers. Any later RTL change needs a reason from a report, a
+review or a failing test, and is listed with it in the runs table.
+
+The layout flow, in the order that matters for closure: scan flops are
+swapped in after the floorplan and stitched by location after global
+placement; after the clock tree each chain is reordered so that flops on
+one leaf net of the tree follow each other, which shortens the scan hops
+that need hold buffers; the SRAM clock pins are taken off the macro tree,
+each given its own buffer and hung on the register tree; the constraints
+are sourced again after the tree so that the port budgets count from the
+built tree. Hold is repaired with a margin of 10 ps after the tree and
+again after global routing: about 6 ps separate a multi-corner estimate
+from per-corner extraction at FF, and about 4 ps the detours of detailed
+routing. The routed ECO keeps 5 ps, since only the step from the flow's
+extraction to sign-off's remains.

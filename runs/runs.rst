@@ -22,6 +22,7 @@ R07    sign-off of that layout  signoff  met     0       met     n/a       0    
 R08    sign-off, fb9c142        signoff  met     0       met     n/a       1     90,262    20,211
 R09    port buffer on port      place    +33.9   0       +17.3   n/a       n/a   90,262    20,211
 R09    adjustment 0.15          route    +46.2   0       +10.0   0         0     90,262    20,211
+R10    sign-off, f8445b4        signoff  +56.4   0       +9.5    0         0     90,262    20,211
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -29,4 +30,9 @@ placements and the RTL paths they exposed; R03 first routing; R04 scan
 shift simulation; R05 the project's own checks, each seen to fail; R06 first full sign-off
 run; R07 full sign-off run of the rebuilt layout; R08 full sign-off run after the
 R07 fixes (DRC counts sign-off markers); R09 output port buffers and the last
-global-route overflow.
+global-route overflow; R10 full sign-off run of the R09 layout, rebuilt
+from a clean state.
+
+runs/signoff.csv is generated: the sign-off command writes it with
+``signoff run --record`` (last written by run R10, on the layout of commit
+f8445b4), and later runs compare their main figures with it.

@@ -9,67 +9,75 @@ the primitive's bounding box through a 2-way rate cache, and sends one
 rasterizer. The block is L-shaped, leaving the upper-right corner to the
 rasterizer's macro, and holds 12 SRAM macros.
 
-![placed layout](doc/images/magpie_tsu_placed.png)
+![routed layout](doc/images/magpie_tsu_routed.png)
 
-doc/images/magpie_tsu_routed.png is the routed design of commit f3b9980
-(run R09). The picture above is the placed design of commit b03b1d1 (run R03): view 1's
-tile banks along the top edge, view 0's along the bottom of the right arm,
-the notch at the upper right.
+The picture is the routed design of commit f8445b4 (runs R09 and R10):
+view 1's tile banks along the top edge, view 0's along the bottom of the
+right arm, the notch at the upper right. doc/images/magpie_tsu_placed.png
+is the placed design of commit b03b1d1 (run R03).
 
 ## Targets and results
 
-Figures are from commit ee4e652 (runs R06 and R07) unless a row says
-otherwise. Placement figures use estimated wires and ideal
-clocks. Routed figures use the flow's own extraction, not the sign-off
-command's. Every figure that involves the SRAM macros rests on their
-typical-only timing with a 10% derate, so it is an estimate.
+Sign-off figures are from run R10: the `signoff` command on the layout of
+commit f8445b4, both modes, every corner, with its own extraction.
+Placement figures use estimated wires and ideal clocks; the flow's routed
+figures use the flow's own extraction. Every figure that involves the SRAM
+macros rests on their typical-only timing with a 10% derate, and their
+power on the specification's estimate, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| gpu_clk setup at SS | 851 ps, no negative slack | +4.4 ps placed; +10.7 ps routed | R06 |
-| hold at SS and FF | no negative slack | routed: +4.6 ps at FF, +21.4 ps at SS | R06 |
-| router violations, overflow | none | 0 violations, no overflow | R06 |
-| walker rate | 1 coarse entry per cycle per view | 1.001 (view 0), 1.003 (view 1) | bench `workload` |
-| primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | bench `workload` |
-| walker loop | one cycle, no exception | 762 endpoints, worst +59.8 ps setup at SS, +25.0 ps hold at FF (placement) | R06 |
-| size | about 80,000 placed cells | 90,262 synthesized; 96,895 placed; 115,103 routed with 17,674 hold buffers | R01 to R06 |
-| outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H | 243.9 x 187.6 um | R03 |
-| utilization over the L | 62% at RTL freeze | 61.8% placed, 65.3% routed | R06 |
-| scan | 16 chains balanced within 10% | 16 chains of 1,818 to 1,822 flops, all shifting | R03, R04 |
-| SLVT share | at most 32% of cells | 5.2% placed | R06 |
-| equivalence | synthesized netlist equals the RTL | proved, scan held off | `make ci` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, none surviving in control (two survivors only hold a lane's clock gate open) | R07 |
-| static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89% (estimate: macro power from the specification) | R07 |
-| sign-off timing | no negative slack, both modes, SS/TT/FF, sign-off extraction | 39 of 39 items pass | R07 |
-| DRC, LVS, routing, grid, crossings, coverage, gate-level simulation, RTL comparison | pass | pass | R07 |
-| electrical | slew, capacitance, port buffers | 8 scan-enable pins at 320.4 ps against 320 ps; the two reset ports unbuffered | R07, pending |
-| full sign-off verdict | SIGNOFF PASS at every locked limit | not reported yet: the run outlasted the session | R07 |
+| gpu_clk setup at SS | 851 ps, no negative slack | sign-off +56.4 ps (func), +646.1 ps (shift); flow +33.9 ps placed, +46.2 ps routed | R10 |
+| hold at SS, TT and FF | no negative slack | sign-off +27.2, +15.8, +9.5 ps, both modes | R10 |
+| clock pin slew | at most 60 ps at TT | 25.5 ps worst, 0 of 29,112 pins over | R10 |
+| port skew | gpu_clk 5% of the period | 9.7 ps at SS against 42.6 ps | R10 |
+| router violations, overflow | none | 0 violations, 0 gcell edges over capacity | R09, R10 |
+| DRC | no marker of a judged rule | 0 in the 95 of 475 windows that the deck samples | R10 |
+| walker rate | 1 coarse entry per cycle per view | 1.001 (view 0), 1.003 (view 1) | R10 (bench `workload`) |
+| primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R10 (bench `workload`) |
+| walker loop | one cycle, no exception | 762 endpoints, routed with extraction: worst +91.4 ps setup at SS, +16.9 ps hold at FF | R10 (project's report) |
+| size | about 80,000 placed cells | 90,250 synthesized; 96,780 placed; 104,641 routed with 6,765 hold buffers | R10 |
+| outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H | 243.9 x 187.6 um | R03, frozen at RTL freeze |
+| utilization over the L | 62% at RTL freeze | 61.7% placed, 63.7% routed | R10 |
+| scan | 16 chains balanced within 10% | 16 chains of 1,818 to 1,820 flops, all shifting on the routed netlist | R10 |
+| SLVT share | at most 32% of cells | 5.2% placed, 5.5% routed | R10 |
+| equivalence | routed netlist equals the RTL | proved, scan held off | R10, `make ci` |
+| coverage | lines and branches 90% | lines 99.8%, branches 99.8% | R10 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 in control | R10 |
+| static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89% (SRAM power estimated) | R10 |
+| power | workload at TT | 85.0 mW, 53.3 mW of it the SRAM estimates | R10 |
+| electrical | slew, capacitance, port buffers | 0 misses | R10 |
+| full sign-off verdict | SIGNOFF PASS at every locked limit | R10: SIGNOFF FAIL on three pending rows that no longer failed, every check's items passing; those rows are removed | R10 |
 
 ## Status
+
+RTL freeze is declared (doc/plan.rst, section "Status"): the RTL last
+changed in commit 09cd0dd; the outline is 243.9 x 187.6 um, and the placed
+design of commit f8445b4 fills 61.7% of the L.
 
 Closed:
 - The specification, interface note and review table, the bit-exact
   reference model with its FP32 check, the RTL of every unit at one plane
   lane, and the testbench, whose eleven runs pass in both simulators.
 - Constraints for the functional and shift modes, synthesis, the L-shaped
-  floorplan with macro, pin and power-grid scripts, scan swap and
-  stitching, placement, clock tree, routing and fill, with no negative
-  slack in the flow's own timing and no router violation.
-- The sign-off command's early checks pass on the placed design, and its
-  crossing and structure checks on the routed one.
+  floorplan with macro, pin and power-grid scripts, scan swap, stitching and
+  reordering, placement, clock tree, routing, the routed ECO, fill and the
+  GDS, with no negative slack in the flow's own timing, no overflow and no
+  router violation.
+- Sign-off in both modes at every corner on the routed GDS (run R10): every
+  item of every check passes; the three failures were pending rows of run
+  R08 that no longer failed.
 
 Open:
-- The design is not signed off. The last whole sign-off run (R08, layout
-  of commit fb9c142) failed drc (one V0.M1.AUX.3 marker), clocks (clock pin
-  slew at TT, 42 pins over 60 ps), electrical (the two reset ports'
-  buffers) and record; signoff/pending lists each with its figure. The
-  layouts of run R09 (commit 0307528: setup +46.2 ps at SS, hold +10.0 ps at
-  FF, no overflow, no router violation, in the flow's own extraction) carry
-  the fixes for clocks and port buffers but have not been through sign-off.
-- The placed size is about 96,000 cells against the plan's 80,000 (run R02
-  gives the reason), and hold repair adds 19,000 buffers, mostly on the
-  scan connections.
-- RTL freeze is not declared.
+- A whole sign-off run with the cleaned pending list, whose verdict would
+  be the sign-off of record (run R11).
+- The DRC deck samples 95 of the die's 475 windows. A V0.M1.AUX.3 marker
+  inside an AOI21xp33 cell (placed R180) in the run R08 layout has no
+  found cause; it did not appear in run R10's sample.
+- The placed size is about 97,000 cells against the statement of work's
+  80,000 (doc/plan.rst, section "Status", gives the reason), and the locked
+  size limit of 160,000 cells is looser than that statement: signoff/pending
+  keeps a row for it.
 - signoff/pending lists every known miss with its figure.
 
 ## Building and testing
@@ -79,8 +87,10 @@ runs the model's FP32 check, synthesis and the layout flow through
 detailed routing with the project's checks (floorplan, scan chains, Vt mix,
 walker loop, scan shift simulation, four-state check, placed and routed
 slack, router violations), `signoff run --early` on the placed DEF,
-`signoff run --only lock,design,bench,mutants`, and the equivalence proof of
-the synthesized netlist against the RTL. It takes about 35 minutes.
+`signoff run --only lock,design,bench,coverage,mutants`, and the equivalence
+proof of the routed netlist against the RTL. A miss that signoff/pending
+does not list fails it, and so does a gcell edge over capacity after global
+routing or the ECO. It took 937 s on this machine at its last stop.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make gds`, `make picture`, `make checks`, `make scan-sim`,
