@@ -66,7 +66,20 @@ Diagnosis
   not appear. The deck checks a sample of 95 of the die's 475 windows, and
   the R08 layout differs from this one, so a sample with no marker does not
   show that the cause is gone; the cause was not found. Two further draws
-  of the sample on this layout are recorded below.
+  on this layout (``signoff run --only drc --seed 2`` and ``--seed 3``,
+  each in its own folder) passed too, with 0 markers of judged rules; the
+  three draws together checked 209 distinct windows of the 475, counted from
+  the window files that the runs left.
+
+- Mutants: the two survivors of the draw over all modules are number 16
+  (a lane clock gate's test enable stuck at 1) and number 20 (the lane's
+  busy term in the gate's enable stuck at 1). Both only keep a plane lane's
+  clock running, which no port shows. The clock gate test of ``make ci``
+  (gated clocks probed inside the RTL) answers them: it fails on a copy of
+  the RTL with mutant 20 applied by hand (400 rising edges in 400 idle
+  cycles on both views' lanes, run in this session), as it failed on a copy
+  with the test enable tied to 1 when it was written. One mutant in control
+  logic was proved equivalent by the sign-off command.
 
 Fix: the three stale rows were removed from signoff/pending. The next whole
 run on the same layout (R11) judges it with that list.

@@ -32,7 +32,7 @@ power on the specification's estimate, so it is an estimate.
 | clock pin slew | at most 60 ps at TT | 25.5 ps worst, 0 of 29,112 pins over | R10 |
 | port skew | gpu_clk 5% of the period | 9.7 ps at SS against 42.6 ps | R10 |
 | router violations, overflow | none | 0 violations, 0 gcell edges over capacity | R09, R10 |
-| DRC | no marker of a judged rule | 0 in the 95 of 475 windows that the deck samples | R10 |
+| DRC | no marker of a judged rule | 0 in the 95 of 475 windows that the deck samples; 0 in two further draws (209 distinct windows in all) | R10 |
 | walker rate | 1 coarse entry per cycle per view | 1.001 (view 0), 1.003 (view 1) | R10 (bench `workload`) |
 | primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R10 (bench `workload`) |
 | walker loop | one cycle, no exception | 762 endpoints, routed with extraction: worst +91.4 ps setup at SS, +16.9 ps hold at FF | R10 (project's report) |
@@ -71,9 +71,10 @@ Closed:
 Open:
 - A whole sign-off run with the cleaned pending list, whose verdict would
   be the sign-off of record (run R11).
-- The DRC deck samples 95 of the die's 475 windows. A V0.M1.AUX.3 marker
+- The DRC deck samples 95 of the die's 475 windows; three draws on the
+  run R10 layout checked 209 of them with no marker. A V0.M1.AUX.3 marker
   inside an AOI21xp33 cell (placed R180) in the run R08 layout has no
-  found cause; it did not appear in run R10's sample.
+  found cause yet, so the other windows may hold one like it.
 - The placed size is about 97,000 cells against the statement of work's
   80,000 (doc/plan.rst, section "Status", gives the reason), and the locked
   size limit of 160,000 cells is looser than that statement: signoff/pending
