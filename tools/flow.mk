@@ -76,13 +76,13 @@ $(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/global_route.sum
 	$(LAYOUT_RUN) flow/global_route.tcl > $(LAYOUT_DIR)/global_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/global_route.log; exit 1; }
 	@cat $(LAYOUT_DIR)/reports/global_route.rpt
 
-$(LAYOUT_DIR)/detail_route.sum: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_COMMON) flow/report.tcl flow/detail_route.tcl FORCE
+$(LAYOUT_DIR)/detail_route.sum: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_COMMON) flow/report.tcl flow/route_repair.tcl flow/detail_route.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/detail_route.sum
 	$(LAYOUT_RUN) flow/detail_route.tcl > $(LAYOUT_DIR)/detail_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/detail_route.log; exit 1; }
 
-$(LAYOUT_DIR)/eco.sum: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_COMMON) flow/report.tcl flow/eco.tcl FORCE
+$(LAYOUT_DIR)/eco.sum: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_COMMON) flow/report.tcl flow/route_repair.tcl flow/eco.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sum
