@@ -444,7 +444,10 @@ use ``scan_en`` is held at 0 by case analysis.
 Power and layers
 ----------------
 
-Signals and clocks route on M1 to M7. M8 and M9 carry only power. The grid
+Signals and clocks route on M2 to M7 and reach the cells' M1 pins by vias
+alone, so that no router wire on M1 merges with a cell's own M1 around a
+contact inside the cell, which the router cannot see (run R12). M8 and M9
+carry only power. The grid
 has M1 and M2 rails, straps on M5 and M6 over the logic, and an M8 and M9
 mesh, which is also the block's supply pin layer. The macros bring VDD and
 VSS as M4 stripes across their whole width, so a macro grid puts M5 straps

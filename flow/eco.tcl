@@ -2,6 +2,7 @@ source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
 source flow/report.tcl
+source flow/route_repair.tcl
 read_db $build_dir/detail_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/magpie_tsu_func.sdc
@@ -68,31 +69,8 @@ foreach net [$block getNets] {
   }
 }
 # Nets named in the detailed router's violations are routed again too.
-proc violating_nets {report} {
-  global block
-  set nets {}
-  if {![file exists $report]} { return $nets }
-  set in [open $report r]
-  foreach line [split [read $in] "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $name $net }
-      }
-    }
-  }
-  close $in
-  return $nets
-}
 set changed [dict merge $changed [violating_nets $report_dir/route_drc.rpt]]
 
-proc destroy_wires {nets} {
-  foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
 destroy_wires $changed
 puts "eco: [dict size $changed] nets to route again"
 file delete -force $report_dir/congestion_eco.rpt
@@ -106,18 +84,9 @@ if {[file exists $report_dir/congestion_eco.rpt]} {
 set out [open $report_dir/overflow_eco.txt w]
 puts $out "gcell edges over the adjusted capacity: $overflow"
 close $out
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Up to three more rounds for nets that the router left with violations, each from fresh wires.
-for {set round 1} {$round <= 3} {incr round} {
-  set remaining [violating_nets $report_dir/eco_drc.rpt]
-  if {![dict size $remaining]} break
-  puts "eco: round $round, [dict size $remaining] nets with violations routed again"
-  global_route -start_incremental
-  destroy_wires $remaining
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-}
+repair_route_violations $report_dir/eco_drc.rpt eco
 set antenna_violations [check_antennas -report_file $report_dir/eco_antenna.rpt]
 if {$antenna_violations ne "" && $antenna_violations > 0} { error "$antenna_violations antenna violations after the ECO" }
 
