@@ -27,8 +27,9 @@ scan_en, scan_*         bottom       M5, M7
 VDD, VSS                over all     M8, M9     the mesh straps
 ======================= ============ ========== ==================================
 
-Signal wires use M2 to M7 only, with M1 for the cells and rails. M8 and M9 carry power, so the parent may route
-over the block on M8 and above only where its own grid allows.
+Signal wires use M2 to M7 only, with M1 for the cells and rails. M8 and
+M9 carry power, so the parent may route over the block on M8 and above only
+where its own grid allows.
 
 Clocks and resets
 -----------------

@@ -81,5 +81,5 @@ Diagnosis
   with the test enable tied to 1 when it was written. One mutant in control
   logic was proved equivalent by the sign-off command.
 
-Fix: the three stale rows were removed from signoff/pending. The next whole
-run on the same layout (R11) judges it with that list.
+Fix: the port buffer and DRC rows were removed from signoff/pending; the
+two clock slew rows were left in by mistake, which run R11 showed.

@@ -23,6 +23,8 @@ R08    sign-off, fb9c142        signoff  met     0       met     n/a       1    
 R09    port buffer on port      place    +33.9   0       +17.3   n/a       n/a   90,262    20,211
 R09    adjustment 0.15          route    +46.2   0       +10.0   0         0     90,262    20,211
 R10    sign-off, f8445b4        signoff  +56.4   0       +9.5    0         0     90,262    20,211
+R11    sign-off, pending fixed  signoff  +56.4   0       +9.5    0         0     90,262    20,211
+R12    router wires on M2-M7    route    +49.5   0       +9.9    0         0     90,262    20,211
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -31,7 +33,8 @@ shift simulation; R05 the project's own checks, each seen to fail; R06 first ful
 run; R07 full sign-off run of the rebuilt layout; R08 full sign-off run after the
 R07 fixes (DRC counts sign-off markers); R09 output port buffers and the last
 global-route overflow; R10 full sign-off run of the R09 layout, rebuilt
-from a clean state.
+from a clean state; R11 the same layout with the pending list of R10; R12
+the cause of the R08 DRC marker and router wires on M2 to M7.
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``signoff run --record`` (last written by run R10, on the layout of commit

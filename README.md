@@ -69,12 +69,16 @@ Closed:
   R08 that no longer failed.
 
 Open:
-- A whole sign-off run with the cleaned pending list, whose verdict would
-  be the sign-off of record (run R11).
-- The DRC deck samples 95 of the die's 475 windows; three draws on the
-  run R10 layout checked 209 of them with no marker. A V0.M1.AUX.3 marker
-  inside an AOI21xp33 cell (placed R180) in the run R08 layout has no
-  found cause yet, so the other windows may hold one like it.
+- Run R11, the whole sign-off of the same layout with R10's pending list,
+  passed every check item and the record check; it failed only on two
+  clock slew rows that had been left in signoff/pending by mistake, now
+  removed.
+- Run R12 found the cause of the one DRC marker of run R08: the router ran
+  a net on M1 through a cell's pin, and the merged M1 enclosed a contact
+  inside the cell (V0.M1.AUX.3). Router wires now lie on M2 to M7 only (0
+  on M1), with a scripted repair for the last violations. Run R13, the
+  whole sign-off of that layout, is the sign-off of record once it ends.
+- The DRC deck samples 95 of the die's 475 windows in a run.
 - The placed size is about 97,000 cells against the statement of work's
   80,000 (doc/plan.rst, section "Status", gives the reason), and the locked
   size limit of 160,000 cells is looser than that statement: signoff/pending
