@@ -486,7 +486,7 @@ The outline is 243.9 x 187.6 um (W x H), set from the placed design.
 RTL freeze is declared. The RTL last changed in commit 09cd0dd (the own
 synchronizer for the output gating, since the sign-off crossing check
 refused a reset synchronizer whose first stage fed two second-stage
-copies); the layouts since then, up to run R10, called for
+copies); the layouts since then, up to run R13, called for
 no RTL change: every miss they showed was in the layout. At freeze the
 outline is 243.9 x 187.6 um, and on the placed design of commit f8445b4
 (run R10) cells, taps and macros fill 61.7% of the L (17,190.5 um2 of cells
