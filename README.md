@@ -88,18 +88,22 @@ Open:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It
-runs the model's FP32 check, synthesis and the layout flow through
-detailed routing with the project's checks (floorplan, scan chains, Vt mix,
-walker loop, scan shift simulation, four-state check, placed and routed
-slack, router violations), `signoff run --early` on the placed DEF,
+runs the model's FP32 check, the clock gate test on the RTL, synthesis and
+the layout flow through detailed routing and the routed ECO with the
+project's checks (floorplan, scan chains, Vt mix, walker loop, scan shift
+simulation, four-state check, placed and routed slack, router violations), `signoff run --early` on the placed DEF,
 `signoff run --only lock,design,bench,coverage,mutants`, and the equivalence
 proof of the routed netlist against the RTL. A miss that signoff/pending
 does not list fails it, and so does a gcell edge over capacity after global
 routing or the ECO. It took 937 s on this machine at its last stop.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make gds`, `make picture`, `make checks`, `make scan-sim`,
-`make xcheck`, `make report-paths`. Results go under `build/`.
+`make signoff` rebuilds the level to GDS, runs the project's checks on the
+routed layout and then the whole `signoff run` (about 50 minutes on six
+cores); it runs outside CI. Other targets: `make synth`, `make floorplan`,
+`make place`, `make cts`, `make route`, `make gds`, `make picture`,
+`make picture-route`, `make checks`, `make checks-route`, `make scan-sim`,
+`make xcheck`, `make report-paths`, `make report-clocks`. Results go under
+`build/`.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools listed in tools/README.rst (which
