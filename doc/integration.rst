@@ -3,8 +3,9 @@ Magpie-TSU integration notes
 
 These notes are for the chip team that places Magpie-TSU in the GPU. The
 ports, fields and registers are in the Magpie-TSU interface note. The
-figures here are from the current layout and change until the design is
-signed off.
+figures here are from the signed-off layout: the routed design of the flow
+at commit d50941b, judged by sign-off run R13 (SIGNOFF PASS), unless a
+figure names another run.
 
 Outline and pins
 ----------------
@@ -38,7 +39,10 @@ Clocks and resets
 other. Each port's budget counts from the mean clock arrival at the block's
 port registers, so the parent should balance its tree to the block's clock
 pins with the block's own insertion delay taken into account. The clock
-report of each layout gives that insertion delay.
+report of each layout gives that insertion delay. In sign-off run R13 the
+mean clock arrival at the port registers is 282 ps at SS, 204 ps at TT and
+161 ps at FF for ``gpu_clk``, and 121, 87 and 69 ps for ``cfg_clk``, with
+at most 10.5 ps of spread among the ``gpu_clk`` port registers.
 
 Both resets are asynchronous and active low. They must overlap for at
 least two ``cfg_clk`` edges at power-up, with both clocks running, so that
@@ -51,9 +55,14 @@ Scan
 
 ``scan_en`` at 1 shifts all 16 chains. Both clocks must then come from the
 tester at 10 ns, in phase. Every chain starts at ``scan_in[n]`` and ends at
-``scan_out[n]`` on the bottom edge. The chains hold 1,818 or 1,819 flops,
-and all but one invert (the scan flops have only an inverted output). The
-shift simulation reports each chain's length and inversion. In functional
+``scan_out[n]`` on the bottom edge. The chains hold 1,818 to 1,820 flops,
+and a chain inverts when its length is odd, since the scan flops have only
+an inverted output: in the layout of run R13, chains 1 to 4, 6 and 11 to 15
+invert and the other six do not, and chains 5 to 8 each pass two lockup
+latches. The shift simulation on the final netlist reports each chain's
+length and inversion (``build/dft_route/scan_sim.log``), and the tester's
+patterns must be taken from that report, since the chains are stitched
+again with each layout. In functional
 use ``scan_en`` must be tied to 0.
 
 Power
@@ -61,14 +70,20 @@ Power
 
 The block's supply pins are its M8 and M9 mesh straps. The static drop is to
 be judged with feed points on the M9 straps at the parent grid's via pitch.
-It has not been run yet. The 3% limit per rail is this block's share. The parent's own grid drop adds to it, so the
-parent must hold its share to its own limit. The SRAM macros are estimated
+Run R13 read 2.38% on VDD and 2.89% on VSS with feed points on the M9
+straps at that pitch, against the 3% limit per rail, which is this block's
+share. The parent's own grid drop adds to it, so the parent must hold its
+share to its own limit. The workload draws 85.0 mW at TT, 53.3 mW of it the
+SRAM estimates (run R13). The SRAM macros are estimated
 at 1.5 mW per 256x64 bank and 0.4 mW per 64x28 array.
 
 Hand-off views
 --------------
 
-``make`` builds the GDS, LEF, Liberty at SS and FF, the final netlist, SPEF
-and SDC under ``build/``. At this stage the GDS, DEF, netlist and SPEF are
-built from the routed database. The LEF abstract and the Liberty timing
-views are not built yet.
+``make views`` builds the hand-off views under ``build/views/`` from the
+routed database: the GDS, DEF, final netlist and SPEF, the LEF abstract of
+the L, Liberty timing views at SS and FF (each written in a session with
+only its own corner loaded), and the functional and shift constraints. The
+Liberty views are written from the functional constraints without the
+input driving cells, so that the parent's own drivers are not counted
+twice.
