@@ -86,6 +86,13 @@ project's own report, walker loop 762 endpoints with worst setup +86.7 ps at
 SS and hold +16.6 ps at FF, four-state check passing, and the routed
 netlist EQUIVALENT to the RTL with scan held off.
 
+Four further draws of the DRC sample on the same layout (``signoff run
+--only drc --seed N`` for N = 2 to 5, each in its own folder) passed, each
+with 0 markers of judged rules. Together with the run's own draw they read
+at least 255 distinct windows that hold cell contacts, of the die's 475
+(counted from the window files that the runs left; the notch and the macro
+areas hold none).
+
 A clean clone of commit 1034c79 ran ``.ci/run`` with an empty HOME on this
 machine and passed.
 

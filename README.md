@@ -36,7 +36,7 @@ specification's estimate, so it is an estimate.
 | clock pin slew | at most 60 ps at TT | 25.5 ps worst, 0 of 29,112 pins over | R13 |
 | port skew | gpu_clk 5% of the period | 10.5 ps at SS against 42.6 ps | R13 |
 | router violations, overflow | none | 0 violations, 0 gcell edges over capacity, 0 router wires on M1 | R12 |
-| DRC | no marker of a judged rule | 0 in the 95 of 475 windows that the deck samples | R13 |
+| DRC | no marker of a judged rule | 0 in the 95 of 475 windows that the deck samples; 0 in four further draws, at least 255 distinct windows with cells in all | R13 |
 | walker rate | 1 coarse entry per cycle per view | 1.001 (view 0), 1.003 (view 1) | R13 (bench `workload`) |
 | primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R13 (bench `workload`) |
 | walker loop | one cycle, no exception | 762 endpoints, routed with extraction: worst +86.7 ps setup at SS, +16.6 ps hold at FF | R13 (project's report) |
@@ -75,9 +75,9 @@ Closed:
 
 Open:
 - The DRC deck samples 95 of the die's 475 windows in a run, so a sign-off
-  run does not read every window. Three draws on the run R10 layout read
-  209 windows with no marker; the routing that caused the R08 marker is
-  gone from the R12 layout.
+  run does not read every window. Five draws on the signed-off layout read
+  at least 255 distinct windows that hold cells, with no marker; the
+  routing that caused the R08 marker is gone from that layout.
 - The placed size is about 97,000 cells against the statement of work's
   80,000 (doc/plan.rst, section "Status", gives the reason), and the locked
   size limit of 160,000 cells is looser than that statement: signoff/pending
