@@ -26,6 +26,7 @@ R10    sign-off, f8445b4        signoff  +56.4   0       +9.5    0         0    
 R11    sign-off, pending fixed  signoff  +56.4   0       +9.5    0         0     90,262    20,211
 R12    router wires on M2-M7    route    +49.5   0       +9.9    0         0     90,262    20,211
 R13    sign-off, d50941b        signoff  +58.2   0       +9.4    0         0     90,262    20,211
+R14    make signoff, clean      signoff  +58.2   0       +9.4    0         0     90,262    20,211
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -36,7 +37,8 @@ R07 fixes (DRC counts sign-off markers); R09 output port buffers and the last
 global-route overflow; R10 full sign-off run of the R09 layout, rebuilt
 from a clean state; R11 the same layout with the pending list of R10; R12
 the cause of the R08 DRC marker and router wires on M2 to M7; R13 full
-sign-off run of the R12 layout, SIGNOFF PASS.
+sign-off run of the R12 layout, SIGNOFF PASS; R14 make signoff from a clean
+clone, SIGNOFF PASS.
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``signoff run --record`` (last written by run R13, on the layout of the flow at

@@ -19,10 +19,11 @@ doc/images/magpie_tsu_placed.png is the placed design of commit b03b1d1
 
 ## Targets and results
 
-The design is signed off: run R13, the `signoff` command on the routed
-layout of the flow at commit d50941b, both modes, every corner, ended
-SIGNOFF PASS at every locked limit. Sign-off figures below are from that
-run, with the command's own extraction. Placement figures use estimated
+The design is signed off: `make signoff` from a clean clone of commit
+652d6dc rebuilt the level to GDS, passed the project's scripts and ended
+SIGNOFF PASS at every locked limit, both modes, every corner (run R14,
+which gave the same routed DEF as run R13). Sign-off figures below are
+from run R13, which R14 repeated, with the command's own extraction. Placement figures use estimated
 wires and ideal clocks; the flow's routed figures use the flow's own
 extraction. Every figure that involves the SRAM macros rests on their
 typical-only timing with a 10% derate, and their power on the
@@ -30,7 +31,7 @@ specification's estimate, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| full sign-off verdict | SIGNOFF PASS at every locked limit | SIGNOFF PASS, 28 checks passed, none open | R13 |
+| full sign-off verdict | SIGNOFF PASS at every locked limit | SIGNOFF PASS, 29 checks passed with record, none open | R14 (make signoff), R13 |
 | gpu_clk setup at SS | 851 ps, no negative slack | sign-off +58.2 ps (func), +649.8 ps (shift); flow +33.9 ps placed, +49.5 ps routed | R13, R12 |
 | hold at SS, TT and FF | no negative slack | sign-off +27.2, +16.1, +9.4 ps, both modes | R13 |
 | clock pin slew | at most 60 ps at TT | 25.5 ps worst, 0 of 29,112 pins over | R13 |
@@ -69,7 +70,8 @@ Closed:
   with no negative slack in the flow's own timing, no overflow and no
   router violation.
 - Sign-off in both modes at every corner on the routed GDS: run R13 ended
-  SIGNOFF PASS. The cause of the one DRC marker of run R08 was found (a
+  SIGNOFF PASS, and `make signoff` from a clean clone (run R14) ended
+  SIGNOFF PASS with every project script passing. The cause of the one DRC marker of run R08 was found (a
   router wire on M1 through a cell's pin) and removed by routing signals on
   M2 to M7 (run R12).
 
