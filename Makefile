@@ -115,6 +115,15 @@ check-walker-route: $(ROUTED_DEF)
 	  grep -q '^PASS walker' $(CHECK_DIR)/route_walker.txt
 include tools/dft.mk
 
+# RTL FOUR-STATE CHECK
+# The RTL half of xcheck alone, which needs no netlist and so no layout.
+.PHONY: xcheck-rtl
+xcheck-rtl: tests/xcheck_tb.sv $(DFT_BENCH_MODELS) $(RTL)
+	@mkdir -p $(DFT_DIR)/xcheck_rtl
+	cd $(DFT_DIR)/xcheck_rtl && $(DFT_SIM) --top xcheck_tb $(abspath tests/xcheck_tb.sv $(RTL) \
+	  $(DFT_BENCH_MODELS)) > sim.log 2>&1; status=$$?; grep -e '^OUTPUT' -e '^FAIL' -e '^PASS' sim.log; \
+	  test $$status -eq 0 && grep -q '^PASS xcheck' sim.log
+
 # ROUTED SCAN SHIFT AND FOUR-STATE CHECK
 # The same two simulations on the final netlist, in a folder of their own.
 .PHONY: dft-route

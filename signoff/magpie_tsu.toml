@@ -104,3 +104,36 @@ reason = "lockup latches where a scan chain changes clock domain"
 what = "unread_input"
 names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has bits above 20, so the top bits of the write data are read by nothing"
+
+# PROJECT FAULTS
+# The workload run of the bench fails a walker that takes under one entry per cycle
+[[fault]]
+name = "walker_primitive_pause"
+patch = "tests/faults/walker_primitive_pause.patch"
+fails = "bench"
+
+# The routed netlist's chain cut, then the shift simulation on it
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py build/dft_route/netlist.v"
+command = "make dft-route"
+says = "pattern never seen at scan_out"
+needs = ["build/synth/magpie_tsu.v", "build/flow/floorplan.odb", "build/flow/global.odb", "build/flow/repair.odb",
+         "build/flow/place.odb", "build/flow/cts.odb", "build/flow/global_route.odb", "build/flow/detail_route.odb",
+         "build/flow/eco.odb", "build/flow/final.odb", "build/flow/magpie_tsu.def", "build/dft_route/netlist.v"]
+
+[[fault]]
+name = "unreset_fill_ready"
+patch = "tests/faults/unreset_fill_ready.patch"
+command = "make xcheck-rtl"
+says = "FAIL fill0_rsp_ready"
+
+# Floorplan to detailed placement again, about half a minute
+[[fault]]
+name = "turned_tag_macros"
+patch = "tests/faults/turned_tag_macros.patch"
+build = "make place"
+command = "make check-floorplan"
+says = "is placed R180"
+needs = ["build/synth/magpie_tsu.v", "build/flow/floorplan.odb", "build/flow/global.odb", "build/flow/repair.odb",
+         "build/flow/place.odb", "build/flow/place.def"]

@@ -814,6 +814,10 @@ module tsu_tb;
         rate[v] = real'(phase_entries[v][2]) / real'(phase_last[v][2] - phase_first[v][2]);
       end
     end
+    // The walkers take one coarse entry per cycle under sustained traffic.
+    for (int v = 0; v < 2; v++)
+      if (rate[v] < 1.0)
+        fail($sformatf("walker %0d took %0.3f coarse entries per cycle, under one", v, rate[v]));
     interval = real'(interval_last - interval_first) / real'(interval_to - interval_from);
     $display("FIGURE walker0_entries_per_cycle %0.3f", rate[0]);
     $display("FIGURE walker1_entries_per_cycle %0.3f", rate[1]);

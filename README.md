@@ -104,7 +104,8 @@ routed layout and then the whole `signoff run` (about 50 minutes on six
 cores); it runs outside CI. Other targets: `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make gds`, `make picture`,
 `make picture-route`, `make checks`, `make checks-route`, `make scan-sim`,
-`make xcheck`, `make report-paths`, `make report-clocks`. Results go under
+`make xcheck`, `make xcheck-rtl` (the four-state check on the RTL alone),
+`make report-paths`, `make report-clocks`. Results go under
 `build/`.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis,
