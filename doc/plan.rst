@@ -481,6 +481,12 @@ placed cells before hold buffers. The excess over 80,000 is scan flops and
 the registers that the six-phase edge setup, the seventh FMA stage and the
 flopped window need to meet the clock. No function was cut for size.
 
+The limits hold the block to at most 160,000 cells. That figure is a
+ceiling, set at twice the estimate because synthesis settings alone move a
+cell count by half, and it is not the planned size. The sign-off size check
+compares the synthesized netlist with it, and the corrected planned size of
+about 100,000 placed cells is the figure that this plan tracks.
+
 The outline is 243.9 x 187.6 um (W x H), set from the placed design.
 
 RTL freeze is declared. The RTL last changed in commit 09cd0dd (the own

@@ -70,3 +70,9 @@ min = 1.0
 figure = "prim_setup_lane_cycles"
 value = "bench_prim_interval_cycles * bench_plane_lanes"
 max = 24.0
+
+# OUTLINE
+# Frozen at RTL freeze: the L's bounding rectangle, 243.9 x 187.6 um.
+[[goal]]
+figure = "die_area_um2"
+max = 45756.0
