@@ -113,6 +113,20 @@ check-walker-route: $(ROUTED_DEF)
 	  SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_walker_loop.tcl > $(CHECK_DIR)/route_walker.txt 2>&1; \
 	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/route_walker.txt; \
 	  grep -q '^PASS walker' $(CHECK_DIR)/route_walker.txt
+# HOLD BUFFERS BY CLASS
+# Every endpoint behind hold buffers on the routed design, with its class, its chain and its slack with and
+# without the chain, at each corner in both modes; then the count by class and where each class needs them.
+# The layout tool runs it, since the plain timer stops on some of its path queries.
+.PHONY: report-hold
+report-hold: $(ROUTED_DEF)
+	@mkdir -p $(CHECK_DIR)
+	for mode in func shift; do for corner in ss tt ff; do \
+	  CORNER=$$corner SDC=constraints/magpie_tsu_$$mode.sdc CHECK_DEF=$(ROUTED_DEF) SPEF=$(LAYOUT_DIR)/magpie_tsu.spef \
+	    HOLD_TSV=$(CHECK_DIR)/hold_$${corner}_$$mode.tsv $(LAYOUT_TOOL) -exit -threads 4 scripts/report_hold.tcl \
+	    > $(CHECK_DIR)/hold_$${corner}_$$mode.txt 2>&1 || { tail -5 $(CHECK_DIR)/hold_$${corner}_$$mode.txt; exit 1; }; \
+	done; done
+	python3 scripts/hold_classes.py $(CHECK_DIR) | tee $(CHECK_DIR)/hold_classes.txt
+
 include tools/dft.mk
 
 # RTL FOUR-STATE CHECK

@@ -504,12 +504,37 @@ review or a failing test, and is listed with it in the runs table.
 The layout flow, in the order that matters for closure: scan flops are
 swapped in after the floorplan and stitched by location after global
 placement; after the clock tree each chain is reordered so that flops on
-one leaf net of the tree follow each other, which shortens the scan hops
-that need hold buffers; the SRAM clock pins are taken off the macro tree,
-each given its own buffer and hung on the register tree; the constraints
-are sourced again after the tree so that the port budgets count from the
-built tree. Hold is repaired with a margin of 10 ps after the tree and
-again after global routing: about 6 ps separate a multi-corner estimate
-from per-corner extraction at FF, and about 4 ps the detours of detailed
-routing. The routed ECO keeps 5 ps, since only the step from the flow's
-extraction to sign-off's remains.
+one leaf net of the tree follow each other, and within each window of
+eight leaves the leaves run from the latest clock arrival to the earliest,
+so that most hops between leaves launch late and capture early; the SRAM
+clock pins are taken off the macro tree and each gets its own buffer, hung
+one level above a nearby leaf buffer so that the SRAM is clocked no later
+than its registers; the constraints are sourced again after the tree so
+that the port budgets count from the built tree. Hold is repaired after
+the tree, after global routing and in the routed ECO, each with the margin
+derived below.
+
+Hold margins
+~~~~~~~~~~~~
+
+Each repair stage aims above zero by what the next estimate can take away.
+We measured that loss per endpoint on the R13 layout, at FF, over the
+endpoints within 15 ps of a miss at the later stage (run R15):
+
+=====================================  ==========  ==========  =======  =======
+from, to                               median, ps  99%, ps     99.9%    largest
+=====================================  ==========  ==========  =======  =======
+tree (placement), global routing       0.0         1.8         24.4     32.3
+global routing, routed extraction      0.0         1.7         3.5      4.5
+routed extraction, sign-off            0.3         1.1         2.4      3.2
+=====================================  ==========  ==========  =======  =======
+
+The routed ECO is the last repair, so it keeps the largest loss to
+sign-off, rounded up to 3.5 ps. Global routing keeps that plus the 99%
+figure of its own loss, 5 ps, and the tree stage 5 ps plus 1.8 ps, rounded
+to 7 ps. The tail of the first row comes from endpoints that global
+routing itself repaired, and the few ends past the 99% figure are caught by
+the next stage. The earlier flat margin of 10 ps at both stages padded
+1,990 of the 2,366 buffered scan hops and 1,337 of the 1,351 buffered
+functional inputs that sign-off shows would have met hold without their
+buffers.

@@ -77,9 +77,10 @@ foreach port {gpu_clk cfg_clk} {
 }
 
 # The SRAM clock pins hang beside the nearest leaf of the gpu_clk register tree: each gets a buffer of its
-# own, of the leaf buffer's kind and driven from the leaf buffer's input, so that it is clocked with that
-# leaf's registers. Hung on the leaf net itself, an SRAM's 25 fF clock pin slowed the leaf's edges to
-# 147 ps at TT against the 60 ps allowed (run R09).
+# own, of the leaf buffer's kind, driven from the net one level above the leaf buffer's input. Hung on the
+# leaf net itself, an SRAM's 25 fF clock pin slowed the leaf's edges to 147 ps at TT against the 60 ps
+# allowed (run R09). Beside the leaf buffer, the SRAMs were clocked 20 to 40 ps after their registers at
+# FF, and their 50 ps hold time took 649 hold buffers; a level up, 321 (run R15).
 set leaves [ungated_leaves $block gpu_clk]
 if {![llength $leaves]} { error "gpu_clk has no ungated leaf net for the SRAMs" }
 set sram_count 0
@@ -103,6 +104,9 @@ foreach pin $sram_pins {
   }
   if {$best eq ""} { error "no buffered leaf of gpu_clk for [[$pin getInst] getName]" }
   set parent [[$best findITerm A] getNet]
+  foreach iterm [$parent getITerms] {
+    if {[$iterm isOutputSignal]} { set parent [[[$iterm getInst] findITerm A] getNet] }
+  }
   set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$sram_count]
   set net [odb::dbNet_create $block sram_clock_$sram_count]
   $net setSigType CLOCK
@@ -137,7 +141,7 @@ report_stage cts_built
 # POST-TREE REPAIR
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 30
 detailed_placement
 check_placement
 

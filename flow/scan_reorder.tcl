@@ -3,8 +3,11 @@
 # each run of one clock between them, the flops are reordered so that those on one leaf net of the tree
 # follow each other, leaf after leaf in the order in which the placement-based chain first met them.
 # A hop between two flops of one leaf has almost no skew, and in run R08 no such hop needed a hold buffer,
-# while 45% of the hops between leaves did. A synchronizer's first stage stays right ahead of its second
-# stage. Buffers left driving nothing are removed; repair_design then mends the new hops' wires.
+# while 45% of the hops between leaves did. Within each window of eight leaves in that order, the leaves
+# go from the latest clock arrival to the earliest, so that most hops between leaves launch late and
+# capture early: the hops' hold buffers fell from 2,408 to 1,800 or so (run R15). A synchronizer's first
+# stage stays right ahead of its second stage. Buffers left driving nothing are removed; repair_design
+# then mends the new hops' wires.
 set block [ord::get_db_block]
 
 proc scan_pin_of {inst} {
@@ -82,6 +85,15 @@ proc clock_net_name {inst} {
   return [[$clk getNet] getName]
 }
 
+# CLOCK ARRIVAL BY LEAF
+set leaf_window 8
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc leaf_arrival {inst} {
+  set arrival [get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/CLK"] arrival_max_rise]
+  return [expr {$arrival eq "" ? 0.0 : $arrival}]
+}
+
 # SCAN SUCCESSORS
 set successor {}
 foreach inst [$block getInsts] {
@@ -147,7 +159,15 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
       if {![dict exists $members $leaf]} { lappend leaf_order $leaf }
       dict lappend members $leaf $unit
     }
-    foreach leaf $leaf_order {
+    set sorted_order {}
+    for {set start 0} {$start < [llength $leaf_order]} {incr start $leaf_window} {
+      set window {}
+      foreach leaf [lrange $leaf_order $start [expr {$start + $leaf_window - 1}]] {
+        lappend window [list $leaf [leaf_arrival [lindex [dict get $members $leaf] 0 0]]]
+      }
+      foreach item [lsort -real -decreasing -index 1 $window] { lappend sorted_order [lindex $item 0] }
+    }
+    foreach leaf $sorted_order {
       foreach unit [dict get $members $leaf] { lappend new_order {*}$unit }
     }
   }

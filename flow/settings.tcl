@@ -33,13 +33,13 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # TIMING REPAIR
-# The hold margin covers what separates the placement and global-route estimates from the routed extraction
-# at FF: about 6 ps between a multi-corner estimate and per-corner extraction, and 4 ps for the detours of
-# detailed routing.
-set hold_margin 10
-# After detailed routing the extraction is the routed one, and only the step from the flow's extraction to
-# sign-off's remains, so the routed ECO keeps a smaller margin.
-set eco_hold_margin 5
+# Each stage's hold margin is the next stage's margin plus the 99th percentile of the hold slack that the
+# next stage's estimate takes away at FF, over endpoints within 15 ps of a miss; the routed ECO keeps the
+# largest loss from the flow's extraction to sign-off's. Measured on the R13 layout (run R15, and the
+# plan, section "Status").
+set cts_hold_margin 7
+set route_hold_margin 5
+set eco_hold_margin 3.5
 
 # ROUTING
 # At 0.2 on M4 to M7 one gcell edge stayed one track over in the middle of the die (79.8, 92.3) after
