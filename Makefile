@@ -125,7 +125,8 @@ report-hold: $(ROUTED_DEF)
 	    HOLD_TSV=$(CHECK_DIR)/hold_$${corner}_$$mode.tsv $(LAYOUT_TOOL) -exit -threads 4 scripts/report_hold.tcl \
 	    > $(CHECK_DIR)/hold_$${corner}_$$mode.txt 2>&1 || { tail -5 $(CHECK_DIR)/hold_$${corner}_$$mode.txt; exit 1; }; \
 	done; done
-	python3 scripts/hold_classes.py $(CHECK_DIR) | tee $(CHECK_DIR)/hold_classes.txt
+	grep -e '^hold buffers' -e '^class' $(CHECK_DIR)/hold_ff_func.txt | tee $(CHECK_DIR)/hold_classes.txt
+	python3 scripts/hold_classes.py $(CHECK_DIR) | tee -a $(CHECK_DIR)/hold_classes.txt
 
 include tools/dft.mk
 

@@ -80,7 +80,7 @@ foreach port {gpu_clk cfg_clk} {
 # own, of the leaf buffer's kind, driven from the net one level above the leaf buffer's input. Hung on the
 # leaf net itself, an SRAM's 25 fF clock pin slowed the leaf's edges to 147 ps at TT against the 60 ps
 # allowed (run R09). Beside the leaf buffer, the SRAMs were clocked 20 to 40 ps after their registers at
-# FF, and their 50 ps hold time took 649 hold buffers; a level up, 321 (run R15).
+# FF, and their 50 ps hold time took 649 hold buffers; a level up, 323 (run R15).
 set leaves [ungated_leaves $block gpu_clk]
 if {![llength $leaves]} { error "gpu_clk has no ungated leaf net for the SRAMs" }
 set sram_count 0

@@ -5,7 +5,7 @@
 # A hop between two flops of one leaf has almost no skew, and in run R08 no such hop needed a hold buffer,
 # while 45% of the hops between leaves did. Within each window of eight leaves in that order, the leaves
 # go from the latest clock arrival to the earliest, so that most hops between leaves launch late and
-# capture early: the hops' hold buffers fell from 2,408 to 1,800 or so (run R15). A synchronizer's first
+# capture early: the hops' hold buffers fell from 2,408 to 2,248 (run R15, rows f and j). A synchronizer's first
 # stage stays right ahead of its second stage. Buffers left driving nothing are removed; repair_design
 # then mends the new hops' wires.
 set block [ord::get_db_block]
@@ -50,17 +50,23 @@ proc scan_driver {net} {
   }
 }
 
-# The input pin, at the end of the repeaters between the scan_out port and the chain, that sits on the
-# chain's last output net.
+# The input pin nearest the chain, on the repeaters between the scan_out port and the chain, whose net feeds
+# nothing but that path. A repeater whose output also feeds logic stays on the old last element: moving it
+# moved a functional load onto the new last element's output (run R15).
 proc port_entry_pin {bterm} {
   set net [$bterm getNet]
   set entry ""
   while {1} {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
     }
-    if {$driver eq "" || ![is_repeater $driver]} { return $entry }
+    if {$driver eq "" || ![is_repeater $driver] || ($entry ne "" && $loads > 1)} { return $entry }
     set entry [$driver findITerm A]
     set net [$entry getNet]
   }

@@ -35,7 +35,7 @@ def main():
     for endpoint, row in reference.items():
         by_class[row["class"]].append(endpoint)
 
-    print(f"{'class':22} {'endpoints':>9} {'buffers':>7} {'FF slack':>8} {'without':>8} {'skew':>6} {'crpr':>6}  needed at")
+    print(f"{'class':22} {'endpoints':>9} {'chained':>7} {'FF slack':>8} {'without':>8} {'skew':>6} {'crpr':>6}  needed at")
     for name in sorted(by_class):
         endpoints = by_class[name]
         buffers = sum(int(reference[e]["buffers"]) for e in endpoints)
