@@ -27,6 +27,8 @@ R11    sign-off, pending fixed  signoff  +56.4   0       +9.5    0         0    
 R12    router wires on M2-M7    route    +49.5   0       +9.9    0         0     90,262    20,211
 R13    sign-off, d50941b        signoff  +58.2   0       +9.4    0         0     90,262    20,211
 R14    make signoff, clean      signoff  +58.2   0       +9.4    0         0     90,262    20,211
+R15    hold buffers by cause    route    +38.5   0       +8.0    4         0     90,262    20,211
+R16    release, 60feabf         signoff  +48.6   0       +8.3    4         0     90,262    20,211
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -38,8 +40,11 @@ global-route overflow; R10 full sign-off run of the R09 layout, rebuilt
 from a clean state; R11 the same layout with the pending list of R10; R12
 the cause of the R08 DRC marker and router wires on M2 to M7; R13 full
 sign-off run of the R12 layout, SIGNOFF PASS; R14 make signoff from a clean
-clone, SIGNOFF PASS.
+clone, SIGNOFF PASS; R15 hold buffers classified by cause, the fixes, and a
+fault in the scan reorder's chain end; R16 sign-off at the release bars on
+the R15 layout, with the project's faults.
 
 runs/signoff.csv is generated: the sign-off command writes it with
-``signoff run --record`` (last written by run R13, on the layout of the flow at
-commit d50941b), and later runs compare their main figures with it.
+``signoff run --record`` (last written by run R16's record pass, on the layout
+of the flow at commit 60feabf, for the placement, routing, power and slack
+figures), and later runs compare their main figures with it.
