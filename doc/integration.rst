@@ -4,8 +4,8 @@ Magpie-TSU integration notes
 These notes are for the chip team that places Magpie-TSU in the GPU. The
 ports, fields and registers are in the Magpie-TSU interface note. The
 figures here are from the signed-off layout: the routed design of the flow
-at commit d50941b, judged by sign-off run R13 (SIGNOFF PASS), unless a
-figure names another run.
+at commit 60feabf (run R15), judged by sign-off run R16 at the release
+bars, unless a figure names another run.
 
 Outline and pins
 ----------------
@@ -39,10 +39,12 @@ Clocks and resets
 other. Each port's budget counts from the mean clock arrival at the block's
 port registers, so the parent should balance its tree to the block's clock
 pins with the block's own insertion delay taken into account. The clock
-report of each layout gives that insertion delay. In sign-off run R13 the
-mean clock arrival at the port registers is 282 ps at SS, 204 ps at TT and
-161 ps at FF for ``gpu_clk``, and 121, 87 and 69 ps for ``cfg_clk``, with
-at most 10.5 ps of spread among the ``gpu_clk`` port registers.
+report of each layout gives that insertion delay. In sign-off run R16 the
+mean clock arrival at the port registers is 285 ps at SS, 206 ps at TT and 162 ps at FF for ``gpu_clk``, and
+121, 87 and 69 ps for ``cfg_clk``, with at most 13.6 ps of spread among the ``gpu_clk``
+port registers. The SRAM macros are clocked from the register tree one
+level above a leaf buffer, so that they see the clock no later than their
+registers.
 
 Both resets are asynchronous and active low. They must overlap for at
 least two ``cfg_clk`` edges at power-up, with both clocks running, so that
@@ -57,7 +59,7 @@ Scan
 tester at 10 ns, in phase. Every chain starts at ``scan_in[n]`` and ends at
 ``scan_out[n]`` on the bottom edge. The chains hold 1,818 to 1,820 flops,
 and a chain inverts when its length is odd, since the scan flops have only
-an inverted output: in the layout of run R13, chains 1 to 4, 6 and 11 to 15
+an inverted output: in the layout of run R15, chains 1 to 4, 6 and 11 to 15
 invert and the other six do not, and chains 5 to 8 each pass two lockup
 latches. The shift simulation on the final netlist reports each chain's
 length and inversion (``build/dft_route/scan_sim.log``), and the tester's
@@ -70,12 +72,35 @@ Power
 
 The block's supply pins are its M8 and M9 mesh straps. The static drop is to
 be judged with feed points on the M9 straps at the parent grid's via pitch.
-Run R13 read 2.38% on VDD and 2.89% on VSS with feed points on the M9
+Run R16 read 2.38% on VDD and 2.89% on VSS with feed points on the M9
 straps at that pitch, against the 3% limit per rail, which is this block's
 share. The parent's own grid drop adds to it, so the parent must hold its
-share to its own limit. The workload draws 85.0 mW at TT, 53.3 mW of it the
-SRAM estimates (run R13). The SRAM macros are estimated
-at 1.5 mW per 256x64 bank and 0.4 mW per 64x28 array.
+share to its own limit.
+
+The workload draws 85.0 mW at TT (run R16), split as follows.
+
+=============================== ========== ===========================================
+part                            mW         what it is
+=============================== ========== ===========================================
+8 tile banks (256x64)           38.5       26.5 kit Liberty, 12.0 specification estimate
+4 tag arrays (64x28)            14.8       13.2 kit Liberty, 1.6 specification estimate
+clock network                   15.7       826 clock buffers and 4,254 clock gates
+registers                       11.1
+other logic                     5.0
+=============================== ========== ===========================================
+
+The sign-off command adds the specification's estimates (1.5 mW per bank,
+0.4 mW per tag array) to the power of the kit's fakeram Liberty. That
+Liberty charges 1.345 pJ on every clock edge of every macro, enabled or not,
+which is 3.16 mW per macro, plus 0.13 mW of leakage, and the kit gives the
+same figures for every fakeram size. We read them as placeholders rather
+than as a model of these arrays. With the estimate added on top, the SRAM
+power is counted twice, so the 85.0 mW is an upper bound. The drop is
+highest at the tag arrays, each of which carries 3.7 mW in 14.6 x 6 um.
+With the specification's estimates alone on the macros, the same grid and
+feed points read 0.84% on VDD and 0.68% on VSS on the R13 layout, so the
+drop figures are pessimistic by about a factor of three. The parent should
+budget the SRAMs from the real macros' data when it has them.
 
 Hand-off views
 --------------
