@@ -55,16 +55,16 @@ the specification's estimate, so it is an estimate.
 | power | workload at TT | 85.0 mW: 53.3 mW SRAM macros (13.6 mW the specification's estimate, 39.7 mW the kit's fakeram Liberty), 15.7 mW clock network, 11.1 mW registers, 5.0 mW logic | R16 |
 | electrical | slew, capacitance, port buffers | 0 misses | R16 |
 
-The SRAM figure needs a word. The sign-off command adds the configured
-estimate (1.5 mW per 256x64 bank, 0.4 mW per 64x28 tag array, 13.6 mW in
-all) to the power that the kit's fakeram Liberty gives each macro. That
-Liberty charges 1.345 pJ on every clock edge whether or not the macro is
-enabled, 3.16 mW per macro at 1.175 GHz, with 0.13 mW of leakage, and is
-the same for every fakeram size. The logic of the block draws 31.7 mW. The
-static drop is highest at the tag arrays, each of which carries 3.7 mW in
-14.6 x 6 um; with the specification's estimates alone on the macros the
-same grid read 0.84% on VDD and 0.68% on VSS on the R13 layout, so the
-drop figures above are pessimistic by a factor of three or so.
+For the SRAM macros, the sign-off command adds the configured estimate (1.5
+mW per 256x64 bank, 0.4 mW per 64x28 tag array, 13.6 mW in all) to the
+power that the kit's fakeram Liberty gives each macro. That Liberty charges
+1.345 pJ on every clock edge whether or not the macro is enabled, 3.16 mW
+per macro at 1.175 GHz, with 0.13 mW of leakage, and is the same for every
+fakeram size. The logic of the block draws 31.7 mW. The static drop is
+highest at the tag arrays, each of which carries 3.7 mW in 14.6 x 6 um;
+with the specification's estimates alone on the macros the same grid read
+0.84% on VDD and 0.68% on VSS on the R13 layout, so the drop figures above
+are pessimistic by a factor of three or so.
 
 ## Status
 
