@@ -44,7 +44,7 @@ cell area                       17,771.6 um2            17,679.0 um2
 wire length                     711,603 um              714,497 um
 coverage, lines / branches      99.8 / 99.8%            99.8 / 99.8%
 mutants, all / control          28 of 30 / 20 of 20     28 of 30 / 20 of 20
-DRC markers, judged rules       0                       0
+DRC markers, judged rules       0, five draws           0, two draws
 =============================== ======================= =======================
 
 Power by part, from the run's per-instance table, in mW::
@@ -68,8 +68,10 @@ What was not read
 -----------------
 
 - The DRC deck ran on 95 of the die's 475 windows, as the command
-  documents. A draw with ``--seed 2`` on this layout is recorded below if it
-  was run; the five draws on the R13 layout do not speak for this one.
+  documents. A second draw, ``signoff run --only drc --seed 2``, passed on
+  the same GDS in 908 s. The two draws read 158 distinct windows that hold
+  cells (told apart by the centre of their contacts), about a third of the
+  die; the five draws on the R13 layout do not speak for this one.
 - The rtl check rests 17 of 89,482 compare points on 20,000 random cycles
   rather than a proof.
 - The SRAM macros' timing and power are the kit's typical-only models with

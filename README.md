@@ -39,7 +39,7 @@ the specification's estimate, so it is an estimate.
 | clock pin slew | at most 60 ps at TT | 25.7 ps worst, 0 of 29,112 register clock pins over | R16 |
 | port skew | gpu_clk 5% of the period | 13.6 ps at SS against 42.6 ps | R16 |
 | router violations, overflow | none | 0 violations, 0 router wires on M1; 4 gcell edges a track over the adjusted capacity at global routing, open (below) | R15 |
-| DRC | no marker of a judged rule | 0 in the 95 of 475 windows that the deck sampled on this layout; 0 in five draws on the R13 layout | R16 |
+| DRC | no marker of a judged rule | 0 in two draws of 95 of the 475 windows on this layout, 158 distinct windows with cells; 0 in five draws on the R13 layout | R16 |
 | walker rate | 1 coarse entry per cycle per view | 1.001 (view 0), 1.003 (view 1), and the bench fails a rate under 1 | R16 (bench `workload`) |
 | primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R16 (bench `workload`) |
 | size | about 80,000 placed cells | 90,250 synthesized; 96,780 placed; 103,260 routed with 5,701 hold buffers | R15 |
@@ -103,8 +103,9 @@ Open:
   each left an edge over (run R15).
 - The DRC deck reads a fifth of the die's windows in a run, 95 of 475, as
   the sign-off command documents, so no single run reads every window. On
-  this layout run R16 read one draw; on the R13 layout five draws read at
-  least 255 distinct windows that hold cells, with no marker.
+  this layout run R16 and a second draw (`--seed 2`) read 158 distinct
+  windows that hold cells; on the R13 layout five draws read at least 255.
+  Neither found a marker.
 - Hold buffers: 5,701. The scan hops (2,246) mostly serve the 7 ps margin
   after the tree and the smallest delay cell's overshoot, and the input
   ports (1,712) follow from the port budget, which counts from the mean
