@@ -492,7 +492,7 @@ The outline is 243.9 x 187.6 um (W x H), set from the placed design.
 RTL freeze is declared. The RTL last changed in commit 09cd0dd (the own
 synchronizer for the output gating, since the sign-off crossing check
 refused a reset synchronizer whose first stage fed two second-stage
-copies); the layouts since then, up to run R13, called for
+copies); the layouts since then, up to run R16, called for
 no RTL change: every miss they showed was in the layout. At freeze the
 outline is 243.9 x 187.6 um, and on the placed design of commit f8445b4
 (run R10) cells, taps and macros fill 61.7% of the L (17,190.5 um2 of cells
@@ -535,6 +535,6 @@ figure of its own loss, 5 ps, and the tree stage 5 ps plus 1.8 ps, rounded
 to 7 ps. The tail of the first row comes from endpoints that global
 routing itself repaired, and the few ends past the 99% figure are caught by
 the next stage. The earlier flat margin of 10 ps at both stages padded
-1,990 of the 2,366 buffered scan hops and 1,337 of the 1,351 buffered
-functional inputs that sign-off shows would have met hold without their
-buffers.
+1,990 of the 2,366 buffered scan hops that sign-off shows would have met
+hold without their buffers, and at most 1,337 of the 1,351 buffered
+functional inputs.
