@@ -40,11 +40,13 @@ other. Each port's budget counts from the mean clock arrival at the block's
 port registers, so the parent should balance its tree to the block's clock
 pins with the block's own insertion delay taken into account. The clock
 report of each layout gives that insertion delay. In sign-off run R16 the
-mean clock arrival at the port registers is 285 ps at SS, 206 ps at TT and 162 ps at FF for ``gpu_clk``, and
-121, 87 and 69 ps for ``cfg_clk``, with at most 13.6 ps of spread among the ``gpu_clk``
-port registers. The SRAM macros are clocked from the register tree one
-level above a leaf buffer, so that they see the clock no later than their
-registers.
+mean clock arrival at the port registers is 285 ps at SS, 206 ps at TT and
+162 ps at FF for ``gpu_clk``, and 121, 87 and 69 ps for ``cfg_clk``, with
+at most 13.6 ps of spread among the ``gpu_clk`` port registers. The SRAM
+macros are clocked from the register tree one level above a leaf buffer. At
+FF their clock pins see the edge at 163 ps (median, flow's extraction, run
+R15) against 172 ps at the registers, where the R13 layout had them at 190
+ps (sign-off's extraction).
 
 Both resets are asynchronous and active low. They must overlap for at
 least two ``cfg_clk`` edges at power-up, with both clocks running, so that
