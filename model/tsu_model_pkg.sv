@@ -515,6 +515,7 @@ package tsu_model_pkg;
     logic [255:0] data [2][128];
     logic [7:0]   seq;
     int           box_entries;
+    int           desc_marks [$];  // per descriptor, the entries walked once it is known
 
     function new(tile_memory mem);
       memory = mem;
@@ -533,6 +534,7 @@ package tsu_model_pkg;
       end
       seq = '0;
       box_entries = 0;
+      desc_marks.delete();
     endfunction
 
     function void marker(cfg_t cfg);
@@ -581,10 +583,13 @@ package tsu_model_pkg;
       longint run_x;
       longint run_len;
       logic first;
+      int entry;
+      int settled;
 
       item = view_part(prim, view);
       setup = edge_setup(item, working);
       box_entries = 0;
+      desc_marks.delete();
       if (setup.drop) begin
         return;
       end
@@ -596,6 +601,8 @@ package tsu_model_pkg;
       planes = plane_unit(item, setup.fields);
       first = 1'b1;
       tile = '0;
+      entry = 0;
+      settled = 0;
 
       // raster walk with one lookup per segment
       for (longint cy = setup.cy_lo; cy <= setup.cy_hi; cy++) begin
@@ -618,13 +625,19 @@ package tsu_model_pkg;
           // close the open run on a reject or a rate change
           if (run_open && (!accepted || rate != run_rate)) begin
             descs.push_back(pack_descriptor(planes, run_rate, 8'(run_x), 8'(cy), 8'(run_len - 1), first));
+            desc_marks.push_back(0);
             first = 1'b0;
             run_open = 1'b0;
           end
+          entry++;
           if (accepted) begin
             if (run_open) begin
               run_len = run_len + 1;
             end else begin
+              // A run that opens settles every closed run before it, which is then known not to be the last.
+              for (int d = settled; d < desc_marks.size(); d++)
+                desc_marks[d] = entry;
+              settled = desc_marks.size();
               run_open = 1'b1;
               run_rate = rate;
               run_x = cx;
@@ -636,9 +649,17 @@ package tsu_model_pkg;
         // row end
         if (run_open) begin
           descs.push_back(pack_descriptor(planes, run_rate, 8'(run_x), 8'(cy), 8'(run_len - 1), first));
+          desc_marks.push_back(0);
           first = 1'b0;
         end
       end
+
+      // The final entry settles the rest. A run that holds the final entry is closed by the walker's next
+      // step, as any row end is, one entry past the box.
+      for (int d = settled; d < desc_marks.size(); d++)
+        desc_marks[d] = box_entries;
+      if (run_open)
+        desc_marks[desc_marks.size() - 1] = box_entries + 1;
     endfunction
 
     // primitive is a keyword, so the name is escaped
@@ -648,6 +669,11 @@ package tsu_model_pkg;
 
     function int last_box_entries();
       return box_entries;
+    endfunction
+
+    // entries walked in the last box by the step at which each of its descriptors was settled
+    function int last_desc_mark(int index);
+      return desc_marks[index];
     endfunction
   endclass
 

@@ -2,7 +2,7 @@
 module magpie_tsu
   import tsu_pkg::*;
 #(
-  parameter int PLANE_LANES = 1
+  parameter int PLANE_LANES = PLANE_LANES_DEFAULT
 ) (
   input  logic               gpu_clk,
   input  logic               gpu_rst_n,

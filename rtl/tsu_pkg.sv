@@ -8,6 +8,9 @@ package tsu_pkg;
   localparam int TADDR_W = 21;
   localparam int SEQ_W = 8;
 
+  // PLANE UNIT
+  localparam int PLANE_LANES_DEFAULT = 1;   // FMA lanes per view
+
   // CONFIGURATION SET
   typedef struct packed {
     logic        invalidate;  // clear the cache's valid bits
