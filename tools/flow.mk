@@ -103,15 +103,22 @@ $(LAYOUT_DIR)/magpie_tsu.def $(LAYOUT_DIR)/magpie_tsu.v $(LAYOUT_DIR)/magpie_tsu
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 
 # HAND-OFF VIEWS
-# One session for each corner's Liberty model; the LEF abstract comes with the slow one.
+# One session for each corner's Liberty model and mean clock arrival; the raw LEF abstract and the ports'
+# reach into the SRAMs come with the slow one.
 VIEW_DIR := $(BUILD)/views
-VIEW_RUN = BUILD_DIR=$(LAYOUT_DIR) VIEW_SDC=$(VIEW_DIR)/magpie_tsu_views.sdc /usr/bin/time -f %e -o $(basename $@).time \
-  $(LAYOUT_TOOL) -exit
+VIEW_INPUTS := $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/magpie_tsu.spef $(VIEW_DIR)/magpie_tsu_views.sdc \
+  flow/settings.tcl flow/libraries.tcl flow/views.tcl
+VIEW_RUN = BUILD_DIR=$(LAYOUT_DIR) VIEW_SDC=$(VIEW_DIR)/magpie_tsu_views.sdc /usr/bin/time -f %e -o $(VIEW_DIR)/views_$(1).time \
+  $(LAYOUT_TOOL) -exit -threads 4
 
-$(VIEW_DIR)/magpie_tsu_SS.lib $(VIEW_DIR)/magpie_tsu.lef: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/magpie_tsu_views.sdc flow/views.tcl
-	VIEW_CORNER=slow VIEW_LIB=$(VIEW_DIR)/magpie_tsu_SS.lib VIEW_LEF=$(VIEW_DIR)/magpie_tsu.lef $(VIEW_RUN) flow/views.tcl \
+$(VIEW_DIR)/magpie_tsu_SS.lib $(VIEW_DIR)/magpie_tsu_raw.lef $(VIEW_DIR)/sram_ports.txt $(VIEW_DIR)/clock_arrival_SS.txt &: \
+    $(VIEW_INPUTS)
+	VIEW_CORNER=slow VIEW_LIB=$(VIEW_DIR)/magpie_tsu_SS.lib VIEW_LEF=$(VIEW_DIR)/magpie_tsu_raw.lef \
+	  VIEW_SRAM_PORTS=$(VIEW_DIR)/sram_ports.txt VIEW_ARRIVAL=$(VIEW_DIR)/clock_arrival_SS.txt \
+	  $(call VIEW_RUN,SS) flow/views.tcl \
 	  > $(VIEW_DIR)/views_SS.log 2>&1 || { tail -20 $(VIEW_DIR)/views_SS.log; exit 1; }
 
-$(VIEW_DIR)/magpie_tsu_FF.lib: $(LAYOUT_DIR)/final.odb $(VIEW_DIR)/magpie_tsu_views.sdc flow/views.tcl
-	VIEW_CORNER=fast VIEW_LIB=$@ $(VIEW_RUN) flow/views.tcl > $(VIEW_DIR)/views_FF.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/views_FF.log; exit 1; }
+$(VIEW_DIR)/magpie_tsu_FF.lib $(VIEW_DIR)/clock_arrival_FF.txt &: $(VIEW_INPUTS)
+	VIEW_CORNER=fast VIEW_LIB=$(VIEW_DIR)/magpie_tsu_FF.lib VIEW_ARRIVAL=$(VIEW_DIR)/clock_arrival_FF.txt \
+	  $(call VIEW_RUN,FF) flow/views.tcl \
+	  > $(VIEW_DIR)/views_FF.log 2>&1 || { tail -20 $(VIEW_DIR)/views_FF.log; exit 1; }
