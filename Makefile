@@ -147,17 +147,49 @@ dft-route: $(ROUTED_DEF)
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, Liberty at SS and FF, the final netlist, its parasitics and the constraints of both
-# modes, gathered in build/views. The views' constraints are the functional ones without the ports'
-# driving cells.
+# modes, gathered in build/views and checked; then the integration tables in doc/. The Liberty views are
+# written from the functional constraints without the ports' driving cells.
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEW_COPIES := $(addprefix $(VIEW_DIR)/,magpie_tsu.gds magpie_tsu.def magpie_tsu.v magpie_tsu.spef)
+VIEW_SDCS := $(addprefix $(VIEW_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC)))
+VIEW_FILES := $(VIEW_COPIES) $(VIEW_SDCS) $(VIEW_DIR)/magpie_tsu.lef $(VIEW_DIR)/magpie_tsu_raw.lef \
+  $(VIEW_DIR)/magpie_tsu_SS.lib $(VIEW_DIR)/magpie_tsu_FF.lib $(VIEW_DIR)/magpie_tsu_views.sdc
+VIEW_TABLES := doc/port_timing.rst doc/pins.rst
 .PHONY: views
-views: $(VIEW_DIR)/magpie_tsu_SS.lib $(VIEW_DIR)/magpie_tsu_FF.lib $(VIEW_DIR)/magpie_tsu.lef $(LAYOUT_DIR)/magpie_tsu.gds
-	cp $(LAYOUT_DIR)/magpie_tsu.gds $(LAYOUT_DIR)/magpie_tsu.v $(LAYOUT_DIR)/magpie_tsu.spef $(LAYOUT_DIR)/magpie_tsu.def $(VIEW_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEW_DIR)/
-	@ls -l $(VIEW_DIR)
+views: $(VIEW_TABLES)
+	@grep '^PASS views' $(VIEW_DIR)/check.txt
+
+$(VIEW_COPIES): $(VIEW_DIR)/%: $(LAYOUT_DIR)/%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_SDCS): $(VIEW_DIR)/%: constraints/%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 $(VIEW_DIR)/magpie_tsu_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $< > $@
+
+# The layout tool's abstract draws every shape of the layout; the parent needs the L blocked on each metal,
+# with the pins open.
+$(VIEW_DIR)/magpie_tsu.lef: $(VIEW_DIR)/magpie_tsu_raw.lef $(LAYOUT_DIR)/magpie_tsu.def scripts/abstract_lef.py scripts/lef.py
+	python3 scripts/abstract_lef.py $< $(TECH_LEF) $(LAYOUT_DIR)/magpie_tsu.def $@
+
+$(VIEW_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.py scripts/lef.py scripts/liberty.py
+	python3 scripts/check_views.py $(VIEW_DIR) $(TECH_LEF) 2>&1 | tee $@.new | grep -e '^CHECK' -e '^FAIL' -e '^PASS'; \
+	  grep -q '^PASS views' $@.new && mv $@.new $@
+
+# Integration tables, committed: their first lines name the views and the commit they come from.
+VIEW_COMMIT = $(shell git rev-parse --short HEAD)
+doc/port_timing.rst: $(VIEW_DIR)/check.txt $(VIEW_DIR)/sram_ports.txt $(VIEW_DIR)/clock_arrival_SS.txt \
+    $(VIEW_DIR)/clock_arrival_FF.txt $(FUNC_SDC) scripts/port_timing.py scripts/liberty.py
+	python3 scripts/port_timing.py --ss $(VIEW_DIR)/magpie_tsu_SS.lib --ff $(VIEW_DIR)/magpie_tsu_FF.lib \
+	  --arrival-ss $(VIEW_DIR)/clock_arrival_SS.txt --arrival-ff $(VIEW_DIR)/clock_arrival_FF.txt \
+	  --sram-ports $(VIEW_DIR)/sram_ports.txt --sdc $(FUNC_SDC) --commit $(VIEW_COMMIT) --output $@
+
+doc/pins.rst: $(VIEW_DIR)/check.txt scripts/pin_table.py scripts/port_timing.py scripts/lef.py
+	python3 scripts/pin_table.py $(VIEW_DIR)/magpie_tsu.lef --commit $(VIEW_COMMIT) --output $@
 
 # CONTINUOUS INTEGRATION
 # The test command. The model's arithmetic check and the clock gating test run first; then the layout

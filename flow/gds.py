@@ -53,6 +53,26 @@ for level in range(1, 10):
     drawn = layout.layer(number, 0)
     top.shapes(drawn).insert(pya.Region(top.shapes(pins)))
 
+# OUTLINE
+# The DEF's die is the bounding rectangle, and its hard blockage over the upper-right corner is the notch. The
+# die area is drawn as the L, and the placement blockages, which no mask uses, are left out, so that the
+# notch holds no shape of any layer for the parent's merge.
+die_layer = layout.find_layer(235, 0)
+blockage_layer = next((index for index in layout.layer_indexes()
+                       if layout.get_info(index).name == "PLACEMENT_BLK"), None)
+if die_layer is None or blockage_layer is None:
+    sys.exit("no die area or placement blockage layer in the DEF")
+die = top.bbox()
+corner = [box for box in (shape.bbox() for shape in top.shapes(blockage_layer).each())
+          if box.right == die.right and box.top == die.top]
+if len(corner) != 1:
+    sys.exit(f"{len(corner)} blockages reach the die's upper-right corner, one expected")
+outline = pya.Region(die) - pya.Region(corner[0])
+top.shapes(die_layer).clear()
+top.shapes(die_layer).insert(outline)
+top.shapes(blockage_layer).clear()
+print(f"notch {corner[0]}, die area drawn as {outline.count()} polygon")
+
 # WRITE THE TOP ALONE
 # Cells that came with the kit's files but are not used are left out.
 result = pya.Layout()

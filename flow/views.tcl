@@ -13,12 +13,58 @@ read_sdc $::env(VIEW_SDC)
 source $platform_dir/setRC.tcl
 read_spef $build_dir/magpie_tsu.spef
 
+# CLOCK ARRIVAL
+# The port budgets count from the mean arrival at the port registers, which the integration tables need
+# beside the model's arcs.
+set arrival [open $::env(VIEW_ARRIVAL) w]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  puts $arrival [format "%s %.2f" $clock [mean_clock_arrival $clock]]
+}
+close $arrival
+
+# SRAM REACH
+# Ports whose cone reaches an SRAM pin with no register between, so that their arcs rest on the SRAMs'
+# typical models. A clock port reaches the SRAM clock pins through the tree.
+if {[info exists ::env(VIEW_SRAM_PORTS)]} {
+  set sram_masters {fakeram_256x64 fakeram7_64x28}
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set ports [concat [all_inputs] [all_outputs]]
+  set reach [open $::env(VIEW_SRAM_PORTS) w]
+  set data_reach 0
+  foreach name [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
+    set port [get_ports $name]
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+      set found [get_fanout -from $port -endpoints_only]
+    } else {
+      set found [get_fanin -to $port -startpoints_only]
+    }
+    set sram_pins {}
+    foreach pin $found {
+      if {[get_property $pin is_port]} continue
+      if {[get_property [get_property $pin instance] ref_name] in $sram_masters} {
+        lappend sram_pins [get_full_name $pin]
+      }
+    }
+    if {![llength $sram_pins]} continue
+    set kind [expr {$name in $clock_ports ? "clock" : "data"}]
+    if {$kind eq "data"} { incr data_reach }
+    set sram_pins [lsort -dictionary $sram_pins]
+    puts $reach "$name $direction $kind reaches [lindex $sram_pins 0], [llength $sram_pins] SRAM pins in all"
+  }
+  if {!$data_reach} { puts $reach "no data port reaches an SRAM pin" }
+  puts $reach "[llength $ports] ports checked"
+  close $reach
+}
+
 set process [dict get {slow SS fast FF} $corner]
 write_timing_model -library_name magpie_tsu_$process -cell_name magpie_tsu $::env(VIEW_LIB)
 
 # LEF ABSTRACT
-# Shapes near each other merge into obstructions, layer by layer, so that the notch stays open on
-# every layer that the block does not use there.
+# The raw abstract, whose obstructions scripts/abstract_lef.py redraws over the L.
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef $::env(VIEW_LEF)
 }
