@@ -56,13 +56,35 @@ check-vt: $(LAYOUT_DIR)/place.def
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/check_vt.py $< | tee $(CHECK_DIR)/vt.txt
 
-check-walker: $(LAYOUT_DIR)/place.def
+# WALKER LOOP
+# Every walker loop endpoint with its setup and hold slack at SS and FF, and the loop's checks and exceptions.
+# One session a corner: the SS session writes a table that the FF session joins into the report. The checks
+# read WALKER_SDC, so that a fault can point them at a planted copy of the constraints.
+WALKER_SDC ?= $(FUNC_SDC)
+LAYOUT_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- rtl constraints flow tools Makefile),-modified)
+
+# walker_loop: DEF $(1) with SPEF $(2) (none for estimated parasitics), logs and table $(CHECK_DIR)/$(3)*,
+# report $(4)
+define walker_loop
 	@mkdir -p $(CHECK_DIR)
-	CORNER=ss WALKER_TSV=$(CHECK_DIR)/walker_ss.tsv CHECK_DEF=$< SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_walker_loop.tcl \
-	  > $(CHECK_DIR)/walker_ss.txt 2>&1; grep -e '^CHECK' -e '^FAIL' $(CHECK_DIR)/walker_ss.txt
-	CORNER=ff WALKER_TSV=$(CHECK_DIR)/walker_ss.tsv CHECK_DEF=$< SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_walker_loop.tcl \
-	  > $(CHECK_DIR)/walker.txt 2>&1; grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/walker.txt; \
-	  grep -q '^PASS walker' $(CHECK_DIR)/walker.txt
+	rm -f $(CHECK_DIR)/$(3)_ss.tsv
+	CORNER=ss WALKER_TSV=$(CHECK_DIR)/$(3)_ss.tsv CHECK_DEF=$(1) SPEF=$(2) SDC=$(WALKER_SDC) $(OPENROAD) \
+	  scripts/report_walker_loop.tcl > $(CHECK_DIR)/$(3)_ss.txt 2>&1; status=$$?; \
+	  grep -e '^CHECK' -e '^FAIL' $(CHECK_DIR)/$(3)_ss.txt; \
+	  CORNER=ff WALKER_TSV=$(CHECK_DIR)/$(3)_ss.tsv WALKER_REPORT=$(4) WALKER_TARGET=$@ LAYOUT_COMMIT=$(LAYOUT_COMMIT) \
+	  CHECK_DEF=$(1) SPEF=$(2) SDC=$(WALKER_SDC) $(OPENROAD) scripts/report_walker_loop.tcl > $(CHECK_DIR)/$(3).txt 2>&1; \
+	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/$(3).txt; \
+	  test $$status -eq 0 && grep -q '^PASS walker' $(CHECK_DIR)/$(3).txt
+endef
+
+check-walker: $(LAYOUT_DIR)/place.def $(WALKER_SDC)
+	$(call walker_loop,$<,,walker,$(CHECK_DIR)/walker.rpt)
+
+# A planted copy that no fault has written is the functional set, so that a fault's command passes on a clean
+# copy of the project.
+$(BUILD)/faults/%.sdc: $(FUNC_SDC)
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # PLACED TIMING BY RTL PATH
 report-paths: $(LAYOUT_DIR)/place.def
@@ -101,18 +123,16 @@ checks-route: $(ROUTED_DEF)
 	for corner in ss tt ff; do grep -q '^PASS clocks' $(CHECK_DIR)/route_clocks_$$corner.txt || exit 1; done
 
 # ROUTED WALKER LOOP
-# Every walker loop endpoint with its setup slack at SS and hold slack at FF, on the routed design with the
-# extracted parasitics and the built tree.
-.PHONY: check-walker-route
-check-walker-route: $(ROUTED_DEF)
-	@mkdir -p $(CHECK_DIR)
-	CORNER=ss WALKER_TSV=$(CHECK_DIR)/route_walker_ss.tsv CHECK_DEF=$(ROUTED_DEF) SPEF=$(LAYOUT_DIR)/magpie_tsu.spef \
-	  SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_walker_loop.tcl > $(CHECK_DIR)/route_walker_ss.txt 2>&1; \
-	  grep -e '^CHECK' -e '^FAIL' $(CHECK_DIR)/route_walker_ss.txt
-	CORNER=ff WALKER_TSV=$(CHECK_DIR)/route_walker_ss.tsv CHECK_DEF=$(ROUTED_DEF) SPEF=$(LAYOUT_DIR)/magpie_tsu.spef \
-	  SDC=$(FUNC_SDC) $(OPENROAD) scripts/report_walker_loop.tcl > $(CHECK_DIR)/route_walker.txt 2>&1; \
-	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(CHECK_DIR)/route_walker.txt; \
-	  grep -q '^PASS walker' $(CHECK_DIR)/route_walker.txt
+# The same on the routed design with the extracted parasitics and the built tree. make walker-report writes
+# the committed report, runs/walker_loop.rpt, once the checks pass.
+.PHONY: check-walker-route walker-report
+check-walker-route: $(ROUTED_DEF) $(WALKER_SDC)
+	$(call walker_loop,$(ROUTED_DEF),$(LAYOUT_DIR)/magpie_tsu.spef,route_walker,$(CHECK_DIR)/route_walker.rpt)
+
+walker-report: $(ROUTED_DEF) $(WALKER_SDC)
+	$(call walker_loop,$(ROUTED_DEF),$(LAYOUT_DIR)/magpie_tsu.spef,route_walker,$(CHECK_DIR)/route_walker.rpt)
+	cp $(CHECK_DIR)/route_walker.rpt runs/walker_loop.rpt
+
 # HOLD BUFFERS BY CLASS
 # Every endpoint behind hold buffers on the routed design, with its class, its chain and its slack with and
 # without the chain, at each corner in both modes; then the count by class and where each class needs them.
@@ -218,5 +238,5 @@ ci-function:
 # The whole level from a clean checkout to GDS, then the sign-off command and
 # the project's own checks. It runs outside CI.
 .PHONY: signoff
-signoff: gds views checks checks-route check-walker-route dft-route equiv-route
+signoff: gds views checks checks-route walker-report dft-route equiv-route
 	signoff run signoff/magpie_tsu.toml -j 4 --out $(BUILD)/signoff/full

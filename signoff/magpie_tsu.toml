@@ -128,6 +128,16 @@ patch = "tests/faults/unreset_fill_ready.patch"
 command = "make xcheck-rtl"
 says = "FAIL fill0_rsp_ready"
 
+# A two-cycle path on one walker accumulator bit, planted in a copy of the functional constraints that the
+# placed walker check reads, about three minutes
+[[fault]]
+name = "walker_loop_multicycle"
+build = "python3 tests/faults/walker_loop_multicycle.py"
+command = "make check-walker WALKER_SDC=build/faults/walker_loop.sdc"
+says = "FAIL walker: multicycle path at SS"
+needs = ["build/synth/magpie_tsu.v", "build/flow/floorplan.odb", "build/flow/global.odb", "build/flow/repair.odb",
+         "build/flow/place.odb", "build/flow/place.def"]
+
 # Floorplan to detailed placement again, about half a minute
 [[fault]]
 name = "turned_tag_macros"
