@@ -1,83 +1,198 @@
 Magpie-TSU integration notes
 ============================
 
-These notes are for the chip team that places Magpie-TSU in the GPU. The
-ports, fields and registers are in the Magpie-TSU interface note. The
-figures here are from the signed-off layout: the routed design of the flow
-at commit 60feabf (run R15), judged by sign-off run R16 at the release
-bars, unless a figure names another run.
+Magpie-TSU is delivered to the GPU as one hard macro: an L-shaped block
+with 12 SRAM macros inside, one functional clock at 851 ps and one register
+clock at 5 ns. These notes are for the chip team that places it. The ports,
+fields and registers are in the Magpie-TSU interface note. The figures are
+from the released layout, the routed design of the flow at commit 60feabf
+(run R15, rebuilt unchanged since), judged by sign-off run R16 at the
+release bars, unless a figure names another run. The views are those that
+``make views`` builds from that layout.
 
-Outline and pins
-----------------
+Outline and the notch
+---------------------
 
-The block's bounding rectangle is 243.9 x 187.6 um. The upper-right
-0.4 W by 0.45 H (97.56 x 84.46 um) belongs to the rasterizer's macro: our
-layout holds no cell, row, pin or wire there. The die in our database is
-the full rectangle with the notch blocked on every layer, and the abstract
-for the parent describes the L.
+The block's bounding rectangle is 243.9 x 187.6 um, with its origin at the
+lower-left corner. The upper-right 97.56 x 84.46 um, from (146.34, 103.14)
+to the corner, is the notch and belongs to the rasterizer's macro. The
+layout holds no cell, row, pin or wire there, and the GDS holds no shape
+of any layer there: its die area is drawn as the L.
+
+The LEF abstract gives the bounding rectangle as its size, since a LEF
+macro has a rectangular size. The kit's technology LEF has no overlap
+layer, so the abstract cannot carry the L as an overlap outline, and the
+parent sees the two macros' rectangles overlap. We expect the parent to
+place the rasterizer's macro as follows.
+
+- Magpie-TSU is placed first, unturned (R0) or mirrored as a whole, and
+  fixed.
+- The rasterizer's macro goes inside the notch, inside the rectangle from
+  (146.34, 103.14) to (243.9, 187.6) in Magpie-TSU's coordinates, and is
+  fixed. Its own halo and the routing channel to the descriptor pins on
+  the notch floor and wall are the parent's to choose.
+- The one overlap that the parent's placement check reports between the two
+  macros' rectangles is expected and is to be waived by name. Routing,
+  DRC and LVS see the real shapes, and the abstract has obstructions over
+  the L alone, so the notch is free on every layer.
+
+Pins
+----
+
+Every signal pin is one shape on the block's edge, on the layers below.
+Pin positions and pitches for every group, and the supply straps, are in
+the Magpie-TSU pins table, which ``make views`` writes from the hand-off
+LEF.
 
 ======================= ============ ========== ==================================
 pins                    edge         layers     notes
 ======================= ============ ========== ==================================
-prim_*                  left         M4, M6     spread along the edge
-desc0_*                 notch floor  M5, M7     the horizontal edge inside the L
-desc1_*                 notch wall   M4, M6     the vertical edge inside the L
-fill0_*, fill1_*        bottom       M5, M7
-reg_*, clocks, resets   bottom       M5, M7
-scan_en, scan_*         bottom       M5, M7
-VDD, VSS                over all     M8, M9     the mesh straps
+prim_*                  left         M4, M6     y from 1.2 to 186.2 um
+desc1_*                 notch wall   M4, M6     x = 146.34 um, y from 104.2 to 186.3 um
+desc0_*                 notch floor  M5, M7     y = 103.14 um, x from 147.4 to 242.7 um
+fill1_*                 bottom       M5, M7     x from 1.2 to 82.8 um
+reg_*                   bottom       M5, M7     x from 83.2 to 117.9 um
+scan_*, clocks, resets  bottom       M5, M7     x from 118.5 to 136.3 um
+fill0_*                 bottom       M5, M7     x from 136.8 to 242.6 um
+VDD, VSS                over the L   M9         the mesh straps, see below
 ======================= ============ ========== ==================================
 
-Signal wires use M2 to M7 only, with M1 for the cells and rails. M8 and
-M9 carry power, so the parent may route over the block on M8 and above only
-where its own grid allows.
+Signal wires use M2 to M7, with M1 for the cells and rails. M8 carries the
+power mesh inside the block and M9 its straps, which are the supply pins.
+The abstract blocks M1 to M9 over the L, with a clearance of one track
+around each signal pin on its own layer, so the parent can route into a
+pin from outside the edge but not over the block.
 
-Clocks and resets
------------------
+Supply pins and feed points
+---------------------------
+
+VDD and VSS are each 15 straps on M9, 1.6 um wide at a 16.2 um pitch:
+nine run the full height of the left part and six the height of the right
+arm, stopping 1 um below the notch floor. The parent must connect its grid
+to every strap.
+
+The static drop was judged with feed points on the M9 straps no more than
+32.4 um apart (78 a rail), which stands for the parent grid's vias. Run
+R16 read 2.38% on VDD and 2.89% on VSS against the 3% that is this block's
+share of the chip's drop. The parent's own grid drop adds to it, so the
+parent must keep its own share within its limit, and its vias onto the
+straps no further apart than 32.4 um. The SRAM power is counted twice in
+that figure (see below). With the specification's estimates alone on the
+macros, the same grid and feed points read 0.84% and 0.68% on the R13
+layout.
+
+Clocks
+------
 
 ``gpu_clk`` runs at 851 ps and ``cfg_clk`` at 5 ns, asynchronous to each
-other. Each port's budget counts from the mean clock arrival at the block's
-port registers, so the parent should balance its tree to the block's clock
-pins with the block's own insertion delay taken into account. The clock
-report of each layout gives that insertion delay. In sign-off run R16 the
-mean clock arrival at the port registers is 285 ps at SS, 206 ps at TT and
-162 ps at FF for ``gpu_clk``, and 121, 87 and 69 ps for ``cfg_clk``, with
-at most 13.6 ps of spread among the ``gpu_clk`` port registers. The SRAM
-macros are clocked from the register tree one level above a leaf buffer. At
-FF their clock pins see the edge at 163 ps (median, flow's extraction, run
-R15) against 172 ps at the registers, where the R13 layout had them at 190
-ps (sign-off's extraction).
+other. Each port's budget counts from the mean clock arrival at the
+block's port registers, so the parent balances its tree to the block's
+clock pin with the block's own insertion delay taken into account.
 
-Both resets are asynchronous and active low. They must overlap for at
-least two ``cfg_clk`` edges at power-up, with both clocks running, so that
-neither side sees a stale handshake from the other before its own reset.
-After that, each reset may be asserted alone at any time, with the outcomes
-given in the interface note.
+================= ========== ========= ========= ============================
+clock, corner     port regs  all sinks spread    source
+================= ========== ========= ========= ============================
+gpu_clk SS        248.2 ps   220 - 273 -         hand-off Liberty session
+gpu_clk FF        148.1 ps   132 - 162 -         hand-off Liberty session
+cfg_clk SS        93.9 ps    88 - 103  -         hand-off Liberty session
+cfg_clk FF        57.7 ps    54 - 64   -         hand-off Liberty session
+gpu_clk SS        285 ps     -         13.6 ps   sign-off, R16
+gpu_clk TT        206 ps     -         -         sign-off, R16
+gpu_clk FF        162 ps     -         -         sign-off, R16
+cfg_clk SS/TT/FF  121/87/69  -         -         sign-off, R16
+================= ========== ========= ========= ============================
+
+The hand-off Liberty models and the first four rows are read with an ideal
+edge at the clock pin, as the parent sees it. Sign-off's figures include
+the driving cell that the functional constraints put on the clock port,
+which adds about 37 ps at SS and 14 ps at FF. The parent should balance to the Liberty
+models' figures with its own driver, and judge the result with flat timing
+(see below).
+
+The SRAM macros are clocked from the register tree one level above a leaf
+buffer. At FF their clock pins see the edge at 163 ps (median, flow's
+extraction, run R15), against 172 ps at the registers.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each has its own
+synchronizer inside the block. They must overlap for at least two
+``cfg_clk`` edges at power-up, with both clocks running, so that neither
+side sees a stale handshake from the other. After that, each may be
+asserted alone at any time.
+
+- ``gpu_rst_n`` alone clears the pipeline: queues, caches, walkers,
+  counters and the working configuration. The register side keeps its
+  values and sends them again, with the invalidate flag, once the pipeline
+  is out of reset. ``prim_ready`` stays 0 until that update has entered.
+- ``cfg_rst_n`` alone returns the registers to their reset values and
+  sends that default set to the pipeline. Primitives keep flowing, and
+  those accepted before the default set enters use the old configuration.
+- While a domain is in reset, none of its ports accepts a transfer, and
+  its valid and ready outputs fall with the reset pin.
+
+The interface note gives the full rules, including accesses in flight.
+
+Port budgets and the Liberty models
+-----------------------------------
+
+The Magpie-TSU port timing table, which ``make views`` writes from the
+hand-off Liberty models and the functional constraints, gives for each
+port group the models' setup and hold, or clock-to-output, at SS and FF,
+beside the group's budget and the slack against it. On the released
+layout every group meets its budget at both corners. The smallest hold
+slack is 13.1 ps (``reg_we``) and the smallest setup slack 129.8 ps
+(``fill1_rsp_data``). The budgets are the specification's:
+
+================================= ============ ===========================
+ports                             clock        outside share of the cycle
+================================= ============ ===========================
+prim_*, scan_in, scan_out         gpu_clk      425 ps (half the period)
+desc*_data, desc*_valid, ready    gpu_clk      300 ps
+fill*_*                           gpu_clk      465 ps
+reg_*                             cfg_clk      2,250 ps
+================================= ============ ===========================
+
+No data port reaches an SRAM macro without a register between, which the
+views' slow session checks on the routed design, so no arc of the models
+passes through an SRAM and none rests on the SRAMs' models. Only
+``gpu_clk`` reaches the 12 SRAM clock pins, through the tree.
+``reg_wdata[21]`` to ``reg_wdata[31]`` drive nothing, since those register
+bits do not exist, and have no arcs.
+
+The hand-off constraints of both modes are the project's own. They source
+the sign-off command's clock-arrival helper (``sdc.tcl``, installed with
+the command), which defines ``at_mean_arrival``: a parent that reads them
+without it must replace those port delays by their values from the port
+timing table.
 
 Scan
 ----
 
 ``scan_en`` at 1 shifts all 16 chains. Both clocks must then come from the
 tester at 10 ns, in phase. Every chain starts at ``scan_in[n]`` and ends at
-``scan_out[n]`` on the bottom edge. The chains hold 1,818 to 1,820 flops,
-and a chain inverts when its length is odd, since the scan flops have only
-an inverted output: in the layout of run R15, chains 1 to 4, 6 and 11 to 15
-invert and the other six do not, and chains 5 to 8 each pass two lockup
-latches. The shift simulation on the final netlist reports each chain's
-length and inversion (``build/dft_route/scan_sim.log``), and the tester's
-patterns must be taken from that report, since the chains are stitched
-again with each layout. In functional
-use ``scan_en`` must be tied to 0.
+``scan_out[n]`` on the bottom edge. The chains are stitched again with each
+layout, so the tester's patterns must be taken from the shift simulation's
+report of the released netlist (``make dft-route``), which gives each
+chain's length and inversion. For the released layout it reads:
+
+=================== ======= ========== ===============
+chains              flops   inverting  lockup latches
+=================== ======= ========== ===============
+0, 10               1,818   no         0
+5                   1,818   no         2
+1 to 4, 11 to 15    1,819   yes        0
+6                   1,819   yes        2
+7, 8                1,820   no         2
+9                   1,820   no         0
+=================== ======= ========== ===============
+
+A chain inverts when its length is odd, since the scan flops have only an
+inverted output. In functional use ``scan_en`` must be tied to 0.
 
 Power
 -----
-
-The block's supply pins are its M8 and M9 mesh straps. The static drop is to
-be judged with feed points on the M9 straps at the parent grid's via pitch.
-Run R16 read 2.38% on VDD and 2.89% on VSS with feed points on the M9
-straps at that pitch, against the 3% limit per rail, which is this block's
-share. The parent's own grid drop adds to it, so the parent must hold its
-share to its own limit.
 
 The workload draws 85.0 mW at TT (run R16), split as follows.
 
@@ -99,18 +214,68 @@ same figures for every fakeram size. We read them as placeholders rather
 than as a model of these arrays. With the estimate added on top, the SRAM
 power is counted twice, so the 85.0 mW is an upper bound. The drop is
 highest at the tag arrays, each of which carries 3.7 mW in 14.6 x 6 um.
-With the specification's estimates alone on the macros, the same grid and
-feed points read 0.84% on VDD and 0.68% on VSS on the R13 layout, so the
-drop figures are pessimistic by about a factor of three. The parent should
-budget the SRAMs from the real macros' data when it has them.
+
+What rests on the SRAM models
+-----------------------------
+
+The kit's fakeram macros have a typical timing view only, with no layout.
+The following figures therefore rest on that view, derated by 10% (twice
+the derate of the standard cells), or on the kit's placeholder power.
+
+- Setup and hold of every path into and out of an SRAM inside the block,
+  at SS and FF, and the SRAM clock arrival.
+- The power and the static drop above.
+- The GDS holds each SRAM as an empty cell of the macro's name: the
+  parent's merge must supply the real macros' layouts, and DRC and LVS of
+  the merged chip then cover them.
+
+The parent should repeat timing, power and drop with the real macros'
+data when it has them.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views under ``build/views/`` from the
-routed database: the GDS, DEF, final netlist and SPEF, the LEF abstract of
-the L, Liberty timing views at SS and FF (each written in a session with
-only its own corner loaded), and the functional and shift constraints. The
-Liberty views are written from the functional constraints without the
+``make views`` builds the views under ``build/views/`` from the routed
+database and checks each one (every view written and readable, the
+abstract's size, notch, obstructions and pins, the GDS's notch, and the
+FF model faster than the SS model on every arc).
+
+======================== ===================================================
+view                     built from
+======================== ===================================================
+magpie_tsu.gds           the routed DEF streamed with the kit's cell
+                         layouts; SRAMs as empty cells; die area drawn as
+                         the L
+magpie_tsu.lef           the layout tool's abstract of the routed database,
+                         its obstructions redrawn over the L on M1 to M9
+magpie_tsu_SS.lib        a timing model of the routed database with the
+                         flow's extraction, SS libraries alone
+magpie_tsu_FF.lib        the same at FF, in a session of its own
+magpie_tsu.v             the final netlist, with the scan chains
+magpie_tsu.spef          the flow's extraction of the routed design
+magpie_tsu_func.sdc      the functional constraints
+magpie_tsu_shift.sdc     the scan shift constraints
+magpie_tsu.def           the routed design
+======================== ===================================================
+
+The Liberty models are written from the functional constraints without the
 input driving cells, so that the parent's own drivers are not counted
-twice.
+twice. Each corner is written in a session with only its own libraries
+loaded, since with both loaded the fast model takes the slow clock-to-output
+delays.
+
+What was not checked
+--------------------
+
+- Flat timing of the chip with this block: the models are checked against
+  the budgets, not against the parent. Hold inside a block can read a few
+  ps worse in flat timing, and the block's worst hold slack is 8.3 ps at
+  FF (run R16).
+- The Liberty models against the layout: the sign-off command times the
+  flat block, not the model.
+- The abstract against the GDS beyond the project's view check.
+- Antenna figures for the pins: the abstract carries none, so nets that
+  the parent routes into the block's pins are not judged for antennas.
+- DRC reads 95 of the 475 windows in each sign-off draw.
+- Global routing leaves 4 gcell edges one track over their adjusted
+  capacity. Detailed routing is clean.
