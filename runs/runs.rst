@@ -42,9 +42,12 @@ the cause of the R08 DRC marker and router wires on M2 to M7; R13 full
 sign-off run of the R12 layout, SIGNOFF PASS; R14 make signoff from a clean
 clone, SIGNOFF PASS; R15 hold buffers classified by cause, the fixes, and a
 fault in the scan reorder's chain end; R16 sign-off at the release bars on
-the R15 layout, with the project's faults.
+the R15 layout, with the project's faults; R17 the walker rate and
+primitive interval, measured again from the entries that settle each
+descriptor.
 
 runs/signoff.csv is generated: the sign-off command writes it with
-``signoff run --record`` (last written by run R16's record pass, on the layout
+``signoff run --record`` (written by run R16's record pass, on the layout
 of the flow at commit 60feabf, for the placement, routing, power and slack
-figures), and later runs compare their main figures with it.
+figures, and by a record pass of the bench alone after run R17 for the
+bench's figures), and later runs compare their main figures with it.

@@ -1,8 +1,8 @@
 name,figure,value
 magpie_tsu,bench_plane_lanes,1
 magpie_tsu,bench_prim_interval_cycles,24
-magpie_tsu,bench_walker0_entries_per_cycle,1.001
-magpie_tsu,bench_walker1_entries_per_cycle,1.003
+magpie_tsu,bench_walker0_entries_per_cycle,1
+magpie_tsu,bench_walker1_entries_per_cycle,1
 magpie_tsu,cell_area_um2,17679
 magpie_tsu,core_area_um2,44768.4
 magpie_tsu,die_area_um2,45755.6
