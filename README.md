@@ -11,37 +11,49 @@ rasterizer's macro, and holds 12 SRAM macros.
 
 ![routed layout](doc/images/magpie_tsu_routed.png)
 
-The picture is the routed design of the flow at commit 60feabf (runs R15
-and R16): view 1's tile banks along the top edge, view 0's along the bottom
-of the right arm, the notch at the upper right.
-doc/images/magpie_tsu_placed.png is the placed design of commit b03b1d1
-(run R03).
+The picture is the released layout, the routed design of the flow at
+commit 60feabf, rebuilt unchanged at every later commit (runs R15 and R16):
+view 1's tile banks along the top edge, view 0's along the bottom of the
+right arm, the notch at the upper right.
+
+## Release 1.0
+
+Release 1.0 is the first hand-off of the block to chip integration. It
+holds the RTL at one plane lane, the reference model and the testbench,
+the constraints of both modes, the synthesis, scan, floorplan, power grid,
+placement, clock tree, routing and ECO scripts, the sign-off configuration,
+the documents and the run records. From a clean checkout, `make signoff`
+builds the layout, the hand-off views and the walker loop report, and runs
+the project's checks and the whole sign-off. The hand-off views are the
+GDS, the LEF abstract, Liberty models at SS and FF, the final netlist, its
+SPEF and the constraints of both modes, listed with what each is built
+from in doc/integration.rst, section "Hand-off views".
 
 ## Targets and results
 
 The design is signed off at the release bars: `signoff run --release` on
-the layout of the flow at commit 60feabf ended SIGNOFF PASS at every locked
-limit, both modes, every corner, with the project's faults caught (run
-R16). A clean clone of that commit rebuilt the same routed DEF and passed
-the project's checks (run R15). Sign-off figures below are from run R16,
-with the command's own extraction. Placement figures use estimated wires
-and ideal clocks; the flow's routed figures use the flow's own extraction.
-Every figure that involves the SRAM macros rests on their typical-only
-timing with a 10% derate, and their power on the kit's fakeram models plus
-the specification's estimate, so it is an estimate.
+the released layout ended SIGNOFF PASS at every locked limit, both modes,
+every corner, with the project's faults caught (run R16). Sign-off figures
+below are from run R16, with the command's own extraction, and the
+bench's from run R17. Placement figures use estimated wires and ideal
+clocks; the flow's routed figures use the flow's own extraction. Every
+figure that involves the SRAM macros rests on their typical-only timing
+with a 10% derate, and their power on the kit's fakeram models plus the
+specification's estimate, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | full sign-off verdict | SIGNOFF PASS at every locked limit, release bars | SIGNOFF PASS, 30 checks passed with the record and the faults, none open | R16 (`--release`) |
 | gpu_clk setup at SS | 851 ps, no negative slack | sign-off +48.6 ps (func), +644.2 ps (shift); flow +38.5 ps routed | R16, R15 |
 | hold at SS, TT and FF | no negative slack | sign-off +23.4, +13.3, +8.3 ps, both modes | R16 |
-| hold buffers | no limit; each class repaired at its cause | 5,701 (R13: 6,762), by class in runs/r15_hold_classes.rst | R15 |
+| walker loop | closes in one gpu_clk cycle with no exception | 762 endpoints, worst setup +81.8 ps at SS, worst hold +16.0 ps at FF, no exception reaches the loop (runs/walker_loop.rpt) | `make walker-report`, flow's extraction, commit 8790fde |
+| walker rate | 1 coarse entry per cycle per view | 1.000 (view 0), 1.000 (view 1), no cycle without a step | R17 (bench `workload`) |
+| primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R17 (bench `workload`) |
+| hold buffers | no limit; each class repaired at its cause | 5,701, by class in runs/r15_hold_classes.rst | R15 |
 | clock pin slew | at most 60 ps at TT | 25.7 ps worst, 0 of 29,112 register clock pins over | R16 |
 | port skew | gpu_clk 5% of the period | 13.6 ps at SS against 42.6 ps | R16 |
 | router violations, overflow | none | 0 violations, 0 router wires on M1; 4 gcell edges a track over the adjusted capacity at global routing, open (below) | R15 |
-| DRC | no marker of a judged rule | 0 in two draws of 95 of the 475 windows on this layout, 158 distinct windows with cells; 0 in five draws on the R13 layout | R16 |
-| walker rate | 1 coarse entry per cycle per view | 1.001 (view 0), 1.003 (view 1), and the bench fails a rate under 1 | R16 (bench `workload`) |
-| primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R16 (bench `workload`) |
+| DRC | no marker of a judged rule | 0 in two draws of 95 of the 475 windows, 158 distinct windows with cells | R16 |
 | size | about 80,000 placed cells | 90,250 synthesized; 96,780 placed; 103,260 routed with 5,701 hold buffers | R15 |
 | outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H; die at most 45,756 um2 | 243.9 x 187.6 um, 45,756 um2 | R16 (goal), frozen at RTL freeze |
 | utilization over the L | 62% at RTL freeze | 61.7% placed, 63.4% routed | R10, R15 |
@@ -50,10 +62,11 @@ the specification's estimate, so it is an estimate.
 | equivalence | routed netlist equals the RTL | proved, scan held off | R15, `make ci` |
 | coverage | lines and branches 90% | lines 99.8%, branches 99.8% | R16 |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 in control; both survivors caught by the clock gate test | R16 |
-| project faults | each caught by its check | 4 of 4: walker pause (bench), cut chain (shift simulation), unreset ready (four-state check), turned macros (floorplan check) | R16 |
+| project faults | each caught by its check | 4 of 4 in R16: walker pause (bench), cut chain (shift simulation), unreset ready (four-state check), turned macros (floorplan check); a fifth, an exception planted on the walker loop, was added after R16 | R16 |
 | static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89%, SRAM power of the kit's models plus the estimate; about 0.8% with the estimate alone (R13 layout) | R16 |
 | power | workload at TT | 85.0 mW: 53.3 mW SRAM macros (13.6 mW the specification's estimate, 39.7 mW the kit's fakeram Liberty), 15.7 mW clock network, 11.1 mW registers, 5.0 mW logic | R16 |
 | electrical | slew, capacitance, port buffers | 0 misses | R16 |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built and checked by `make views`: the abstract blocks the L alone with the notch open on every layer, every port meets its budget in the models at SS and FF | `make views`, commit 8790fde |
 
 For the SRAM macros, the sign-off command adds the configured estimate (1.5
 mW per 256x64 bank, 0.4 mW per 64x28 tag array, 13.6 mW in all) to the
@@ -68,15 +81,17 @@ are pessimistic by a factor of three or so.
 
 ## Status
 
-RTL freeze is declared (doc/plan.rst, section "Status"): the RTL last
-changed in commit 09cd0dd; the outline is 243.9 x 187.6 um, and the placed
-design fills 61.7% of the L (run R10; the placement is unchanged since).
+RTL freeze is declared (doc/plan.rst, section "Status"): the RTL's logic
+last changed in commit 09cd0dd. Commit 4eaa467 moved the default lane count
+into the package so that the testbench can read it, and synthesis gave the
+same netlist byte for byte. The outline is 243.9 x 187.6 um, and the placed
+design fills 61.7% of the L.
 
 Closed:
 - The specification, interface note and review table, the bit-exact
   reference model with its FP32 check, the RTL of every unit at one plane
   lane, and the testbench, whose eleven runs pass in both simulators and
-  check the walker rate.
+  measure the walker rate and the primitive interval (run R17).
 - Constraints for the functional and shift modes, synthesis, the L-shaped
   floorplan with macro, pin and power-grid scripts, scan swap, stitching and
   reordering, placement, clock tree, routing on M2 to M7 with a scripted
@@ -85,13 +100,14 @@ Closed:
 - Hold repair at its causes (run R15): the SRAM clocks hang a tree level
   higher, the scan chains take each window of leaves latest clock first,
   and each stage's hold margin is derived from the measured loss of the
-  next estimate (doc/plan.rst, section "Hold margins"). Hold buffers fell
-  from 6,762 to 5,701. A fault that this work exposed in the scan reorder
-  (a chain end's repeater that also fed logic) was found by sign-off's
-  power run and the equivalence check, and mended.
+  next estimate (doc/plan.rst, section "Hold margins").
+- The walker loop report of every loop endpoint at SS and FF on the routed
+  design, which fails on a negative slack or on any exception that reaches
+  the loop, and is seen to fail on a planted one.
+- The hand-off views and the integration notes for the chip team
+  (doc/integration.rst).
 - Sign-off at the release bars in both modes at every corner on the routed
-  GDS (run R16), with four project faults in the configuration, each caught.
-  Earlier layouts signed off in runs R13 and R14.
+  GDS (run R16). Earlier layouts signed off in runs R13 and R14.
 
 Open:
 - Global routing leaves 4 gcell edges a track over their adjusted capacity
@@ -114,6 +130,9 @@ Open:
   estimate of 80,000 at the smallest lane count; doc/plan.rst, section
   "Status", gives the reason and the corrected planned size. The locked
   limit of 160,000 cells is a ceiling, which the synthesized netlist meets.
+- The hand-off constraints source the sign-off command's clock-arrival
+  helper, and the abstract carries no antenna figures for the pins
+  (doc/integration.rst, section "What was not checked").
 
 ## Building and testing
 
@@ -128,15 +147,17 @@ does not list fails it, and so does a gcell edge over capacity after global
 routing or the ECO, unless signoff/pending lists it. It took 908 s on this
 machine at its last stop.
 
-`make signoff` rebuilds the level to GDS, runs the project's checks on the
-routed layout and then the whole `signoff run` (about 50 minutes on six
-cores); it runs outside CI. Other targets: `make synth`, `make floorplan`,
+`make signoff` rebuilds the level to GDS, builds the hand-off views and
+the walker loop report, runs the project's checks on the routed layout and
+then the whole `signoff run`; it runs outside CI. Other targets: `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make gds`, `make picture`,
 `make picture-route`, `make checks`, `make checks-route`, `make scan-sim`,
 `make xcheck`, `make xcheck-rtl` (the four-state check on the RTL alone),
 `make report-paths`, `make report-clocks`, `make report-hold` (hold buffers
-by class on the routed design). Results go under
-`build/`.
+by class on the routed design), `make views` (the hand-off views in
+`build/views/`, checked, and the generated doc/pins.rst and
+doc/port_timing.rst), `make walker-report` (runs/walker_loop.rpt). Results
+go under `build/`.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools listed in tools/README.rst (which
@@ -150,6 +171,9 @@ at `$FLOW_HOME`.
   cache, the walk order, the floorplan, clocking, resets and modes.
 - doc/interface.rst: ports, field layouts, registers and ordering outcomes.
 - doc/design_review.rst: the review table.
-- doc/integration.rst: notes for the chip team.
+- doc/integration.rst: notes for the chip team, with the generated pin
+  table (doc/pins.rst) and port timing table (doc/port_timing.rst).
+- runs/walker_loop.rpt: the walker loop report of the released layout,
+  generated.
 - runs/runs.rst: the table of runs, and a record of each run that decided
   something.
