@@ -493,7 +493,10 @@ RTL freeze is declared. The RTL last changed in commit 09cd0dd (the own
 synchronizer for the output gating, since the sign-off crossing check
 refused a reset synchronizer whose first stage fed two second-stage
 copies); the layouts since then, up to run R16, called for
-no RTL change: every miss they showed was in the layout. At freeze the
+no RTL change: every miss they showed was in the layout. Commit 4eaa467
+moved the default of ``PLANE_LANES`` into the package as
+``PLANE_LANES_DEFAULT``, so that the testbench prints the design's lane
+count (run R17); synthesis gave the same netlist byte for byte. At freeze the
 outline is 243.9 x 187.6 um, and on the placed design of commit f8445b4
 (run R10) cells, taps and macros fill 61.7% of the L (17,190.5 um2 of cells
 and taps and 5,969.0 um2 of macros over 37,515.7 um2), measured by the
