@@ -44,7 +44,7 @@ clone, SIGNOFF PASS; R15 hold buffers classified by cause, the fixes, and a
 fault in the scan reorder's chain end; R16 sign-off at the release bars on
 the R15 layout, with the project's faults; R17 the walker rate and
 primitive interval, measured again from the entries that settle each
-descriptor.
+descriptor; R18 the hand-off views and the walker loop report.
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``signoff run --record`` (written by run R16's record pass, on the layout
