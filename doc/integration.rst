@@ -5,10 +5,12 @@ Magpie-TSU is delivered to the GPU as one hard macro: an L-shaped block
 with 12 SRAM macros inside, one functional clock at 851 ps and one register
 clock at 5 ns. These notes are for the chip team that places it. The ports,
 fields and registers are in the Magpie-TSU interface note. The figures are
-from the released layout, the routed design of the flow at commit 60feabf
-(run R15, rebuilt unchanged since), judged by sign-off run R16 at the
-release bars, unless a figure names another run. The views are those that
-``make views`` builds from that layout.
+from the released layout of release 1.0 (commit ba63983, tag ``v1.0``),
+which rebuilds the routed design of run R15 byte for byte. Sign-off
+figures are from run R16 at the release bars, which release 1.0's own
+sign-off runs repeated figure for figure (run R19), unless a figure names
+another run. The views are those that ``make views`` builds from that
+layout.
 
 Outline and the notch
 ---------------------

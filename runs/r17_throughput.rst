@@ -74,10 +74,11 @@ plane lanes             1 (derived)      1 (the design's)
 
 With the walker pause fault of the sign-off configuration applied (the
 walker takes its next primitive only after its last entry has left), the
-same run printed ``walker 0 took no step in 120 cycles of the measured
-phase, 0.972 coarse entries per cycle`` and the same for walker 1, one
-cycle for each of the 120 primitives, with the first ten late descriptors
-listed. With the measured phase started from an empty pipeline (a drain
+workload run, built by Verilator outside the sign-off command, printed
+``walker 0 took no step in 120 cycles of the measured phase, 0.972 coarse
+entries per cycle`` and the same for walker 1, one cycle for each of the
+120 primitives, with the first ten late descriptors listed. The sign-off
+command's faults check of run R19 caught the fault with the same line. With the measured phase started from an empty pipeline (a drain
 between the warm-up and the phase), the first descriptors of each view
 waited for the first primitive's planes, and the delay shrank by 1 and 5
 cycles: that is why the phase now follows the warm-up directly.
@@ -87,6 +88,6 @@ top level's ``PLANE_LANES`` takes as its default. Synthesis of the changed
 RTL gave a netlist byte for byte equal to the one before, so the layout of
 run R15 stands.
 
-Not checked: the rate on the gate-level netlists is judged by the same
-bench in the sign-off command's gate-level simulation, which this run did
-not include.
+This run did not include the gate-level simulation. The sign-off runs of
+run R19 ran the same bench, the workload among its runs, on the
+synthesized and the final netlists, and every run passed.

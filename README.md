@@ -12,14 +12,17 @@ rasterizer's macro, and holds 12 SRAM macros.
 ![routed layout](doc/images/magpie_tsu_routed.png)
 
 The picture is the released layout, the routed design of the flow at
-commit 60feabf, rebuilt unchanged at every later commit (runs R15 and R16):
+commit 60feabf, which the release commit rebuilds byte for byte (runs R15
+and R19):
 view 1's tile banks along the top edge, view 0's along the bottom of the
 right arm, the notch at the upper right.
 
 ## Release 1.0
 
-Release 1.0 is the first hand-off of the block to chip integration. It
-holds the RTL at one plane lane, the reference model and the testbench,
+Release 1.0 is commit ba63983, tagged `v1.0`, the first hand-off of the
+block to chip integration. On that commit, from a clean clone with an
+empty build folder, `make signoff` and `signoff run --release` both ended
+SIGNOFF PASS (run R19). It holds the RTL at one plane lane, the reference model and the testbench,
 the constraints of both modes, the synthesis, scan, floorplan, power grid,
 placement, clock tree, routing and ECO scripts, the sign-off configuration,
 the documents and the run records. From a clean checkout, `make signoff`
@@ -32,10 +35,11 @@ from in doc/integration.rst, section "Hand-off views".
 ## Targets and results
 
 The design is signed off at the release bars: `signoff run --release` on
-the released layout ended SIGNOFF PASS at every locked limit, both modes,
-every corner, with the project's faults caught (run R16). Sign-off figures
-below are from run R16, with the command's own extraction, and the
-bench's from run R17. Placement figures use estimated wires and ideal
+release 1.0 (commit ba63983) ended SIGNOFF PASS at every locked limit, both
+modes, every corner, with the project's five faults caught (run R19).
+Sign-off figures below are from run R19, with the command's own
+extraction; R19's record compares them with runs R16 and R17, which gave
+the same figures on the same layout. Placement figures use estimated wires and ideal
 clocks; the flow's routed figures use the flow's own extraction. Every
 figure that involves the SRAM macros rests on their typical-only timing
 with a 10% derate, and their power on the kit's fakeram models plus the
@@ -43,30 +47,30 @@ specification's estimate, so it is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| full sign-off verdict | SIGNOFF PASS at every locked limit, release bars | SIGNOFF PASS, 30 checks passed with the record and the faults, none open | R16 (`--release`) |
-| gpu_clk setup at SS | 851 ps, no negative slack | sign-off +48.6 ps (func), +644.2 ps (shift); flow +38.5 ps routed | R16, R15 |
-| hold at SS, TT and FF | no negative slack | sign-off +23.4, +13.3, +8.3 ps, both modes | R16 |
-| walker loop | closes in one gpu_clk cycle with no exception | 762 endpoints, worst setup +81.8 ps at SS, worst hold +16.0 ps at FF, no exception reaches the loop (runs/walker_loop.rpt) | `make walker-report`, flow's extraction, commit 8790fde |
-| walker rate | 1 coarse entry per cycle per view | 1.000 (view 0), 1.000 (view 1), no cycle without a step | R17 (bench `workload`) |
-| primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R17 (bench `workload`) |
+| full sign-off verdict | SIGNOFF PASS at every locked limit, release bars | SIGNOFF PASS, 30 checks passed with the record and the faults, none open; `make signoff` also SIGNOFF PASS | R19 (`--release`), ba63983 |
+| gpu_clk setup at SS | 851 ps, no negative slack | sign-off +48.6 ps (func), +644.2 ps (shift); flow +38.5 ps routed | R19, R15 |
+| hold at SS, TT and FF | no negative slack | sign-off +23.4, +13.3, +8.3 ps, both modes | R19 |
+| walker loop | closes in one gpu_clk cycle with no exception | 762 endpoints, worst setup +81.8 ps at SS, worst hold +16.0 ps at FF, no exception reaches the loop (runs/walker_loop.rpt) | R18 (`make walker-report`, flow's extraction), commit 8790fde; equal in R19 |
+| walker rate | 1 coarse entry per cycle per view | 1.000 (view 0), 1.000 (view 1), no cycle without a step | R17, R19 (bench `workload`) |
+| primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R17, R19 (bench `workload`) |
 | hold buffers | no limit; each class repaired at its cause | 5,701, by class in runs/r15_hold_classes.rst | R15 |
-| clock pin slew | at most 60 ps at TT | 25.7 ps worst, 0 of 29,112 register clock pins over | R16 |
-| port skew | gpu_clk 5% of the period | 13.6 ps at SS against 42.6 ps | R16 |
+| clock pin slew | at most 60 ps at TT | 25.7 ps worst, 0 of 29,112 register clock pins over | R16, R19 |
+| port skew | gpu_clk 5% of the period | 13.6 ps at SS against 42.6 ps | R19 |
 | router violations, overflow | none | 0 violations, 0 router wires on M1; 4 gcell edges a track over the adjusted capacity at global routing, open (below) | R15 |
-| DRC | no marker of a judged rule | 0 in two draws of 95 of the 475 windows, 158 distinct windows with cells | R16 |
+| DRC | no marker of a judged rule | 0 in the draw of 95 of the 475 windows of R16 and R19, and in a second draw; 158 distinct windows with cells | R16, R19 |
 | size | about 80,000 placed cells | 90,250 synthesized; 96,780 placed; 103,260 routed with 5,701 hold buffers | R15 |
-| outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H; die at most 45,756 um2 | 243.9 x 187.6 um, 45,756 um2 | R16 (goal), frozen at RTL freeze |
+| outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H; die at most 45,756 um2 | 243.9 x 187.6 um, 45,756 um2 | R19 (goal), frozen at RTL freeze |
 | utilization over the L | 62% at RTL freeze | 61.7% placed, 63.4% routed | R10, R15 |
 | scan | 16 chains balanced within 10% | 16 chains of 1,818 to 1,820 flops, all shifting on the routed netlist | R15 (project's check) |
 | SLVT share | at most 32% of cells | 5.2% placed, 5.7% routed | R15 |
 | equivalence | routed netlist equals the RTL | proved, scan held off | R15, `make ci` |
-| coverage | lines and branches 90% | lines 99.8%, branches 99.8% | R16 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 in control; both survivors caught by the clock gate test | R16 |
-| project faults | each caught by its check | 4 of 4 in R16: walker pause (bench), cut chain (shift simulation), unreset ready (four-state check), turned macros (floorplan check); a fifth, an exception planted on the walker loop, was added after R16 | R16 |
-| static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89%, SRAM power of the kit's models plus the estimate; about 0.8% with the estimate alone (R13 layout) | R16 |
-| power | workload at TT | 85.0 mW: 53.3 mW SRAM macros (13.6 mW the specification's estimate, 39.7 mW the kit's fakeram Liberty), 15.7 mW clock network, 11.1 mW registers, 5.0 mW logic | R16 |
-| electrical | slew, capacitance, port buffers | 0 misses | R16 |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built and checked by `make views`: the abstract blocks the L alone with the notch open on every layer, every port meets its budget in the models at SS and FF | `make views`, commit 8790fde |
+| coverage | lines and branches 90% | lines 99.8%, branches 99.8% | R19 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 in control; both survivors caught by the clock gate test | R19 |
+| project faults | each caught by its check | 5 of 5: walker pause (bench), cut chain (shift simulation), unreset ready (four-state check), turned macros (floorplan check), a multicycle planted on the walker loop (walker loop report) | R19 |
+| static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89%, SRAM power of the kit's models plus the estimate; about 0.8% with the estimate alone (R13 layout) | R19 |
+| power | workload at TT | 85.0 mW: 53.3 mW SRAM macros (13.6 mW the specification's estimate, 39.7 mW the kit's fakeram Liberty), 15.7 mW clock network, 11.1 mW registers, 5.0 mW logic | R19 |
+| electrical | slew, capacitance, port buffers | 0 misses | R19 |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built and checked by `make views`: the abstract blocks the L alone with the notch open on every layer, every port meets its budget in the models at SS and FF | R18 (`make views`), commit 8790fde; rebuilt in R19 |
 
 For the SRAM macros, the sign-off command adds the configured estimate (1.5
 mW per 256x64 bank, 0.4 mW per 64x28 tag array, 13.6 mW in all) to the
@@ -106,8 +110,9 @@ Closed:
   the loop, and is seen to fail on a planted one.
 - The hand-off views and the integration notes for the chip team
   (doc/integration.rst).
-- Sign-off at the release bars in both modes at every corner on the routed
-  GDS (run R16). Earlier layouts signed off in runs R13 and R14.
+- Release 1.0 (commit ba63983, tag `v1.0`): `make signoff` and the
+  release run passed from a clean clone (run R19). The same layout signed
+  off in run R16, and earlier layouts in runs R13 and R14.
 
 Open:
 - Global routing leaves 4 gcell edges a track over their adjusted capacity
