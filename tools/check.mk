@@ -3,7 +3,7 @@
 
 SIM_TOOL := poppy sim
 EQUIV_TOOL := eqcheck
-LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 .PHONY: check-model equiv-synth equiv-route tools-present
 

@@ -11,7 +11,7 @@ DFT_BENCH_MODELS := tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/fakeram_256x64.sv tb
 
 # NETLIST AND CELL MODELS
 # Typical Liberty, since only the cells' functions are read.
-DFT_LIB_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
+DFT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 DFT_LIBS := $(foreach vt,LVT RVT SLVT,$(DFT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
   $(DFT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(foreach group,SIMPLE AO OA,\
   $(DFT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz))

@@ -122,3 +122,17 @@ $(VIEW_DIR)/magpie_tsu_FF.lib $(VIEW_DIR)/clock_arrival_FF.txt &: $(VIEW_INPUTS)
 	VIEW_CORNER=fast VIEW_LIB=$(VIEW_DIR)/magpie_tsu_FF.lib VIEW_ARRIVAL=$(VIEW_DIR)/clock_arrival_FF.txt \
 	  $(call VIEW_RUN,FF) flow/views.tcl \
 	  > $(VIEW_DIR)/views_FF.log 2>&1 || { tail -20 $(VIEW_DIR)/views_FF.log; exit 1; }
+
+# MODEL COMPARISON
+# Flat timing of the routed block at each corner, in the timer that wrote the models.
+COMPARE_INPUTS := $(VIEW_DIR)/magpie_tsu.v $(VIEW_DIR)/magpie_tsu.spef $(VIEW_DIR)/magpie_tsu_func.sdc flow/model_compare.tcl
+COMPARE_RUN = COMPARE_CORNER=$(1) COMPARE_NETLIST=$(VIEW_DIR)/magpie_tsu.v COMPARE_SPEF=$(VIEW_DIR)/magpie_tsu.spef \
+  COMPARE_SDC=$(VIEW_DIR)/magpie_tsu_func.sdc COMPARE_OUT=$(2)
+
+$(VIEW_DIR)/flat_SS.tsv: $(COMPARE_INPUTS)
+	$(call COMPARE_RUN,slow,$@) $(LAYOUT_TOOL) -exit -no_init -threads 4 flow/model_compare.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -20 $(@:.tsv=.log); exit 1; }
+
+$(VIEW_DIR)/flat_FF.tsv: $(COMPARE_INPUTS)
+	$(call COMPARE_RUN,fast,$@) $(LAYOUT_TOOL) -exit -no_init -threads 4 flow/model_compare.tcl > $(@:.tsv=.log) 2>&1 \
+	  || { tail -20 $(@:.tsv=.log); exit 1; }

@@ -1,7 +1,7 @@
 # Arguments: OUT_DIR SDC TOP SOURCES..
 lassign $argv out_dir sdc top
 set sources [lrange $argv 3 end]
-set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # LIBRARIES
 # LVT is named first and is the only flavour left for flops: its clock-to-output is well under RVT's at SS, the
