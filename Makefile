@@ -7,6 +7,13 @@ FUNC_SDC := constraints/magpie_tsu_func.sdc
 SHIFT_SDC := constraints/magpie_tsu_shift.sdc
 OPENROAD := openroad -exit -no_init -threads 8
 
+# KIT
+# The kit's platform folder comes from the flow's installation, or from FLOW_HOME where that is set. Every
+# script and include reads it from here.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
 .PHONY: all synth floorplan place cts route gds picture picture-route checks
 all: place picture checks
 
@@ -32,7 +39,6 @@ $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/magpie_tsu.def flow/picture.tcl
 
 # GDS
 # The routed DEF streamed with the kit's cell layouts. The SRAMs have no layout and stay empty cells.
-PLATFORM_DIR := /opt/orfs/flow/platforms/asap7
 $(LAYOUT_DIR)/magpie_tsu.gds: $(LAYOUT_DIR)/magpie_tsu.def flow/gds.py
 	klayout -zz -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) -r flow/gds.py > $(LAYOUT_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
@@ -171,10 +177,11 @@ dft-route: $(ROUTED_DEF)
 # written from the functional constraints without the ports' driving cells.
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 VIEW_COPIES := $(addprefix $(VIEW_DIR)/,magpie_tsu.gds magpie_tsu.def magpie_tsu.v magpie_tsu.spef)
-VIEW_SDCS := $(addprefix $(VIEW_DIR)/,$(notdir $(FUNC_SDC) $(SHIFT_SDC)))
-VIEW_FILES := $(VIEW_COPIES) $(VIEW_SDCS) $(VIEW_DIR)/magpie_tsu.lef $(VIEW_DIR)/magpie_tsu_raw.lef \
+HANDOFF_SDCS := $(VIEW_DIR)/magpie_tsu_func.sdc $(VIEW_DIR)/magpie_tsu_shift.sdc
+VIEW_SDC_READS := $(foreach mode,func shift,$(foreach corner,SS FF,$(VIEW_DIR)/sdc_read_$(mode)_$(corner).txt))
+VIEW_FILES := $(VIEW_COPIES) $(HANDOFF_SDCS) $(VIEW_SDC_READS) $(VIEW_DIR)/magpie_tsu.lef $(VIEW_DIR)/magpie_tsu_raw.lef \
   $(VIEW_DIR)/magpie_tsu_SS.lib $(VIEW_DIR)/magpie_tsu_FF.lib $(VIEW_DIR)/magpie_tsu_views.sdc
-VIEW_TABLES := doc/port_timing.rst doc/pins.rst
+VIEW_TABLES := doc/port_timing.rst doc/pins.rst doc/model_timing.rst
 .PHONY: views
 views: $(VIEW_TABLES)
 	@grep '^PASS views' $(VIEW_DIR)/check.txt
@@ -183,22 +190,52 @@ $(VIEW_COPIES): $(VIEW_DIR)/%: $(LAYOUT_DIR)/%
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_SDCS): $(VIEW_DIR)/%: constraints/%
+# Each mode's hand-off constraints, written by the open timer from the routed DEF with the three corners
+# loaded. The layout tool's timer picks reference pins that the open timer finds without a rising clock in
+# shift mode (run R20), where a parent's timer would drop every port path.
+$(HANDOFF_SDCS): $(VIEW_DIR)/%.sdc: constraints/%.sdc $(LAYOUT_DIR)/magpie_tsu.def flow/settings.tcl flow/handoff_sdc.tcl
 	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+	BUILD_DIR=$(LAYOUT_DIR) MODE_SDC=$< HANDOFF_SDC=$@ HANDOFF_PINS=$(VIEW_DIR)/$*_pins.txt \
+	  $(OPENROAD) flow/handoff_sdc.tcl > $(VIEW_DIR)/$*.log 2>&1 || { tail -20 $(VIEW_DIR)/$*.log; exit 1; }
+
+# Each hand-off SDC is read by the timer in a session of its own at SS and at FF, with the hand-off netlist,
+# its SPEF and the kit's Liberty, and nothing of the flow.
+$(VIEW_DIR)/sdc_read_%.txt: $(HANDOFF_SDCS) $(VIEW_DIR)/magpie_tsu.v $(VIEW_DIR)/magpie_tsu.spef scripts/check_handoff_sdc.tcl
+	VIEW_DIR=$(VIEW_DIR) CORNER=$(lastword $(subst _, ,$*)) SDC=$(VIEW_DIR)/magpie_tsu_$(firstword $(subst _, ,$*)).sdc \
+	  sta -no_init -exit scripts/check_handoff_sdc.tcl > $@.new 2>&1
+	mv $@.new $@
 
 $(VIEW_DIR)/magpie_tsu_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-# The layout tool's abstract draws every shape of the layout; the parent needs the L blocked on each metal,
-# with the pins open.
+# The layout tool's abstract draws every shape of the layout and gives the clock ports as signals; the parent
+# needs the L blocked on each metal, with the pins open, and the clock pins marked.
 $(VIEW_DIR)/magpie_tsu.lef: $(VIEW_DIR)/magpie_tsu_raw.lef $(LAYOUT_DIR)/magpie_tsu.def scripts/abstract_lef.py scripts/lef.py
-	python3 scripts/abstract_lef.py $< $(TECH_LEF) $(LAYOUT_DIR)/magpie_tsu.def $@
+	python3 scripts/abstract_lef.py $< $(TECH_LEF) $(LAYOUT_DIR)/magpie_tsu.def $@ --clock gpu_clk --clock cfg_clk
 
 $(VIEW_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.py scripts/lef.py scripts/liberty.py
-	python3 scripts/check_views.py $(VIEW_DIR) $(TECH_LEF) 2>&1 | tee $@.new | grep -e '^CHECK' -e '^FAIL' -e '^PASS'; \
+	python3 scripts/check_views.py $(VIEW_DIR) $(TECH_LEF) $(FUNC_SDC) 2>&1 | tee $@.new | grep -e '^CHECK' -e '^FAIL' -e '^PASS'; \
 	  grep -q '^PASS views' $@.new && mv $@.new $@
+
+# MODEL COMPARISON
+# The models against flat timing of the routed block at SS and FF. The open timer's figures are shown beside
+# them and not judged.
+$(VIEW_DIR)/flat_sta_%.tsv: $(COMPARE_INPUTS)
+	$(call COMPARE_RUN,$(if $(filter SS,$*),slow,fast),$@) sta -no_init -exit -threads 4 flow/model_compare.tcl \
+	  > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
+MODEL_CHECK_INPUTS := $(VIEW_DIR)/magpie_tsu_SS.lib $(VIEW_DIR)/magpie_tsu_FF.lib $(VIEW_DIR)/flat_SS.tsv \
+  $(VIEW_DIR)/flat_FF.tsv $(VIEW_DIR)/flat_sta_SS.tsv $(VIEW_DIR)/flat_sta_FF.tsv scripts/compare_models.py scripts/liberty.py
+$(VIEW_DIR)/model_check.txt: $(MODEL_CHECK_INPUTS)
+	python3 scripts/compare_models.py --lib-ss $(VIEW_DIR)/magpie_tsu_SS.lib --lib-ff $(VIEW_DIR)/magpie_tsu_FF.lib \
+	  --flat-ss $(VIEW_DIR)/flat_SS.tsv --flat-ff $(VIEW_DIR)/flat_FF.tsv --sta-ss $(VIEW_DIR)/flat_sta_SS.tsv \
+	  --sta-ff $(VIEW_DIR)/flat_sta_FF.tsv --sdc $(VIEW_DIR)/magpie_tsu_func.sdc --commit $(VIEW_COMMIT) \
+	  --output $(VIEW_DIR)/model_timing.rst > $@.new; status=$$?; grep -e '^CHECK' -e '^FAIL' -e '^PASS' $@.new; \
+	  test $$status -eq 0 && grep -q '^PASS models' $@.new && mv $@.new $@
+
+doc/model_timing.rst: $(VIEW_DIR)/model_check.txt
+	cp $(VIEW_DIR)/model_timing.rst $@
 
 # Integration tables, committed: their first lines name the views and the commit they come from.
 VIEW_COMMIT = $(shell git rev-parse --short HEAD)

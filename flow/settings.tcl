@@ -1,5 +1,5 @@
 # KIT
-set platform_dir /opt/orfs/flow/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set build_dir $::env(BUILD_DIR)
 set threads 8

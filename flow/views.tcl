@@ -63,6 +63,30 @@ if {[info exists ::env(VIEW_SRAM_PORTS)]} {
 set process [dict get {slow SS fast FF} $corner]
 write_timing_model -library_name magpie_tsu_$process -cell_name magpie_tsu $::env(VIEW_LIB)
 
+# MODEL AREA
+# The writer gives the area of the cells and macros inside. A parent's area report takes a hard macro's area as
+# the floor that it covers, which is the L, since the notch is the rasterizer's.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notch {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { lappend notch $box }
+}
+if {[llength $notch] != 1} { error "expected one blockage at the die's upper right corner, found [llength $notch]" }
+set notch [lindex $notch 0]
+set micron [$block getDbUnitsPerMicron]
+set footprint [expr {([$die dx] * double([$die dy]) - [$notch getDX] * double([$notch getDY])) / ($micron * $micron)}]
+set model [open $::env(VIEW_LIB)]
+set text [read $model]
+close $model
+set found [regsub -all -line {^(\s*area\s*:\s*)[-+0-9.eE]+(\s*;)} $text "\\1[format %.4f $footprint]\\2" text]
+if {$found != 1} { error "the model holds $found area statements, not one" }
+set model [open $::env(VIEW_LIB) w]
+puts -nonewline $model $text
+close $model
+puts [format "model area %.4f um2, the L" $footprint]
+
 # LEF ABSTRACT
 # The raw abstract, whose obstructions scripts/abstract_lef.py redraws over the L.
 if {[info exists ::env(VIEW_LEF)]} {

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("tech", help="technology LEF of the kit")
     parser.add_argument("routed_def", help="routed DEF, for the die and the notch")
     parser.add_argument("output")
+    parser.add_argument("--clock", action="append", default=[], help="a clock pin, given USE CLOCK")
     args = parser.parse_args()
 
     macro = lef.read(args.raw)
@@ -74,22 +75,42 @@ def main():
             rectangles.append((box.bottom, box.left, box.top, box.right))
         blocks.append((layer, sorted(rectangles)))
 
+    # CLOCK PINS
+    lines = list(macro.lines)
+    for name in args.clock:
+        pin = macro.pins.get(name)
+        if pin is None or pin.use_line is None:
+            raise ValueError(f"clock pin {name} is missing or has no USE statement")
+        lines[pin.use_line] = lines[pin.use_line].replace(f"USE {pin.use}", "USE CLOCK")
+
+    # ORIGIN AND SYMMETRY
+    # The block is placed unturned or mirrored as a whole, and its coordinates start at the lower-left corner.
+    if "SIZE" not in macro.statements:
+        raise ValueError(f"{args.raw} has no SIZE")
+    header = {"ORIGIN": "  ORIGIN 0 0 ;", "SYMMETRY": "  SYMMETRY X Y ;"}
+    for keyword, text in header.items():
+        if keyword in macro.statements:
+            lines[macro.statements[keyword][0]] = text
+    size_line = macro.statements["SIZE"][0]
+    added = [text for keyword, text in header.items() if keyword not in macro.statements]
+    lines[size_line + 1:size_line + 1] = added
+
     # WRITE
     if not isinstance(macro.obstruction_lines, tuple):
         raise ValueError(f"{args.raw} has no OBS block to replace")
-    start, end = macro.obstruction_lines
+    start, end = (line + len(added) for line in macro.obstruction_lines)
     text = ["  OBS"]
     for layer, rectangles in blocks:
         text.append(f"    LAYER {layer} ;")
         for bottom, left, top, right in rectangles:
             text.append(f"      RECT {microns(left)} {microns(bottom)} {microns(right)} {microns(top)} ;")
     text.append("  END")
-    lines = macro.lines[:start] + text + macro.lines[end + 1:]
+    lines = lines[:start] + text + lines[end + 1:]
     with open(args.output, "w") as output:
         output.write("\n".join(lines))
     counts = ", ".join(f"{layer} {len(rectangles)}" for layer, rectangles in blocks)
     print(f"abstract: {len(macro.pins)} pins, obstruction rectangles {counts}; "
-          f"notch from ({notch[0]}, {notch[1]}) left open")
+          f"notch from ({notch[0]}, {notch[1]}) left open, clock pins {', '.join(args.clock) or 'none'}")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # Floorplan targets of the placed design, read from its DEF: utilization over the L, the empty notch, macro
 # keep-outs and orientations, pin sides and layers, and signal layers up to M7.
-set platform_dir /opt/orfs/flow/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

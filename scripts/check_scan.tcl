@@ -1,6 +1,6 @@
 # Scan chains of the placed design, traced from each scan_in port to its scan_out port through the scan
 # inputs: chain count, balance, lockup latches at changes of clock, chain ends, and the scan enable's tree.
-set platform_dir /opt/orfs/flow/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -39,6 +39,67 @@ SDC_COMMANDS = {
     "set_max_capacitance", "group_path", "source", "set", "if", "foreach",
 }
 
+# Hand-off constraints hold plain SDC alone: no Tcl of their own and nothing sourced.
+HANDOFF_COMMANDS = SDC_COMMANDS - {"source", "set", "if", "foreach"} | {"current_design"}
+
+# Each hand-off command evaluated with object queries standing for their names, one line for what the check needs.
+READ_DELAYS = r"""
+proc emit {args} { puts [join $args \t] }
+proc objects {kind names} { return [lmap name $names { list $kind $name }] }
+foreach {command kind} {get_ports port get_pins pin get_cells cell get_clocks clock} {
+  proc $command {args} "return \[objects $kind \[lindex \$args end\]\]"
+}
+proc flatten {items} {
+  set found {}
+  foreach item $items {
+    if {[llength $item] == 2 && [lindex $item 0] in {port pin cell clock}} { lappend found $item } else {
+      lappend found {*}[flatten $item]
+    }
+  }
+  return $found
+}
+proc port_delay {direction args} {
+  set side both
+  set clock -
+  set reference -
+  for {set index 0} {$index < [llength $args] - 1} {incr index} {
+    set word [lindex $args $index]
+    switch -- $word {
+      -min { set side min }
+      -max { set side max }
+      -clock { incr index; set clock [lindex [flatten [lindex $args $index]] 0 1] }
+      -reference_pin { incr index; set reference [lindex [flatten [lindex $args $index]] 0 1] }
+    }
+  }
+  foreach item [flatten [lindex $args end]] {
+    lassign $item kind name
+    if {$kind ne "port"} { emit BADTARGET $direction $kind $name; continue }
+    emit DELAY $direction $side $clock $reference $name
+  }
+}
+proc set_input_delay {args} { port_delay input {*}$args }
+proc set_output_delay {args} { port_delay output {*}$args }
+proc create_clock {args} {
+  set name [lindex $args [expr {[lsearch $args -name] + 1}]]
+  foreach item [flatten [lindex $args end]] { emit CLOCK $name [lindex $item 1] }
+}
+proc set_propagated_clock {args} { foreach item [flatten $args] { emit PROPAGATED [lindex $item 1] } }
+proc set_case_analysis {value objects} { foreach item [flatten $objects] { emit CASE $value [lindex $item 1] } }
+proc set_max_delay {args} {
+  set from [lsearch $args -from]
+  if {$from >= 0} {
+    foreach item [flatten [lindex $args $from+1]] { if {[lindex $item 0] eq "port"} { emit BOUNDED [lindex $item 1] } }
+  }
+}
+foreach command {current_design set_clock_uncertainty set_timing_derate set_driving_cell set_load set_false_path
+                 set_input_transition set_clock_latency set_clock_transition set_clock_groups set_min_delay
+                 set_multicycle_path set_disable_timing set_max_transition set_max_fanout set_max_capacitance
+                 group_path create_generated_clock} {
+  proc $command {args} {}
+}
+source [lindex $argv 0]
+"""
+
 SPLIT_COMMANDS = r"""
 set text [read [open [lindex $argv 0]]]
 set command ""
@@ -153,7 +214,82 @@ def spef_summary(path):
     return ports, nets
 
 
-def sdc_commands(path):
+def handoff_delays(path, ports):
+    """Every port's delays in a hand-off SDC, with the clock and reference pin of each, and the ports that need none."""
+    tclsh = shutil.which("tclsh")
+    if not tclsh:
+        raise ValueError("no tclsh to read it with")
+    result = subprocess.run([tclsh, "/dev/stdin", path], input=READ_DELAYS, capture_output=True, text=True, timeout=300)
+    if result.returncode:
+        raise ValueError(result.stderr.strip().splitlines()[-1] if result.stderr.strip() else "tclsh failed")
+    delays = {}
+    clocks = {}
+    propagated = set()
+    exempt = {}
+    for line in result.stdout.splitlines():
+        words = line.split("\t")
+        kind = words[0]
+        if kind == "DELAY":
+            _, direction, side, clock, reference, port = words[:6]
+            sides = ("min", "max") if side == "both" else (side,)
+            for one in sides:
+                delays.setdefault(port, {})[one] = (direction, clock, reference)
+        elif kind == "CLOCK":
+            clocks[words[1]] = words[2]
+            exempt[words[2]] = f"the source of clock {words[1]}"
+        elif kind == "PROPAGATED":
+            propagated.add(words[1])
+        elif kind == "CASE":
+            exempt[words[2]] = f"held at {words[1]} by case analysis"
+        elif kind == "BOUNDED":
+            exempt.setdefault(words[1], "bounded by set_max_delay from the port")
+        elif kind == "BADTARGET":
+            raise ValueError(f"a port delay is set on {words[2]} {words[3]}")
+        else:
+            raise ValueError(f"unread line: {line[:80]}")
+    return delays, clocks, propagated, exempt
+
+
+def check_sdc_session(report, name, session, corner, exempt, ports):
+    """What the timer printed when it read a hand-off SDC alone at one corner."""
+    label = os.path.basename(session)
+    if not present(report, session):
+        return
+    with open(session) as source:
+        text = source.read()
+    read = re.search(r"^BEGIN READ (.*?)\n(.*?)^END READ$", text, re.S | re.M)
+    if not read or not text.rstrip().endswith("DONE") or os.path.basename(read.group(1)) != name:
+        report.fail(f"{label}: the timer did not read {name} to the end")
+        return
+    complaints = [line for line in read.group(2).splitlines() if line.strip()]
+    if complaints:
+        report.fail(f"{name} does not read alone at {corner}: {' | '.join(complaints[:3])}")
+    unconstrained = re.search(r"^BEGIN UNCONSTRAINED\n(.*?)^END UNCONSTRAINED$", text, re.S | re.M)
+    slacks = re.findall(r"^worst slack (max|min) (\S+)$", text, re.M)
+    if not unconstrained or len(slacks) != 2:
+        report.fail(f"{label} has no list of unconstrained ports or no worst slacks")
+        return
+    missing = []
+    endpoints = []
+    heading = ""
+    for line in unconstrained.group(1).splitlines():
+        if line.startswith("Warning"):
+            heading = line
+        elif line.strip():
+            (missing if "missing set_input_delay" in heading else endpoints).append(line.strip())
+    undelayed = [port for port in missing if port not in exempt]
+    if undelayed:
+        report.fail(f"{name} at {corner}: the timer finds {len(undelayed)} ports without an input delay: "
+                    f"{', '.join(undelayed[:5])}")
+    elif not complaints:
+        port_ends = [port for port in endpoints if port in ports]
+        report.check(f"{name} at {corner}: read alone by the timer with no error or warning; worst slack setup "
+                     f"{slacks[0][1]} ps, hold {slacks[1][1]} ps; without an input delay: "
+                     f"{', '.join(missing) or 'none'}; unconstrained endpoints {len(endpoints)}, "
+                     f"{len(port_ends)} of them ports")
+
+
+def sdc_commands(path, allowed=SDC_COMMANDS):
     tclsh = shutil.which("tclsh")
     if not tclsh:
         raise ValueError("no tclsh to read it with")
@@ -164,7 +300,7 @@ def sdc_commands(path):
     commands = result.stdout.split()
     if "INCOMPLETE" in commands:
         raise ValueError("ends inside a command")
-    unknown = sorted(set(commands) - SDC_COMMANDS)
+    unknown = sorted(set(commands) - allowed)
     if unknown:
         raise ValueError(f"commands outside SDC: {unknown}")
     return commands
@@ -384,6 +520,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", help="folder of the hand-off views")
     parser.add_argument("tech", help="technology LEF of the kit")
+    parser.add_argument("func_sdc", help="the project's functional constraints")
     args = parser.parse_args()
     report = Report()
 
@@ -459,16 +596,52 @@ def main():
             report.fail(f"magpie_tsu.gds does not read: {error}")
 
     # CONSTRAINTS
-    for name in ("magpie_tsu_func.sdc", "magpie_tsu_shift.sdc", "magpie_tsu_views.sdc"):
-        if present(report, view(name)):
-            try:
-                commands = sdc_commands(view(name))
-                timing = sum(command.startswith(("set_input", "set_output")) for command in commands)
-                report.check(f"{name}: {len(commands)} commands, {timing} port delays")
-            except (OSError, ValueError, subprocess.TimeoutExpired) as error:
-                report.fail(f"{name} does not parse: {error}")
-    if os.path.isfile(view("magpie_tsu_views.sdc")) and os.path.isfile(view("magpie_tsu_func.sdc")):
-        with open(view("magpie_tsu_func.sdc")) as source:
+    # The hand-off files are plain SDC, resolved on the layout: every port that switches has a minimum and a
+    # maximum delay, each with its clock and the register clock pin it counts from, and every clock is
+    # propagated. A parent's timing tool, with the hand-off netlist, SPEF and the kit's Liberty alone, must read
+    # them with no error or warning.
+    for mode in ("func", "shift"):
+        name = f"magpie_tsu_{mode}.sdc"
+        if not present(report, view(name)):
+            continue
+        try:
+            commands = sdc_commands(view(name), HANDOFF_COMMANDS)
+            delays, clocks, propagated, exempt = handoff_delays(view(name), ports)
+        except (OSError, ValueError, subprocess.TimeoutExpired) as error:
+            report.fail(f"{name} is not plain SDC: {error}")
+            continue
+        report.check(f"{name}: {len(commands)} commands, {sum(len(sides) for sides in delays.values())} port delays, "
+                     f"clocks {', '.join(sorted(clocks))}")
+        unpropagated = sorted(set(clocks) - propagated)
+        if unpropagated:
+            report.fail(f"{name}: clocks {unpropagated} are not propagated")
+        if ports is None:
+            report.fail(f"{name}: no netlist ports to check the delays against")
+            continue
+        missing = []
+        for port, direction in sorted(ports.items()):
+            if port in exempt:
+                continue
+            found = delays.get(port, {})
+            for side in ("min", "max"):
+                if side not in found:
+                    missing.append(f"{port} has no {side} {direction} delay")
+                elif found[side][0] != direction:
+                    missing.append(f"{port} has an {found[side][0]} delay")
+                elif "-" in found[side][1:]:
+                    missing.append(f"{port} {side} delay lacks its clock or reference pin")
+        if missing:
+            report.fail(f"{name}: {len(missing)} port delays missing or incomplete: {'; '.join(missing[:4])}")
+        else:
+            held = ", ".join(f"{port} ({reason})" for port, reason in sorted(exempt.items()))
+            report.check(f"{name}: {len(ports) - len(exempt)} ports with minimum and maximum delays, clock and "
+                         f"reference pin; without delays: {held}")
+        references = sorted({side[2] for sides in delays.values() for side in sides.values()})
+        report.check(f"{name}: reference pins {', '.join(references)}")
+        for corner in ("SS", "FF"):
+            check_sdc_session(report, name, view(f"sdc_read_{mode}_{corner}.txt"), corner, exempt, ports)
+    if present(report, view("magpie_tsu_views.sdc")) and os.path.isfile(args.func_sdc):
+        with open(args.func_sdc) as source:
             expected = [line for line in source if not line.startswith("set_driving_cell")]
         with open(view("magpie_tsu_views.sdc")) as source:
             actual = source.readlines()
@@ -476,6 +649,8 @@ def main():
             report.fail("magpie_tsu_views.sdc is not the functional constraints without set_driving_cell")
         else:
             report.check("magpie_tsu_views.sdc: the functional constraints without set_driving_cell")
+    elif not os.path.isfile(args.func_sdc):
+        report.fail(f"{args.func_sdc} was not found")
 
     # ABSTRACT
     signals = None
@@ -493,6 +668,20 @@ def main():
                          f"{len(macro.obstructions)} obstruction rectangles, {size} bytes")
             if macro.name != "magpie_tsu":
                 report.fail(f"magpie_tsu.lef describes {macro.name}")
+            origin = macro.statements.get("ORIGIN", (None, []))[1]
+            symmetry = macro.statements.get("SYMMETRY", (None, []))[1]
+            clocks = {name: pin.use for name, pin in macro.pins.items() if name in ("gpu_clk", "cfg_clk")}
+            if [float(value) for value in origin] != [0.0, 0.0] or sorted(symmetry) != ["X", "Y"]:
+                report.fail(f"magpie_tsu.lef: ORIGIN {origin or 'missing'}, SYMMETRY {symmetry or 'missing'}; "
+                            f"expected ORIGIN 0 0 and SYMMETRY X Y")
+            elif clocks != {"gpu_clk": "CLOCK", "cfg_clk": "CLOCK"}:
+                report.fail(f"magpie_tsu.lef: clock pins are not all USE CLOCK: {clocks}")
+            else:
+                others = sorted(name for name, pin in macro.pins.items() if pin.use == "CLOCK" and name not in clocks)
+                if others:
+                    report.fail(f"magpie_tsu.lef: pins {others[:5]} are USE CLOCK and clock no register")
+                else:
+                    report.check("magpie_tsu.lef: ORIGIN 0 0, SYMMETRY X Y, gpu_clk and cfg_clk USE CLOCK")
             if die is None or ports is None or db is None or not rules:
                 report.fail("magpie_tsu.lef: the abstract checks need the DEF, the netlist, the kit's LEF and klayout")
             else:
@@ -518,6 +707,13 @@ def main():
         cells[corner] = cell
         library_name = library.args[0] if library.args else ""
         report.check(f"{name}: library {library_name}, cell magpie_tsu, {len(cell.pins)} pins, {len(cell.arcs)} arcs")
+        if die is not None:
+            x0, y0, x1, y1 = notch_of(die)
+            footprint = die[2] * die[3] - (x1 - x0) * (y1 - y0)
+            if abs(cell.area - footprint) > 0.01:
+                report.fail(f"{name}: area {cell.area} um2, not the L's {footprint:.4f} um2")
+            else:
+                report.check(f"{name}: area {cell.area} um2, the L")
         if library_name != f"magpie_tsu_{corner}":
             report.fail(f"{name} holds library {library_name}, not magpie_tsu_{corner}")
         if signals is not None and set(cell.pins) != set(signals):

@@ -10,6 +10,7 @@ class Pin:
         self.name = name
         self.direction = ""
         self.use = "SIGNAL"
+        self.use_line = None
         self.shapes = []
 
 
@@ -17,6 +18,7 @@ class Macro:
     def __init__(self):
         self.name = ""
         self.size = None
+        self.statements = {}
         self.pins = {}
         self.obstructions = []
         self.obstruction_lines = None
@@ -116,6 +118,7 @@ def read(path):
             block.append("PIN")
             continue
         if block == ["MACRO"] and keyword in MACRO_STATEMENTS:
+            macro.statements[keyword] = (index, words[1:])
             if keyword == "SIZE":
                 macro.size = (float(words[1]), float(words[3]))
             continue
@@ -126,6 +129,7 @@ def read(path):
                 pin.direction = words[1]
             elif keyword == "USE":
                 pin.use = words[1]
+                pin.use_line = index
             continue
         if not block and keyword in ("VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE"):
             continue

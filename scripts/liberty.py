@@ -164,6 +164,7 @@ class Cell:
     def __init__(self, library, group):
         self.library = library
         self.name = group.args[0]
+        self.area = float(group.attributes.get("area", ["nan"])[0])
         templates = {template.args[0]: template for template in library.find("lu_table_template")}
         self.pins = {}
         self.arcs = []

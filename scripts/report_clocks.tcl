@@ -2,7 +2,7 @@
 # or ff): insertion delay and skew of each clock, the spread of the port registers' arrivals about the mean
 # against the sign-off limit (5% of the period or 30 ps, whichever is more), and at tt the worst clock pin
 # slew against the 60 ps allowed there. Parasitics come from SPEF where given, else from the placement.
-set platform_dir /opt/orfs/flow/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

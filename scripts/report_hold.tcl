@@ -2,7 +2,7 @@
 # read from the routed DEF with a SPEF. Each endpoint gets a class from what drives it and what it is, the
 # number of hold buffers on its chain, its hold slack, the chain's delay and the clock figures of its worst
 # hold path. Written to HOLD_TSV, with a count of buffers by class.
-set platform_dir /opt/orfs/flow/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

@@ -1,6 +1,6 @@
 # Placed setup paths at SS grouped by their RTL registers: for each pair of start and end register (bits and
 # views folded together), the worst slack, the number of failing endpoints and the logic depth in cells.
-set platform_dir /opt/orfs/flow/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {

@@ -1,4 +1,4 @@
-set platform_dir /opt/orfs/flow/platforms/asap7
+set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set corner $::env(CORNER)
 set table $::env(WALKER_TSV)
