@@ -5,12 +5,12 @@ Magpie-TSU is delivered to the GPU as one hard macro: an L-shaped block
 with 12 SRAM macros inside, one functional clock at 851 ps and one register
 clock at 5 ns. These notes are for the chip team that places it. The ports,
 fields and registers are in the Magpie-TSU interface note. The figures are
-from the released layout of release 1.0 (commit ba63983, tag ``v1.0``),
-which rebuilds the routed design of run R15 byte for byte. Sign-off
-figures are from run R16 at the release bars, which release 1.0's own
-sign-off runs repeated figure for figure (run R19), unless a figure names
-another run. The views are those that ``make views`` builds from that
-layout.
+from the released layout of release 1.0.1 (commit f3e75c0), whose
+routed DEF equals that of release 1.0 (commit ba63983) and of run R15 byte
+for byte. Sign-off figures are from run R16 at the release bars, which
+the sign-off runs of releases 1.0 and 1.0.1 repeated figure for figure
+(runs R19 and R20), unless a figure names another run. The views are
+those that ``make views`` builds from that layout in release 1.0.1.
 
 Outline and the notch
 ---------------------
@@ -163,11 +163,24 @@ passes through an SRAM and none rests on the SRAMs' models. Only
 ``reg_wdata[21]`` to ``reg_wdata[31]`` drive nothing, since those register
 bits do not exist, and have no arcs.
 
-The hand-off constraints of both modes are the project's own. They source
-the sign-off command's clock-arrival helper (``sdc.tcl``, installed with
-the command), which defines ``at_mean_arrival``: a parent that reads them
-without it must replace those port delays by their values from the port
-timing table.
+The hand-off constraints of both modes are plain SDC, written by the open
+timer from the routed DEF with the SPEF and the SS, TT and FF libraries
+loaded. Every command is resolved: the clocks are propagated, every
+object list is expanded, and each port delay carries its clock and the
+register clock pin that it counts from (``-reference_pin``). That pin is
+the port register whose clock arrival is nearest the mean at every
+corner, as the budgets define it. The chosen pins lie within 0.11 ps of
+the mean at every corner in both modes, and ``make views`` writes their
+offsets beside the files. The project's own constraints, which compute
+the pins on the layout that they are read on, stay as they are, since
+the flow and sign-off read them.
+
+The reference pins differ between the modes. In shift mode the open timer
+passes no rising clock edge through a clock gate whose test enable is held
+at 1 (see "What was not checked"), so the shift file counts from a register
+outside the clock gates. The driving cells are given by cell name alone,
+without the library of one corner, so that a session at any corner reads
+them.
 
 Scan
 ----
@@ -238,9 +251,16 @@ Hand-off views
 --------------
 
 ``make views`` builds the views under ``build/views/`` from the routed
-database and checks each one (every view written and readable, the
-abstract's size, notch, obstructions and pins, the GDS's notch, and the
-FF model faster than the SS model on every arc).
+database and checks each one: every view written and readable, the
+abstract's size, notch, obstructions, pins, clock pins, symmetry and
+origin, the GDS's notch, the models' area and the FF model faster than
+the SS model on every arc. Each hand-off SDC must hold plain SDC alone,
+give every port a minimum and a maximum delay with its clock and
+reference pin (the clock ports, the resets and ``scan_en`` aside, which
+are clocks, bounded by ``set_max_delay`` or held by case analysis), and
+be read by the timer with no error or warning at SS and at FF, in a
+session that holds the hand-off netlist, its SPEF and the kit's Liberty
+alone. The models are then compared with flat timing (below).
 
 ======================== ===================================================
 view                     built from
@@ -249,14 +269,19 @@ magpie_tsu.gds           the routed DEF streamed with the kit's cell
                          layouts; SRAMs as empty cells; die area drawn as
                          the L
 magpie_tsu.lef           the layout tool's abstract of the routed database,
-                         its obstructions redrawn over the L on M1 to M9
+                         its obstructions redrawn over the L on M1 to M9;
+                         ``ORIGIN 0 0``, ``SYMMETRY X Y`` (unturned or
+                         mirrored as a whole), ``gpu_clk`` and ``cfg_clk``
+                         given ``USE CLOCK``
 magpie_tsu_SS.lib        a timing model of the routed database with the
-                         flow's extraction, SS libraries alone
+                         flow's extraction, SS libraries alone; its area is
+                         the L's 37,515.7 um2
 magpie_tsu_FF.lib        the same at FF, in a session of its own
 magpie_tsu.v             the final netlist, with the scan chains
 magpie_tsu.spef          the flow's extraction of the routed design
-magpie_tsu_func.sdc      the functional constraints
-magpie_tsu_shift.sdc     the scan shift constraints
+magpie_tsu_func.sdc      the functional constraints, resolved on the routed
+                         DEF (see "Port budgets and the Liberty models")
+magpie_tsu_shift.sdc     the scan shift constraints, resolved alike
 magpie_tsu.def           the routed design
 ======================== ===================================================
 
@@ -266,18 +291,113 @@ twice. Each corner is written in a session with only its own libraries
 loaded, since with both loaded the fast model takes the slow clock-to-output
 delays.
 
+The models give the L's area, 37,515.7 um2, which a parent's area report
+takes as the floor that the macro covers. The cells and macros inside take
+23,483.8 um2, and the notch, which is the rasterizer's, is not counted.
+The models carry no power groups, so a parent's power analysis sees none
+of the block's power. The workload draws 85.0 mW at TT, 1.70 mW of it
+leakage (run R20; see "Power").
+
+Models against flat timing
+--------------------------
+
+The Magpie-TSU models against flat timing table, which ``make views``
+writes, sets every arc of every data port at SS and FF against flat timing
+of the routed block: the hand-off netlist and SPEF with the kit's Liberty,
+under the hand-off functional constraints. The flat timing runs in the
+layout tool's timer, which wrote the models, at the corner of each table,
+so no interpolation enters. The models keep the constraints' derates in
+their setup and hold tables and leave them out of clock-to-output, and
+none counts the clock uncertainty, which the parent adds.
+
+The check allows 0.01 ps, one unit of the models' last printed place. The
+writer rounds each figure to 0.01 ps (0.005 ps at most), the flat figures
+are written to 0.0001 ps, and single-precision sums along a port arc's 40
+or so delays at arrivals up to 2.4 ns lose at most 0.0048 ps, which
+together make 0.00985 ps. Setup and hold must agree within it both ways.
+A clock-to-output arc fails only where the model is optimistic, since the
+writer's clock-to-output is up to 1.05 ps pessimistic at SS and 0.49 ps at
+FF for a reason not found. On the release 1.0.1 views every arc is within
+the bound, and the check failed on a model with one setup arc changed by
+0.02 ps (run R20).
+
+The table also shows, without judging them, what the parent's own
+conditions change. The setup and hold arcs already carry the derates' share
+(8 to 23 ps at SS, 4 to 13 ps at FF), while clock-to-output leaves it to the
+parent's derates, which move it by 9 to 28 ps at SS. The drivers of the constraints change the checks by -11 to +12 ps and
+clock-to-output by up to 14.5 ps at SS, and reading the models between
+their index points at those slews is off by -0.8 to +2.3 ps. The open
+timer (OpenSTA) reads setup and the earliest clock-to-output within about
+0.4 ps of the models, but ``desc*_valid``'s latest clock-to-output 7.6 ps
+later at SS and 3.6 ps later at FF, where the models are optimistic
+against it, and ``desc*_ready``'s hold 13 to 14 ps lower, where they are
+pessimistic.
+
 What was not checked
 --------------------
 
 - Flat timing of the chip with this block: the models are checked against
-  the budgets, not against the parent. Hold inside a block can read a few
-  ps worse in flat timing, and the block's worst hold slack is 8.3 ps at
-  FF (run R16).
-- The Liberty models against the layout: the sign-off command times the
-  flat block, not the model.
+  the budgets and against flat timing of the block alone, not against the
+  parent. Hold inside a block can read a few ps worse in flat timing, and
+  the block's worst hold slack is 8.3 ps at FF (run R16).
+- The models were compared with flat timing in the timer that wrote them.
+  The open timer reads some arcs up to 14 ps apart (see "Models against
+  flat timing"), and the parent's own timer may differ again.
+- The port timing table reads each model's clock-to-output at a total
+  load of 4 fF rather than at the pin's own load plus 4 fF, which is about
+  2 to 3 ps optimistic on the weakest output drivers.
+- Shift-mode timing in the open timer: the kit's clock gate gives its
+  rising clock arc no condition and its falling arcs conditions on the
+  enable and test enable, and with the test enable held at 1 the open
+  timer passes no rising edge through it. In shift mode it finds a rising
+  clock at 2,363 of the 28,805 ``gpu_clk`` registers that it clocks in the
+  functional mode, and 44,372
+  unconstrained endpoints, 1,386 of them output ports, with the project's
+  constraints as with the hand-off ones. The scan hops are timed in the
+  functional mode, where the clock passes the gates, and the shift
+  simulation of the routed netlist covers the chains.
 - The abstract against the GDS beyond the project's view check.
 - Antenna figures for the pins: the abstract carries none, so nets that
   the parent routes into the block's pins are not judged for antennas.
-- DRC reads 95 of the 475 windows in each sign-off draw.
 - Global routing leaves 4 gcell edges one track over their adjusted
   capacity. Detailed routing is clean.
+
+The sign-off run also prints notes on what its own checks leave out. Those
+that the chip team needs are listed below with the release run's figures
+(run R20).
+
+- DRC: each draw reads 95 of the 475 windows of the die. Within them the
+  deck reports 81,601 markers in 16 rules that the kit's stock
+  blocks carry too and that the deck does not judge, so that the chip's
+  own deck can be set for them:
+
+  ================ =======
+  rule             markers
+  ================ =======
+  V7.M8.AUX.2       15,754
+  V4.M5.AUX.2       15,076
+  V6.M7.AUX.2       11,484
+  V5.M6.AUX.2        9,430
+  M1.S.2             9,243
+  LIG.S.4-5          8,891
+  V2.M3.AUX.2        7,159
+  M4.S.5             2,093
+  V0.S.1             1,472
+  LIG.LISD.S.7         524
+  M5.S.5               320
+  GATE.S.1              88
+  M4.S.3                42
+  M4.S.4                16
+  V1.S.4                 6
+  LIG.SDT.S.8            3
+  ================ =======
+
+- LVS: the kit has no LVS deck. The GDS's metal and vias were traced to
+  the cells' pins and set against the netlist, no device was extracted, and
+  the SRAMs were taken as their LEF pins.
+- Equivalence: sign-off compares the netlist with the RTL with ``scan_en``
+  at 0 and leaves the ``scan_out`` ports out. The shift simulation of the
+  routed netlist covers the chains.
+- Power: the switching activity comes from a simulation without cell
+  delays, so glitches are not counted.
+- IR drop: static, with ideal supplies at the 78 feed points of each rail.

@@ -30,6 +30,7 @@ R14    make signoff, clean      signoff  +58.2   0       +9.4    0         0    
 R15    hold buffers by cause    route    +38.5   0       +8.0    4         0     90,262    20,211
 R16    release, 60feabf         signoff  +48.6   0       +8.3    4         0     90,262    20,211
 R19    release 1.0, ba63983     signoff  +48.6   0       +8.3    4         0     90,262    20,211
+R20    release 1.0.1, f3e75c0   signoff  +48.6   0       +8.3    4         0     90,262    20,211
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -46,7 +47,9 @@ fault in the scan reorder's chain end; R16 sign-off at the release bars on
 the R15 layout, with the project's faults; R17 the walker rate and
 primitive interval, measured again from the entries that settle each
 descriptor; R18 the hand-off views and the walker loop report; R19 release
-1.0, make signoff and the release run from a clean clone.
+1.0, make signoff and the release run from a clean clone; R20 release 1.0.1,
+the hand-off views that a chip team reads alone and make signoff from a
+clean clone.
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``signoff run --record`` (written by run R16's record pass, on the layout

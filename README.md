@@ -17,60 +17,62 @@ and R19):
 view 1's tile banks along the top edge, view 0's along the bottom of the
 right arm, the notch at the upper right.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit ba63983, tagged `v1.0`, the first hand-off of the
-block to chip integration. On that commit, from a clean clone with an
-empty build folder, `make signoff` and `signoff run --release` both ended
-SIGNOFF PASS (run R19). It holds the RTL at one plane lane, the reference model and the testbench,
-the constraints of both modes, the synthesis, scan, floorplan, power grid,
-placement, clock tree, routing and ECO scripts, the sign-off configuration,
-the documents and the run records. From a clean checkout, `make signoff`
-builds the layout, the hand-off views and the walker loop report, and runs
-the project's checks and the whole sign-off. The hand-off views are the
-GDS, the LEF abstract, Liberty models at SS and FF, the final netlist, its
-SPEF and the constraints of both modes, listed with what each is built
-from in doc/integration.rst, section "Hand-off views".
+Each release is a commit of the main branch. From a clean clone of that
+commit with an empty build folder, `make signoff` builds the layout, the
+hand-off views and the walker loop report, runs the project's checks and
+ends with the whole sign-off. The hand-off views are the GDS, the LEF
+abstract, Liberty models at SS and FF, the final netlist, its SPEF and the
+constraints of both modes, listed with what each is built from in
+doc/integration.rst, section "Hand-off views".
+
+| release | commit | what changed | sign-off runs |
+|---|---|---|---|
+| 1.0 | ba63983 | first hand-off to chip integration: RTL at one plane lane, reference model and testbench, constraints of both modes, the layout scripts, sign-off configuration, documents and run records | `make signoff` and `signoff run --release`, both SIGNOFF PASS (R19) |
+| 1.0.1 | f3e75c0 | hand-off views that a chip team reads alone: plain SDC of both modes resolved on the layout and read by the timer with nothing of the flow; LEF clock pins, symmetry and origin; Liberty area of the L; the models compared with flat timing (doc/model_timing.rst); sign-off's notes in the integration notes; the kit's platform path set once. Layout unchanged: the routed DEF equals 1.0's byte for byte | `make signoff`, SIGNOFF PASS (R20) |
 
 ## Targets and results
 
-The design is signed off at the release bars: `signoff run --release` on
-release 1.0 (commit ba63983) ended SIGNOFF PASS at every locked limit, both
-modes, every corner, with the project's five faults caught (run R19).
-Sign-off figures below are from run R19, with the command's own
-extraction; R19's record compares them with runs R16 and R17, which gave
-the same figures on the same layout. Placement figures use estimated wires and ideal
-clocks; the flow's routed figures use the flow's own extraction. Every
-figure that involves the SRAM macros rests on their typical-only timing
-with a 10% derate, and their power on the kit's fakeram models plus the
-specification's estimate, so it is an estimate.
+The design is signed off: `make signoff` on release 1.0.1 (commit f3e75c0)
+ended SIGNOFF PASS at every locked limit, both modes, every corner, with
+the project's five faults caught (run R20), and `signoff run --release` on
+release 1.0 (commit ba63983), which has the same routed DEF byte for byte,
+ended SIGNOFF PASS at the release bars (run R19). Sign-off figures below are
+from run R20, with the command's own extraction; R20's record compares them
+with run R19, which gave the same figures. Each row names the run and the
+commit that its figures come from. Placement figures use estimated wires
+and ideal clocks; the flow's routed figures use the flow's own extraction.
+Every figure that involves the SRAM macros rests on their typical-only
+timing with a 10% derate, and their power on the kit's fakeram models plus
+the specification's estimate, so it is an estimate.
 
-| target | specification | measured | run |
+| target | specification | measured | run, commit |
 |---|---|---|---|
-| full sign-off verdict | SIGNOFF PASS at every locked limit, release bars | SIGNOFF PASS, 30 checks passed with the record and the faults, none open; `make signoff` also SIGNOFF PASS | R19 (`--release`), ba63983 |
-| gpu_clk setup at SS | 851 ps, no negative slack | sign-off +48.6 ps (func), +644.2 ps (shift); flow +38.5 ps routed | R19, R15 |
-| hold at SS, TT and FF | no negative slack | sign-off +23.4, +13.3, +8.3 ps, both modes | R19 |
-| walker loop | closes in one gpu_clk cycle with no exception | 762 endpoints, worst setup +81.8 ps at SS, worst hold +16.0 ps at FF, no exception reaches the loop (runs/walker_loop.rpt) | R18 (`make walker-report`, flow's extraction), commit 8790fde; equal in R19 |
-| walker rate | 1 coarse entry per cycle per view | 1.000 (view 0), 1.000 (view 1), no cycle without a step | R17, R19 (bench `workload`) |
-| primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R17, R19 (bench `workload`) |
-| hold buffers | no limit; each class repaired at its cause | 5,701, by class in runs/r15_hold_classes.rst | R15 |
-| clock pin slew | at most 60 ps at TT | 25.7 ps worst, 0 of 29,112 register clock pins over | R16, R19 |
-| port skew | gpu_clk 5% of the period | 13.6 ps at SS against 42.6 ps | R19 |
-| router violations, overflow | none | 0 violations, 0 router wires on M1; 4 gcell edges a track over the adjusted capacity at global routing, open (below) | R15 |
-| DRC | no marker of a judged rule | 0 in the draw of 95 of the 475 windows of R16 and R19, and in a second draw; 158 distinct windows with cells | R16, R19 |
-| size | about 80,000 placed cells | 90,250 synthesized; 96,780 placed; 103,260 routed with 5,701 hold buffers | R15 |
-| outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H; die at most 45,756 um2 | 243.9 x 187.6 um, 45,756 um2 | R19 (goal), frozen at RTL freeze |
-| utilization over the L | 62% at RTL freeze | 61.7% placed, 63.4% routed | R10, R15 |
-| scan | 16 chains balanced within 10% | 16 chains of 1,818 to 1,820 flops, all shifting on the routed netlist | R15 (project's check) |
-| SLVT share | at most 32% of cells | 5.2% placed, 5.7% routed | R15 |
-| equivalence | routed netlist equals the RTL | proved, scan held off | R15, `make ci` |
-| coverage | lines and branches 90% | lines 99.8%, branches 99.8% | R19 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 in control; both survivors caught by the clock gate test | R19 |
-| project faults | each caught by its check | 5 of 5: walker pause (bench), cut chain (shift simulation), unreset ready (four-state check), turned macros (floorplan check), a multicycle planted on the walker loop (walker loop report) | R19 |
-| static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89%, SRAM power of the kit's models plus the estimate; about 0.8% with the estimate alone (R13 layout) | R19 |
-| power | workload at TT | 85.0 mW: 53.3 mW SRAM macros (13.6 mW the specification's estimate, 39.7 mW the kit's fakeram Liberty), 15.7 mW clock network, 11.1 mW registers, 5.0 mW logic | R19 |
-| electrical | slew, capacitance, port buffers | 0 misses | R19 |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built and checked by `make views`: the abstract blocks the L alone with the notch open on every layer, every port meets its budget in the models at SS and FF | R18 (`make views`), commit 8790fde; rebuilt in R19 |
+| full sign-off verdict | SIGNOFF PASS at every locked limit, release bars | `make signoff` SIGNOFF PASS, 30 checks passed with the record and the faults, none open; at the release bars SIGNOFF PASS, 30 checks passed | R20, f3e75c0; R19 (`--release`), ba63983 |
+| gpu_clk setup at SS | 851 ps, no negative slack | sign-off +48.6 ps (func), +644.2 ps (shift); flow +38.5 ps routed | R20, f3e75c0; R15, 60feabf |
+| hold at SS, TT and FF | no negative slack | sign-off +23.4, +13.3, +8.3 ps, both modes | R20, f3e75c0 |
+| walker loop | closes in one gpu_clk cycle with no exception | 762 endpoints, worst setup +81.8 ps at SS, worst hold +16.0 ps at FF, no exception reaches the loop (runs/walker_loop.rpt) | R20 (`make walker-report`, flow's extraction), f3e75c0 |
+| walker rate | 1 coarse entry per cycle per view | 1.000 (view 0), 1.000 (view 1), no cycle without a step | R20 (bench `workload`), f3e75c0 |
+| primitive interval | interval x lanes at most 24 | 24 cycles x 1 lane | R20 (bench `workload`), f3e75c0 |
+| hold buffers | no limit; each class repaired at its cause | 5,701, by class in runs/r15_hold_classes.rst | R15, 60feabf |
+| clock pin slew | at most 60 ps at TT | 25.7 ps worst, 0 of 29,112 register clock pins over | R20, f3e75c0 |
+| port skew | gpu_clk 5% of the period | 13.6 ps at SS against 42.6 ps | R20, f3e75c0 |
+| router violations, overflow | none | 0 violations, 0 router wires on M1; 4 gcell edges a track over the adjusted capacity at global routing, open (below) | R15, 60feabf; R20 rebuilt the same |
+| DRC | no marker of a judged rule | 0 in the draw of 95 of the 475 windows; 81,601 markers in 16 rules that the deck does not judge (doc/integration.rst, section "What was not checked") | R20, f3e75c0 |
+| size | about 80,000 placed cells | 90,250 synthesized; 96,780 placed; 103,260 routed with 5,701 hold buffers | R20, f3e75c0 |
+| outline | L in a 1.3:1 rectangle, notch 0.4 W x 0.45 H; die at most 45,756 um2 | 243.9 x 187.6 um, 45,756 um2 | R20 (goal), f3e75c0, frozen at RTL freeze |
+| utilization over the L | 62% at RTL freeze | 61.7% placed, 63.4% routed | R10, f8445b4; R15, 60feabf |
+| scan | 16 chains balanced within 10% | 16 chains of 1,818 to 1,820 flops, all shifting on the routed netlist | R20 (project's checks), f3e75c0 |
+| SLVT share | at most 32% of cells | 5.2% placed, 5.7% routed | R20 (project's check), f3e75c0 |
+| equivalence | routed netlist equals the RTL | proved, scan held off | R20, f3e75c0 |
+| coverage | lines and branches 90% | lines 99.8%, branches 99.8% | R20, f3e75c0 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 in control; both survivors caught by the clock gate test | R20, f3e75c0 |
+| project faults | each caught by its check | 5 of 5: walker pause (bench), cut chain (shift simulation), unreset ready (four-state check), turned macros (floorplan check), a multicycle planted on the walker loop (walker loop report) | R20, f3e75c0 |
+| static IR drop | at most 3% per rail | VDD 2.38%, VSS 2.89%, SRAM power of the kit's models plus the estimate; about 0.8% with the estimate alone (R13 layout) | R20, f3e75c0; R13, d50941b |
+| power | workload at TT | 85.0 mW, 1.70 mW of it leakage: 53.3 mW SRAM macros (13.6 mW the specification's estimate, 39.7 mW the kit's fakeram Liberty), 15.7 mW clock network, 11.1 mW registers, 5.0 mW logic | R20, f3e75c0 |
+| electrical | slew, capacitance, port buffers | 0 misses | R20, f3e75c0 |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | all built and checked by `make views`: plain SDC of both modes read by the timer alone at SS and FF, every port with its delays; the abstract blocks the L alone with the notch open on every layer; every port meets its budget in the models, and every model arc equals flat timing within 0.01 ps at SS and FF | R20 (`make views`), f3e75c0 |
 
 For the SRAM macros, the sign-off command adds the configured estimate (1.5
 mW per 256x64 bank, 0.4 mW per 64x28 tag array, 13.6 mW in all) to the
@@ -110,9 +112,17 @@ Closed:
   the loop, and is seen to fail on a planted one.
 - The hand-off views and the integration notes for the chip team
   (doc/integration.rst).
-- Release 1.0 (commit ba63983, tag `v1.0`): `make signoff` and the
-  release run passed from a clean clone (run R19). The same layout signed
-  off in run R16, and earlier layouts in runs R13 and R14.
+- Release 1.0 (commit ba63983): `make signoff` and the release run passed
+  from a clean clone (run R19). The same layout signed off in run R16, and
+  earlier layouts in runs R13 and R14.
+- Release 1.0.1 (commit f3e75c0): hand-off constraints of both modes
+  in plain SDC, resolved on the layout and read by the timer with the
+  hand-off netlist, SPEF and the kit's Liberty alone; the LEF's clock pins,
+  symmetry and origin; the models' area of the L; the models compared with
+  flat timing at SS and FF within 0.01 ps (doc/model_timing.rst); sign-off's
+  notes in the integration notes; the platform path set once. `make
+  signoff` passed from a clean clone with the routed DEF of release 1.0
+  byte for byte (run R20).
 
 Open:
 - Global routing leaves 4 gcell edges a track over their adjusted capacity
@@ -135,9 +145,15 @@ Open:
   estimate of 80,000 at the smallest lane count; doc/plan.rst, section
   "Status", gives the reason and the corrected planned size. The locked
   limit of 160,000 cells is a ceiling, which the synthesized netlist meets.
-- The hand-off constraints source the sign-off command's clock-arrival
-  helper, and the abstract carries no antenna figures for the pins
-  (doc/integration.rst, section "What was not checked").
+- The abstract carries no antenna figures for the pins. The models were
+  compared with flat timing in the timer that wrote them, and the open
+  timer reads some arcs up to 14 ps apart. In shift mode the open timer
+  passes no rising clock edge through the kit's clock gates with the test
+  enable held at 1, so it leaves 1,386 output ports and most registers
+  unclocked there, with the project's constraints as with the hand-off
+  ones. The port timing table reads clock-to-output at 4 fF in all, about
+  2 to 3 ps optimistic on the weakest drivers (doc/integration.rst,
+  section "What was not checked").
 
 ## Building and testing
 
@@ -166,9 +182,11 @@ go under `build/`.
 
 Needed on the machine: the sign-off command `signoff`, the synthesis,
 layout, simulation and equivalence tools listed in tools/README.rst (which
-also says which tool runs each step), OpenROAD, Verilator, KLayout,
-ImageMagick and Python 3, with the ASAP7 platform of OpenROAD-flow-scripts
-at `$FLOW_HOME`.
+also says which tool runs each step), OpenROAD with its timer `sta`, Verilator,
+KLayout, ImageMagick and Python 3, with the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`. The Makefile
+sets the platform path once, from `FLOW_HOME` where that is set and from
+the installed `/opt/orfs/flow` otherwise, and passes it to every script.
 
 ## Documents
 
