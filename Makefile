@@ -7,6 +7,12 @@ FUNC_SDC := constraints/magpie_tsu_func.sdc
 SHIFT_SDC := constraints/magpie_tsu_shift.sdc
 OPENROAD := openroad -exit -no_init -threads 8
 
+# gpu_clk's period in ps, read from the functional constraints, for the reports and benches that run at it.
+GPU_PERIOD_PS := $(shell awk '/^create_clock -name gpu_clk/ {for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1)}' $(FUNC_SDC))
+ifeq ($(GPU_PERIOD_PS),)
+$(error no gpu_clk period found in $(FUNC_SDC))
+endif
+
 # KIT
 # The kit's platform folder comes from the flow's installation, or from FLOW_HOME where that is set. Every
 # script and include reads it from here.
@@ -139,6 +145,28 @@ walker-report: $(ROUTED_DEF) $(WALKER_SDC)
 	$(call walker_loop,$(ROUTED_DEF),$(LAYOUT_DIR)/magpie_tsu.spef,route_walker,$(CHECK_DIR)/route_walker.rpt)
 	cp $(CHECK_DIR)/route_walker.rpt runs/walker_loop.rpt
 
+# SETUP BY UNIT AT THE CONSTRAINTS' PERIOD
+# Every endpoint within PERIOD_LIMIT ps of a setup miss on the routed design at SS and FF, grouped by start and
+# end unit, with the worst path of each group taken apart (cell and wire delay, threshold voltages, hold buffers,
+# clock latency and gates at each end, distance). The timer reads the parasitics of the sign-off run by default,
+# as sign-off times the layout; PERIOD_SPEF_DIR points it at another run's.
+PERIOD_LIMIT ?= 30
+PERIOD_SPEF_DIR ?= $(BUILD)/signoff/full/parasitics
+PERIOD_DEF ?= $(ROUTED_DEF)
+.PHONY: period-report
+period-report: $(PERIOD_DEF)
+	@mkdir -p $(CHECK_DIR)
+	for corner in ss ff; do \
+	  CORNER=$$corner SLACK_LIMIT=$(PERIOD_LIMIT) CHECK_DEF=$(PERIOD_DEF) SDC=$(FUNC_SDC) \
+	    SPEF=$(PERIOD_SPEF_DIR)/$$(echo $$corner | tr a-z A-Z).spef PERIOD_TSV=$(CHECK_DIR)/period_$$corner.tsv \
+	    PERIOD_PATHS=$(CHECK_DIR)/period_$${corner}_paths.txt $(OPENROAD) scripts/report_period.tcl \
+	    > $(CHECK_DIR)/period_$$corner.log 2>&1 || { tail -5 $(CHECK_DIR)/period_$$corner.log; exit 1; }; \
+	  python3 scripts/period_analysis.py $(CHECK_DIR)/period_$$corner.tsv $(CHECK_DIR)/period_$${corner}_paths.txt \
+	    --period $(GPU_PERIOD_PS) \
+	    > $(CHECK_DIR)/period_$$corner.rst || { cat $(CHECK_DIR)/period_$$corner.rst; exit 1; }; \
+	  echo "$$corner:"; cat $(CHECK_DIR)/period_$$corner.rst; \
+	done
+
 # HOLD BUFFERS BY CLASS
 # Every endpoint behind hold buffers on the routed design, with its class, its chain and its slack with and
 # without the chain, at each corner in both modes; then the count by class and where each class needs them.
@@ -186,14 +214,14 @@ dft-route: $(ROUTED_DEF)
 
 # IDLE POWER
 # The routed design's power at TT with the block configured and idle, from a window of the gate-level simulation
-# and sign-off's extracted parasitics. The figure of all but the SRAM macros must stay at half of release 1.0.1's
-# or below.
+# at the functional constraints' gpu_clk period and sign-off's extracted parasitics. The figure of all but the
+# SRAM macros must stay under the bound.
 IDLE_DIR := $(BUILD)/idle
 IDLE_SPEF ?= $(BUILD)/signoff/full/parasitics/TT.spef
 IDLE_MIN_ANNOTATED := 0.95
-# Half of release 1.0.1's 18.13 mW, measured by this rule on that release's routed DEF (commit f3e75c0) with the
-# TT parasitics of its sign-off run R20.
-IDLE_BOUND_MW := 9.065
+# Release 1.1's 1.03 mW at 851 ps (run R23) scales to 1.10 mW at 800 ps; the bound of the 800 ps speed grade
+# leaves room for the leakage of the SLVT cells that the grade needs.
+IDLE_BOUND_MW := 1.5
 .PHONY: idle-power
 include tools/idle.mk
 

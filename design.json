@@ -28,8 +28,8 @@
   "clocks": [
     {
       "port": "gpu_clk",
-      "period_ns": 0.851,
-      "target_ns": 0.851
+      "period_ns": 0.800,
+      "target_ns": 0.800
     },
     {
       "port": "cfg_clk",

@@ -1,7 +1,7 @@
 # Functional mode of magpie_tsu. Times in ps, loads in fF.
 
 # CLOCKS
-create_clock -name gpu_clk -period 851 [get_ports gpu_clk]
+create_clock -name gpu_clk -period 800 [get_ports gpu_clk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -46,7 +46,7 @@ set_input_delay {*}$outside -min 0 $fill_inputs
 set_output_delay {*}$outside -max 465 $fill_outputs
 set_output_delay {*}$outside -min 0 $fill_outputs
 
-# Scan ports stay timed in this mode at half the period.
+# Scan ports stay timed in this mode, with the primitive port's outside share of 425 ps.
 set_input_delay {*}$outside -max 425 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 425 [get_ports {scan_out[*]}]
@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # Both resets assert asynchronously, clear their synchronizers and gate the handshake outputs straight away. One
 # period of the reset's own clock bounds them, so a gated output falls within the cycle and still leaves the
 # port's outside share. Their release is synchronized, so no hold check applies.
-set_max_delay -ignore_clock_latency 851 -from [get_ports gpu_rst_n]
+set_max_delay -ignore_clock_latency 800 -from [get_ports gpu_rst_n]
 set_false_path -hold -from [get_ports gpu_rst_n]
 set_max_delay -ignore_clock_latency 5000 -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
@@ -83,9 +83,9 @@ set_case_analysis 0 [get_ports scan_en]
 # meaning across unrelated clocks.
 set gpu_captures [get_cells {u_regs.u_gpu.u_sync.meta* u_regs.u_gpu.marker_cfg*}]
 set cfg_captures [get_cells {u_regs.u_cfg.u_sync.meta* u_regs.u_cfg.count_copy*}]
-set_max_delay -ignore_clock_latency 851 -from [get_clocks cfg_clk] -to $gpu_captures
+set_max_delay -ignore_clock_latency 800 -from [get_clocks cfg_clk] -to $gpu_captures
 set_false_path -hold -from [get_clocks cfg_clk] -to $gpu_captures
-set_max_delay -ignore_clock_latency 851 -from [get_clocks gpu_clk] -to $cfg_captures
+set_max_delay -ignore_clock_latency 800 -from [get_clocks gpu_clk] -to $cfg_captures
 set_false_path -hold -from [get_clocks gpu_clk] -to $cfg_captures
 
 # SCAN LOCKUP LATCHES
@@ -96,6 +96,6 @@ set_false_path -hold -from [get_clocks gpu_clk] -to $cfg_captures
 # the chains after global placement, and earlier stages find none.
 set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
 if {[llength $lockup_outputs]} {
-  set_max_delay -ignore_clock_latency 851 -through $lockup_outputs
+  set_max_delay -ignore_clock_latency 800 -through $lockup_outputs
   set_false_path -hold -through $lockup_outputs
 }

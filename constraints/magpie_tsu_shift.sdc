@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # the functional mode and no hold check.
 set gpu_captures [get_cells {u_regs.u_gpu.u_sync.meta* u_regs.u_gpu.marker_cfg*}]
 set cfg_captures [get_cells {u_regs.u_cfg.u_sync.meta* u_regs.u_cfg.count_copy*}]
-set_max_delay -ignore_clock_latency 851 -from [get_clocks cfg_clk] -to $gpu_captures
+set_max_delay -ignore_clock_latency 800 -from [get_clocks cfg_clk] -to $gpu_captures
 set_false_path -hold -from [get_clocks cfg_clk] -to $gpu_captures
-set_max_delay -ignore_clock_latency 851 -from [get_clocks gpu_clk] -to $cfg_captures
+set_max_delay -ignore_clock_latency 800 -from [get_clocks gpu_clk] -to $cfg_captures
 set_false_path -hold -from [get_clocks gpu_clk] -to $cfg_captures

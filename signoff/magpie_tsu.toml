@@ -34,9 +34,9 @@ reason = "the scan flops are swapped in and the chains stitched after the floorp
 
 # PORTS BEYOND THE LOCKED BUDGETS
 # Drivers and loads are derived in the plan, section "Ports and budgets".
-# The scan ports take half the period in functional use and a quarter of the
-# tester's period in shift, where every other port keeps its widest
-# functional budget.
+# The scan ports take the primitive port's 425 ps in functional use and a
+# quarter of the tester's period in shift, where every other port keeps its
+# widest functional budget.
 [[timing.port]]
 name = "*_clk"
 driver = "BUFx4_ASAP7_75t_R"
@@ -106,12 +106,13 @@ names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "re
 reason = "no register has bits above 20, so the top bits of the write data are read by nothing"
 
 # POWER
-# Release 1.1 recovers 15% of release 1.0.1's 31.7 mW outside the SRAM macros (run R20), whose power rests on
-# no placeholder model.
+# Power outside the SRAM macros, whose power rests on no placeholder model, in the workload at the 800 ps speed
+# grade: release 1.1's 19.97 mW at 851 ps (run R23) scales to 21.2 mW, and the bar leaves about 0.3 mW for the
+# leakage of the SLVT cells that the grade needs.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
-max = 27.0
+max = 22.5
 
 # PROJECT FAULTS
 # The workload run of the bench fails a walker that takes under one entry per cycle

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module gate_idle_tb;
 
-  localparam realtime GPU_HALF = 0.4255;   // 851 ps
+  localparam realtime GPU_HALF = 0.4;      // 800 ps, the functional period
   localparam realtime CFG_HALF = 2.5;
   localparam int RESET_CFG_CYCLES = 20;    // cfg_clk cycles with both resets held
   localparam int SETTLE_CYCLES = 600;      // gpu_clk cycles for the register side's defaults to pass through

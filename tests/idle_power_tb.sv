@@ -2,14 +2,17 @@
 `timescale 1ns / 1ps
 module idle_power_tb;
 
-  localparam realtime GPU_HIGH = 0.426;    // 851 ps
-  localparam realtime GPU_LOW = 0.425;
+  // gpu_clk's period comes from the functional constraints through +gpu_period_ps, so that the window runs at
+  // the clock that the power analysis reads from the same constraints.
+  int      gpu_period_ps;
+  realtime gpu_high;
+  realtime gpu_low;
   localparam realtime CFG_HALF = 2.5;
   localparam realtime CFG_PHASE = 1.3;     // cfg_clk has no fixed relation to gpu_clk
   localparam int RESET_CYCLES = 20;        // cfg_clk cycles with both resets held
   localparam int ACK_LIMIT = 400;          // cfg_clk cycles for one register access
   localparam int DRAIN_CYCLES = 600;       // gpu_clk cycles between the last write's reg_ack and the window
-  localparam int WINDOW_CYCLES = 2350;     // about 2 us, close to a whole number of cfg_clk periods too
+  localparam int WINDOW_CYCLES = 2350;     // 1.88 us at 800 ps, a whole number of cfg_clk periods
 
   localparam logic [3:0] MAP_BASE = 4'd0;
   localparam logic [3:0] MAP_SIZE = 4'd1;
@@ -74,9 +77,17 @@ module idle_power_tb;
   );
 
   // CLOCKS
-  always begin
-    #GPU_LOW gpu_clk = 1'b1;
-    #GPU_HIGH gpu_clk = 1'b0;
+  initial begin
+    if (!$value$plusargs("gpu_period_ps=%d", gpu_period_ps) || gpu_period_ps <= 0) begin
+      $display("FAIL idle bench: no gpu_clk period given (+gpu_period_ps)");
+      $finish;
+    end
+    gpu_high = $ceil(gpu_period_ps / 2.0) / 1000.0;
+    gpu_low = gpu_period_ps / 1000.0 - gpu_high;
+    forever begin
+      #gpu_low gpu_clk = 1'b1;
+      #gpu_high gpu_clk = 1'b0;
+    end
   end
 
   initial begin

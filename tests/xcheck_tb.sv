@@ -4,8 +4,8 @@ module xcheck_tb;
 
   localparam int GPU_OUTPUTS = 7;
   localparam int IDLE_CYCLES = 400;        // gpu_clk cycles after each release
-  localparam realtime GPU_HIGH = 0.426;    // 851 ps
-  localparam realtime GPU_LOW = 0.425;
+  localparam realtime GPU_HIGH = 0.4;      // 800 ps, the functional period
+  localparam realtime GPU_LOW = 0.4;
   localparam realtime CFG_HALF = 2.5;
   localparam realtime CFG_PHASE = 1.3;     // cfg_clk has no fixed relation to gpu_clk
 
