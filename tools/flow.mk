@@ -32,8 +32,9 @@ LAYOUT_RUN = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/magpie_tsu.v CTS_ARGS=
   /usr/bin/time -f %e -o $(basename $@).time $(LAYOUT_TOOL) -exit
 
 # The layout tool's tree builder spends skew on timing unless it is bounded. The bound leaves room under the
-# sign-off limit on port registers (5% of 851 ps) for the SRAMs and the routes.
-CTS_ARGS := -max_skew 35
+# sign-off limit on port registers (5% of the 800 ps period, 40 ps) for the SRAMs and the routes: the same
+# 7.5 ps as the bound of 35 ps left under 42.6 ps at 851 ps.
+CTS_ARGS := -max_skew 32
 
 $(LAYOUT_DIR)/floorplan.sum: $(SYNTH_DIR)/magpie_tsu.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl \
     flow/pins.tcl flow/power.tcl flow/scan_swap.tcl FORCE
