@@ -29,4 +29,7 @@ foreach corner $corners {
 # Flops stay LVT, as synthesis chose them, and every flop keeps a scan twin. The clock inverters, which the
 # tree does not use, stay out of data paths, where repair had sized a scan hop's inverter up to a
 # CKINVDCx20 (run R09).
-set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_* CKINV*}
+# The clock gates' DC variants take 106 to 207 ps of enable setup at SS against 55 to 155 ps for ICGx1 to ICGx5
+# in RVT, and 32 to 91 ps in SLVT; sized up to ICGx8DC_ASAP7_75t_R, the register gates of the primitive port
+# register lost 118 ps of a port path to setup at 800 ps (run R24).
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_* CKINV* ICG*DC_*}
