@@ -296,3 +296,209 @@ case showed G7, in a section that this change did not touch.
        one.
      - ``cfg_reset``; whether that run resets the register side while a
        marker is held back by full queues was not checked
+
+Speed grade review
+------------------
+
+The 1.25 GHz speed grade (release 1.2) runs ``gpu_clk`` at 800 ps and keeps
+every other target of release 1.1. Its job was read once before work
+began, against the requirements, the plan and release 1.1's run records.
+Each finding is listed with the case that fails without its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Release 1.1's 19.97 mW outside the SRAMs scales to 21.2 mW at 800 ps,
+       so a bar of 27.0 mW would pass a layout without the unit gates (23.6
+       mW in run R22, about 25.1 mW at 800 ps). The idle bound of 9.065 mW
+       is nine times release 1.1's figure, the idle bench kept an 851 ps
+       clock, and leakage had no bound while SLVT may reach 32% of cells.
+     - serious
+     - Bars from release 1.1 scaled to 800 ps with about 0.3 mW for SLVT
+       leakage: 22.5 mW outside the SRAMs, 1.5 mW idle, 0.45 mW of leakage
+       outside the SRAMs. The idle bench takes its period from the
+       functional constraints.
+     - goal ``logic_power_mw``; ``make idle-power``; ``make power-report``
+       (leakage bound), all in ``make signoff``
+   * - P2
+     - Removing every hold buffer whose endpoint meets hold without it
+       leaves endpoints at +1 ps, against +5.3 ps at FF in release 1.1 and
+       up to 3.2 ps lost from the flow's extraction to sign-off (run R15).
+       A removal after a stage's repair lets the next repair put the same
+       buffers back, and a chain ahead of a clock gate has no slack at its
+       own end.
+     - serious
+     - Buffers go only where every endpoint keeps the stage's margin
+       without them, at SS, TT and FF, before that stage's repair. A chain
+       into a gate is judged at the gate's enable pin.
+     - the layout's removal report; ``make report-hold`` by class;
+       sign-off hold at SS, TT and FF
+   * - P3
+     - Placement times ideal clocks, so the port path into a root gate, the
+       skew between gate depths, hold buffers and the SRAM clocks do not
+       exist there, and a clock measure judged at placement would be kept
+       or dropped on figures that mean nothing.
+     - serious
+     - RTL re-cuts and Vt may be screened at placement. Clock, gate enable,
+       hold and SRAM clock measures are judged at global routing or later,
+       with the tree built and hold repaired.
+     - the run records name the stage at which each measure was judged
+   * - P4
+     - The bench runs at design.json's ``period_ns`` and the power check
+       wants the workload at the constraints' period within 1%. Moving only
+       ``target_ns`` fails power and IR drop after a whole run.
+     - serious
+     - ``period_ns`` and ``target_ns`` both take 0.800. If the grade were
+       missed, ``period_ns`` and the constraints would take the period that
+       was met, and the target item would be listed as pending.
+     - sign-off sdc, bench and power checks
+   * - P5
+     - Taking the primitive port registers out from under the root gate
+       moves them against the descriptor and fill port registers, which stay
+       two gates deep, while the port skew limit falls from 42.6 to 40 ps
+       and the tree's bound of 35 ps was derived at 851 ps.
+     - serious
+     - Every ``gpu_clk`` port register stays balanced, port skew is judged
+       on the built tree, and the tree's bound is derived against 40 ps
+       (32 ps).
+     - sign-off clocks (port skew) on the release layout; the clock arrival
+       report
+   * - P6
+     - Six bounds of one ``gpu_clk`` period stayed at 851 ps in the two
+       constraint sets. The check of constrained paths accepts any bound, so
+       "one period" would silently become 1.06 periods.
+     - minor
+     - Every constraint derived from the period follows it.
+     - the constraints of both modes; sign-off sdc and constrained
+   * - P7
+     - The scan ports' 425 ps in functional use was described as half the
+       period.
+     - minor
+     - The budget stays 425 ps, described as the primitive port's share.
+     - the functional constraints and the sign-off configuration
+   * - P8
+     - The walker loop's +17.9 ps at FF in release 1.1 could be read as
+       setup. It is the loop's worst hold; its FF setup is +422.2 ps.
+     - minor
+     - Setup and hold are named apart in the release figures.
+     - the walker loop report
+   * - P9
+     - The hit latency of at most five cycles from a registered box to the
+       walker's first step is fixed by the requirements, and the bench does
+       not isolate it. A stage added on the walk job, tag or data path would
+       break it and barely move the throughput figures.
+     - minor
+     - The latency is held. A change on that path comes with a test of its
+       own on a one-entry box.
+     - no change was made on that path in release 1.2 (run R25), so no test
+       was added
+
+Input stage gating review
+-------------------------
+
+Taking the primitive port registers off the input stage's unit gate
+(plan, section "Clock gating") changes the clock architecture, so the
+changed sections went to one fresh review against the requirements
+alone, before the RTL was committed. The cases worked were a primitive
+offered in the first cycle after the input stage idles, back-pressure
+from both descriptor ports with several primitives in the plane unit's
+schedule, a configuration marker, scan shift and capture through the
+changed gates, and a reset of either domain in mid-traffic. The port
+handshake held in every case. The review could not see which unit owns
+the transport registers and the marker's staging register, and raised
+I1 and I2 on that reading. We checked both against the RTL and reworded
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - If each view's transport register sat outside the queues whose flags
+       open the gate, it would keep its valid flag through a closed gate once
+       the queues drain, and its part would be taken twice.
+     - none
+     - The transport register is the last stage of each view queue, and its
+       valid flag is the queue's valid flag in the enable. The plan now says
+       so.
+     - the input stage's assertion that every queue load implies the gate's
+       enable, in every bench run; the project's clock gate test
+   * - I2
+     - If ``marker_valid`` or the staging register sat behind the input
+       stage's gate, a marker offered to an idle stage would never enter, or
+       would enter with a stale set.
+     - none
+     - Both belong to the register side, which stays on the free clock. The
+       plan now names it.
+     - ``config``, ``cfg_reset``
+   * - I3
+     - Read as a plain OR of "room", the enable would hold the gate open
+       whenever the queues are empty.
+     - minor
+     - The term is open while either queue's spare entry is full, which a
+       valid transport register already implies, and is 0 in idle. The plan
+       gives the enable as a formula.
+     - the project's clock gate test (no gated clock rises in 400 idle
+       cycles)
+   * - I4
+     - The primitive port registers now sit at most one gate deep while the
+       descriptor and fill port registers sit two deep, and nothing in the
+       plan held them within 40 ps of one another.
+     - serious
+     - The tree's skew bound is derived against 40 ps, and the port
+       registers' spread is read on the built tree. The first layout at
+       800 ps clocked view 1's rate cache branch 100 ps late, with a chain
+       end among the scan port registers there (run R25).
+     - sign-off clocks (port skew at SS, TT and FF); the clock arrival report
+   * - I5
+     - The fill and descriptor handshakes still reach unit gate enables
+       (``u_fill``, ``u_cache``, ``u_output``) from the ports, with 335 ps
+       inside the cycle on fill against 375 ps on the primitive port.
+     - serious
+     - Kept, with the slack shown: no such path lies within 30 ps of a miss
+       at 800 ps on release 1.1's layout (run R24) or on release 1.2's
+       layout (run R25).
+     - sign-off setup at SS; ``make period-report``
+   * - I6
+     - ``prim_valid & prim_ready`` still reaches the register gates of the
+       704-bit port register, which sample before their registers.
+     - minor
+     - These paths take the primitive port's budget like every other path
+       from ``prim_valid``, and sign-off times them.
+     - sign-off setup at SS; ``make period-report``
+   * - I7
+     - The free-clock branch to the port registers now runs in every idle
+       cycle, where it was silent behind the closed unit gate.
+     - minor
+     - Measured, not avoided: the idle figure stays under its bound.
+     - ``make idle-power``
+   * - I8
+     - The review material gave 851 ps from the statement of work, at which
+       the port path kept +21 ps, and the plan's clock table still said
+       851 ps.
+     - minor
+     - The plan gives the speed grade's 800 ps, which the job sets.
+     - the plan's clock table; sign-off sdc
+   * - I9
+     - Scan hops between the port registers and their gated neighbours now
+       cross gate depths, which costs shift-mode hold buffers.
+     - minor
+     - Left to hold repair, which times scan inputs in the layout.
+     - sign-off hold in shift mode; ``make report-hold`` by class
+
+The review also found the plan silent on whether the register gates that
+synthesis infers take ``scan_en`` as their test enable. They do (the
+layout's scan step ties every gate's test enable to it), and the scan
+shift simulation of the routed netlist covers them.

@@ -2,8 +2,9 @@ Magpie-TSU plan
 ===============
 
 Magpie-TSU is the stereo variable-rate triangle setup unit of a headset GPU.
-It is one hard macro on ASAP7, clocked by ``gpu_clk`` at 1.175 GHz (851 ps),
-with about 80,000 placed cells and 12 SRAM macros, hardened as the single
+It is one hard macro on ASAP7, clocked by ``gpu_clk`` at 1.25 GHz (800 ps)
+in the faster speed grade of release 1.2 and at 1.175 GHz (851 ps) in
+release 1.1, with about 80,000 placed cells and 12 SRAM macros, hardened as the single
 level ``magpie_tsu``. It takes one stereo primitive per transfer, sets up each
 view's edges and planes, walks each view's rate map under the primitive's
 bounding box, and sends one 664-bit descriptor per run of equal-rate coarse
@@ -336,7 +337,7 @@ Clocks, resets and modes
 ======== ======== =================================== ==============
 clock    port     functional                          scan shift
 ======== ======== =================================== ==============
-gpu_clk  gpu_clk  851 ps                              10 ns
+gpu_clk  gpu_clk  800 ps (851 ps up to release 1.1)   10 ns
 cfg_clk  cfg_clk  5 ns, asynchronous to gpu_clk       10 ns
 ======== ======== =================================== ==============
 
@@ -377,8 +378,8 @@ wrapper ``clock_gate``.
 level            gates                                      enable
 ================ ========================================== ==========================================
 unit             one at the root of each unit's branch:     OR of the load enables of every register
-                 ``u_input``, and in each view ``u_edge``,  in the unit, and the unit's synchronized
-                 ``u_plane``, ``u_cache``, ``u_fill``,      reset
+                 ``u_input``, and in each view ``u_edge``,  behind the gate, and the unit's
+                 ``u_plane``, ``u_cache``, ``u_fill``,      synchronized reset
                  ``u_walker``, ``u_output``
 plane lane       one for each lane, below the plane unit's  the lane's issue and busy flags, and the
                  gate                                       reset
@@ -411,7 +412,34 @@ counter handshake runs in every cycle and the side is small.
 The wide registers load only with valid data: the 704-bit primitive port
 register on ``prim_valid & prim_ready`` (it loaded whenever ``prim_ready``
 was high, so in idle it loaded in every cycle), and the descriptor, skid and
-plane operand registers only when they take a valid item. A register whose
+plane operand registers only when they take a valid item.
+
+The input stage's port registers (``port_valid``, ``sent``, ``port_data``
+and ``prim_ready``) are not behind the input stage's unit gate. They take
+the free clock, each with its own load enable, and synthesis puts the
+704-bit port register behind register gates of its own, as any other
+register group. Their load enables are the only ones in the input stage
+that ``prim_valid`` reaches, so the unit gate's enable is formed from
+registered terms alone::
+
+    ~prim_ready | port_valid | hold | marker_valid | v0_valid | v1_valid
+      | ~(room0 & room1) | ~rst_n
+
+``v0_valid`` and ``v1_valid`` are the valid flags of the two transport
+registers, which are the last stage of each view queue, ``room0`` and
+``room1`` say that a queue's spare entry is free, and ``hold`` and
+``marker_valid`` come from the register side on the free clock. The unit
+gate then covers the two view queues, whose pushes come from
+``port_valid`` or a marker and whose pops from their valid flags. Before
+the 800 ps speed grade the port registers sat behind the unit gate, whose
+enable took ``prim_valid`` straight from the port; the gate is clocked at
+the root of the input stage's branch, about 230 ps ahead of the port
+registers that the port's budget counts from, and the path missed setup
+by 30 ps at 800 ps (run R24). A primitive offered in the first cycle
+after the input stage idles is taken as before: ``prim_ready`` is 1 while
+the stage idles, the port register's gate opens with ``prim_valid &
+prim_ready`` in that cycle, and ``port_valid`` opens the unit gate for the
+queue push one cycle later, the cycle in which the push happens. A register whose
 contents are read only with a valid flag may hold stale data. A marker
 carries its set in the low bits of a view part and whatever the port
 register holds in the rest, and no unit reads those other bits of a marker.
@@ -446,7 +474,8 @@ any other register.
 
 The gates put up to three gates between the port and a register: a unit
 gate, a register gate and, in the plane unit, a lane gate, while the
-register side and the reset synchronizers have none. The tree builder
+register side and the reset synchronizers have none, and the input stage's
+port registers have at most a register gate. The tree builder
 balances the branches below each gate against its skew limit, and the
 insertion delay of each gate depth at SS and FF is read from the clock
 report after the tree. Paths between units, the port registers and the

@@ -29,11 +29,14 @@ module input_stage
   logic       port_valid;
 
   // CLOCK GATE
+  // The port registers (port_valid, sent, port_data and prim_ready) stay on the free clock with their own
+  // load enables, so no port term reaches the unit gate, which is clocked at the root of the unit's branch.
+  // The gate covers the view queues, whose loads follow from registered terms only.
   logic gclk;
   logic gate_enable;
 
-  // prim_valid and flops only
-  assign gate_enable = prim_valid | ~prim_ready | port_valid | hold | marker_valid | (|queue_valid) | ~(&room) | ~rst_n;
+  // flops only
+  assign gate_enable = ~prim_ready | port_valid | hold | marker_valid | (|queue_valid) | ~(&room) | ~rst_n;
 
   clock_gate u_gate (
     .clk         (clk),
@@ -63,7 +66,7 @@ module input_stage
   assign port_take = prim_valid & prim_ready;
   assign port_load = port_take | port_valid;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
       sent <= '0;
@@ -74,7 +77,7 @@ module input_stage
   end
 
   // A marker takes the upper payload bits from here, and no unit reads them.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (port_take) begin
       port_data <= prim_data;
     end
@@ -103,7 +106,7 @@ module input_stage
                       & (marker_fire | (~hold & ~marker_valid));
   assign ready_load = prim_valid | ~prim_ready | port_valid | hold | marker_valid;
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       prim_ready <= 1'b0;
     end else if (ready_load) begin
@@ -152,7 +155,6 @@ module input_stage
   );
 
   port_not_overwritten: assert property (@(posedge clk) disable iff (!rst_n) prim_ready & port_valid |-> port_free);
-  gate_covers_loads: assert property (@(posedge clk) (port_load | port_take | ready_load | (|queue_load) | ~rst_n)
-                                      |-> gate_enable);
+  gate_covers_loads: assert property (@(posedge clk) ((|queue_load) | ~rst_n) |-> gate_enable);
 
 endmodule
