@@ -225,6 +225,18 @@ IDLE_BOUND_MW := 1.5
 .PHONY: idle-power
 include tools/idle.mk
 
+# POWER BY UNIT AND KIND
+# The sign-off run's power taken apart by unit and kind, with the leakage of all but the SRAM macros held to its
+# bound: release 1.1's 0.147 mW with room for the SLVT cells of the 800 ps speed grade.
+POWER_RUN ?= $(BUILD)/signoff/full
+LOGIC_LEAKAGE_BOUND_MW := 0.45
+.PHONY: power-report
+power-report:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/power_analysis.py $(POWER_RUN) --tables $(CHECK_DIR)/power --max-logic-leakage-mw $(LOGIC_LEAKAGE_BOUND_MW) \
+	  > $(CHECK_DIR)/power_analysis.txt; status=$$?; grep -e '^Leakage outside' -e '^power_analysis' $(CHECK_DIR)/power_analysis.txt; \
+	  exit $$status
+
 idle-power: $(IDLE_DIR)/idle_power.txt scripts/check_idle_power.py
 	python3 scripts/check_idle_power.py $< --max-logic-mw $(IDLE_BOUND_MW)
 
@@ -339,11 +351,12 @@ ci-function:
 # The whole level from a clean checkout to GDS, then the sign-off command and
 # the project's own checks. It runs outside CI.
 .PHONY: signoff
-# The idle power check reads the parasitics that the sign-off run extracts, so it runs after it, and either
-# one's failure fails the target.
+# The idle power check and the power report read what the sign-off run extracts and writes, so they run after
+# it, and any one's failure fails the target.
 # SIGNOFF_FLAGS adds flags to the sign-off run: --record writes the run's figures to runs/signoff.csv when
 # a release moves them on purpose, and that run's record check then compares nothing.
 SIGNOFF_FLAGS ?=
 signoff: gds views checks checks-route walker-report dft-route equiv-route
 	signoff run signoff/magpie_tsu.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; status=$$?; \
-	  $(MAKE) --no-print-directory idle-power || status=1; exit $$status
+	  $(MAKE) --no-print-directory idle-power || status=1; \
+	  $(MAKE) --no-print-directory power-report || status=1; exit $$status

@@ -522,6 +522,8 @@ def main():
     parser.add_argument("--tables", help="folder for TSV tables")
     parser.add_argument("--period-ns", type=float,
                         help="gpu_clk period, for a run that checked power alone and so records no period")
+    parser.add_argument("--max-logic-leakage-mw", type=float,
+                        help="bound on the leakage of every instance but the SRAM macros")
     args = parser.parse_args()
     folder = args.signoff
     if args.tables:
@@ -743,6 +745,12 @@ def main():
     print()
     if failed:
         fail(f"totals differ from the report by more than {TOLERANCE_MW} mW: {', '.join(failed)}")
+    logic_leakage = sum(powers[name][3] for name in instances if not is_sram(instances[name][0]))
+    bound = f", bound {args.max_logic_leakage_mw:.3f} mW" if args.max_logic_leakage_mw is not None else ""
+    print(f"Leakage outside the SRAM macros: {logic_leakage * 1e3:.3f} mW{bound}.")
+    print()
+    if args.max_logic_leakage_mw is not None and logic_leakage * 1e3 > args.max_logic_leakage_mw:
+        fail(f"leakage outside the SRAM macros {logic_leakage * 1e3:.3f} mW exceeds {args.max_logic_leakage_mw:.3f} mW")
 
     # SECTION 2
     section("SRAM access rate")
