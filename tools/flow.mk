@@ -70,7 +70,8 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sum
 	$(LAYOUT_RUN) flow/cts.tcl > $(LAYOUT_DIR)/cts.log 2>&1 || { tail -20 $(LAYOUT_DIR)/cts.log; exit 1; }
 	@cat $(LAYOUT_DIR)/reports/cts.rpt
 
-$(LAYOUT_DIR)/global_route.sum: $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON) flow/report.tcl flow/global_route.tcl FORCE
+$(LAYOUT_DIR)/global_route.sum: $(LAYOUT_DIR)/cts.odb $(LAYOUT_COMMON) flow/report.tcl flow/global_route.tcl \
+    flow/hold_prune.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/global_route.odb: $(LAYOUT_DIR)/global_route.sum
