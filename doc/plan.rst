@@ -642,6 +642,13 @@ section "Clock gating", with the reasons of run R21 and the review cases G1
 to G7. The outline, ports and function are unchanged. RTL freeze is
 declared again at that commit.
 
+For release 1.2, the 800 ps speed grade, the RTL changed once more, in
+commit 0387159: the input stage's port registers left its unit gate, for
+the reason of run R24 and with the review cases I1 to I9. The outline,
+ports, function and cycle timing at the ports are unchanged, and the
+bench, coverage and mutants were run on that RTL before any layout. RTL
+freeze is declared again at that commit.
+
 The layout flow, in the order that matters for closure: scan flops are
 swapped in after the floorplan and stitched by location after global
 placement; after the clock tree each chain is reordered so that flops on
@@ -651,10 +658,17 @@ so that most hops between leaves launch late and capture early; the SRAM
 clock pins are taken off the macro tree and each gets its own buffer, hung
 one level above a nearby leaf buffer so that the SRAM is clocked no later
 than its registers (since release 1.1 each SRAM's own gate hangs there, on a
-leaf of the cache's branch); the constraints are sourced again after the tree so
+leaf of the cache's branch, and since release 1.2 behind a clock buffer of
+their own where that level is the cache's unit gate output); the constraints are sourced again after the tree so
 that the port budgets count from the built tree. Hold is repaired after
 the tree, after global routing and in the routed ECO, each with the margin
-derived below.
+derived below. Since release 1.2 the global routing stage first removes
+the tree stage's hold buffers whose endpoints keep its own margin without
+them at SS, TT and FF, on the global routes, before its own repair: a
+chain on endpoints loses its buffers from the driver's end for as long as
+every endpoint keeps the margin, and a chain that drives logic, branches,
+crosses clocks or passes a lockup latch stays whole. A chain into a clock
+gate is judged at the gate's enable.
 
 Hold margins
 ~~~~~~~~~~~~
@@ -701,7 +715,7 @@ own gates, and on a few input port registers.
 
 Release 1.1 keeps the margins of 7 and 5 ps, since its layout was built
 with them before this measurement, and sign-off judges hold at every
-corner. The next layout takes 10 and 5.5 ps. Compared on one netlist
+corner. Release 1.2 takes 10 and 5.5 ps. Compared on one netlist
 under both estimates, rather than each stage on its own database, the
 99% losses are 9.3 and 6.9 ps, because each stage's own repair lifts the
 endpoints it fixed out of the window; run R15 does not say which reading

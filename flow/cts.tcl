@@ -156,6 +156,44 @@ foreach item $sram_clocks {
     [$driver getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
   incr sram_count
 }
+# SRAM GATES BEHIND A UNIT GATE
+# Where the net a level above the leaf is a unit gate's own output, the SRAM gates' long wires would load the
+# gate on top of the branch that the tree balanced behind it. View 1's cache gate, sized to ICGx2 by repair,
+# then clocked its branch 100 ps after the others, and a scan chain end among the port registers there lay
+# 88 ps from their mean (run R25). The SRAM gates of such a net hang behind a clock buffer of their own.
+set split_nets {}
+foreach item $sram_clocks {
+  lassign $item macro pin gate source
+  if {$gate eq ""} continue
+  set clock_pin [$gate findITerm CLK]
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend split_nets [[$clock_pin getNet] getName] $clock_pin
+    }
+  }
+}
+set split_count 0
+dict for {name pins} $split_nets {
+  set net [[lindex $pins 0] getNet]
+  set unit_gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set unit_gate [$iterm getInst] }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] sram_clock_split_$split_count]
+  set split [odb::dbNet_create $block sram_clock_split_net_$split_count]
+  $split setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $split
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $split
+  }
+  lassign [$unit_gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[llength $pins] SRAM gates on [$unit_gate getName]'s output moved behind [$buffer getName]"
+  incr split_count
+}
 global_connect
 
 source flow/scan_reorder.tcl

@@ -1,5 +1,5 @@
 source flow/settings.tcl
-set corners {slow fast}
+set corners {slow typical fast}
 source flow/libraries.tcl
 source flow/report.tcl
 read_db $build_dir/cts.odb
@@ -24,6 +24,13 @@ file delete -force {*}[glob -nocomplain $report_dir/congestion*.rpt]
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_routed
+
+# HOLD BUFFERS OF THE TREE STAGE
+# The tree stage repaired hold on placement estimates with a margin for what global routing takes away. On
+# the global routes, its buffers whose endpoints keep this stage's margin without them go before this
+# stage's own repair, which then adds only what the routes need.
+source flow/hold_prune.tcl
+hold_prune $route_hold_margin $corners $report_dir/hold_prune.txt
 
 # REPAIR AT GLOBAL ROUTE
 # The routes that repair changes are routed again after legalisation. The scan enable is freed for

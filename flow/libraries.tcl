@@ -8,11 +8,12 @@ read_lef $platform_dir/lef/fakeram7_64x28.lef
 
 # CORNERS
 # Stages up to placement time the slow corner alone. From the clock tree on, a stage sets corners to
-# {slow fast} before sourcing this file, so that repair sees setup at SS and hold at FF in one session.
+# {slow fast} before sourcing this file, so that repair sees setup at SS and hold at FF in one session; global
+# routing adds the typical corner, where hold buffers are removed and repaired.
 if {![info exists corners]} { set corners slow }
 if {[llength $corners] > 1} { define_corners {*}$corners }
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   foreach vt {LVT RVT SLVT} {
     read_liberty {*}$scope $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib

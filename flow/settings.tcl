@@ -36,10 +36,10 @@ set sram_clock_gate ICGx4_ASAP7_75t_R
 # TIMING REPAIR
 # Each stage's hold margin is the next stage's margin plus the 99th percentile of the hold slack that the
 # next stage's estimate takes away at FF, over endpoints within 15 ps of a miss; the routed ECO keeps the
-# largest loss from the flow's extraction to sign-off's. Measured on the R13 layout (run R15, and the
-# plan, section "Status").
-set cts_hold_margin 7
-set route_hold_margin 5
+# largest loss from the flow's extraction to sign-off's (run R15). Measured again on the unit-gated tree of
+# release 1.1 (run R22, and the plan, section "Hold margins").
+set cts_hold_margin 10
+set route_hold_margin 5.5
 set eco_hold_margin 3.5
 
 # ROUTING
