@@ -40,6 +40,13 @@ R22    rows two short, 02820d1  route    +15.8   0       +7.4    15        0    
 R22    same, SRAM gates sized   route    -9.0    -0.016  +7.1    14        0     86,099    19,220
 R22    same, also 10/5.5        route    -9.1    -0.013  +9.2    15        0     86,099    19,220
 R23    release 1.1, d9138a3     signoff  +16.9   0       +5.3    15        0     86,099    19,220
+R24    release 1.1 at 800 ps    signoff  -30.1   n/a     n/a     15        0     86,099    19,220
+R25    A: 800 ps, 1.1's RTL     groute   -91.2   n/a     +8.8    19        n/a   86,741    19,263
+R25    B: port regs free clock  route    +18.0   0       +9.8    3         0     87,328    19,318
+R25    C: margins 10/5.5, prune route    +28.0   0       +9.9    2         0     87,328    19,318
+R25    D: cache gates ICGx5     route    +25.5   0       +9.7    1         0     87,328    19,318
+R25    E: cache gates ICGx8DC   route    +25.6   0       +9.9    2         0     87,328    19,318
+R25    F: SRAM gates buffered   route    +40.4   0       +9.7    1         0     87,328    19,318
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -63,7 +70,10 @@ the SRAM access rates, the clock gates and the idle power; R22 the clock
 gating of release 1.1 (register gates of up to 64 registers, unit and SRAM
 gates, each for the causes that R21 found) and its power, clocks and hold;
 R23 release 1.1, make signoff and the release run, with the sign-off record
-renewed.
+renewed; R24 release 1.1's routed layout timed at the 800 ps speed grade,
+by unit, with each group's worst path taken apart; R25 the layout at 800 ps,
+trials A to F with the measure of each and the stage at which it was
+judged.
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``signoff run --record``. Its present figures were written by run R23's
