@@ -2,15 +2,14 @@ Magpie-TSU integration notes
 ============================
 
 Magpie-TSU is delivered to the GPU as one hard macro: an L-shaped block
-with 12 SRAM macros inside, one functional clock at 851 ps and one register
-clock at 5 ns. These notes are for the chip team that places it. The ports,
+with 12 SRAM macros inside, one functional clock at 800 ps (851 ps in
+release 1.1) and one register clock at 5 ns. These notes are for the chip team that places it. The ports,
 fields and registers are in the Magpie-TSU interface note. The figures are
-from the released layout of release 1.0.1 (commit f3e75c0), whose
-routed DEF equals that of release 1.0 (commit ba63983) and of run R15 byte
-for byte. Sign-off figures are from run R16 at the release bars, which
-the sign-off runs of releases 1.0 and 1.0.1 repeated figure for figure
-(runs R19 and R20), unless a figure names another run. The views are
-those that ``make views`` builds from that layout in release 1.0.1.
+from release 1.2 (commit cee6e1d, the layout of commit 4c574cd), its
+sign-off run R26 and its layout record R25, unless a figure names another
+release or run. The views are those that ``make views`` builds from that
+layout at 800 ps. Release 1.1 (commit d9138a3) stays the 1.175 GHz
+hand-off, with its own views built from its own commit.
 
 Outline and the notch
 ---------------------
@@ -75,12 +74,13 @@ to every strap.
 
 The static drop was judged with feed points on the M9 straps no more than
 32.4 um apart (78 a rail), which stands for the parent grid's vias. On
-release 1.1's layout sign-off's drop check read 0.77% on VDD and 0.95% on
+release 1.2's layout sign-off's drop check read 0.78% on VDD and 0.96% on
 VSS, both at view 1's first tag array, against the 3% that is this
-block's share of the chip's drop (run R22). Release 1.0.1 read 2.38% and
+block's share of the chip's drop (run R26; release 1.1 read 0.77% and
+0.95%). Release 1.0.1 read 2.38% and
 2.89% (run R16): its VDD figure came from a rail under the notch that had
 no via to the straps, which release 1.1's floorplan removed, and its SRAMs
-drew 53.3 mW against 22.6 mW now. The parent's own grid drop adds to the
+drew 53.3 mW against 23.0 mW now. The parent's own grid drop adds to the
 block's, so the parent must keep its own share within its limit, and its
 vias onto the straps no further apart than 32.4 um. The SRAM power is
 counted twice in that figure (see below).
@@ -88,21 +88,22 @@ counted twice in that figure (see below).
 Clocks
 ------
 
-``gpu_clk`` runs at 851 ps and ``cfg_clk`` at 5 ns, asynchronous to each
-other. Each port's budget counts from the mean clock arrival at the
+``gpu_clk`` runs at 800 ps in release 1.2, the 1.25 GHz speed grade, and at
+851 ps in release 1.1, which stays the 1.175 GHz hand-off. ``cfg_clk`` runs
+at 5 ns, asynchronous to ``gpu_clk``. Each port's budget counts from the mean clock arrival at the
 block's port registers, so the parent balances its tree to the block's
 clock pin with the block's own insertion delay taken into account.
 
-========================= ============= ============= =========
-port registers, corner    release 1.0.1 release 1.1   change
-========================= ============= ============= =========
-gpu_clk SS, hand-off      248.2 ps      283.9 ps      +35.7 ps
-gpu_clk FF, hand-off      148.1 ps      169.4 ps      +21.3 ps
-cfg_clk SS, hand-off      93.9 ps       94.5 ps       +0.6 ps
-cfg_clk FF, hand-off      57.7 ps       59.5 ps       +1.8 ps
-gpu_clk SS, with driver   282.8 ps      317.1 ps      +34.3 ps
-gpu_clk FF, with driver   160.2 ps      181.4 ps      +21.2 ps
-========================= ============= ============= =========
+========================= ============= ============= ============= ===============
+port registers, corner    release 1.0.1 release 1.1   release 1.2   1.2 against 1.1
+========================= ============= ============= ============= ===============
+gpu_clk SS, hand-off      248.2 ps      283.9 ps      312.8 ps      +28.9 ps
+gpu_clk FF, hand-off      148.1 ps      169.4 ps      186.7 ps      +17.3 ps
+cfg_clk SS, hand-off      93.9 ps       94.5 ps       103.5 ps      +9.0 ps
+cfg_clk FF, hand-off      57.7 ps       59.5 ps       63.4 ps       +3.9 ps
+gpu_clk SS, with driver   282.8 ps      317.1 ps      320.5 ps      +3.4 ps 
+gpu_clk FF, with driver   160.2 ps      181.4 ps      190.0 ps      +8.6 ps 
+========================= ============= ============= ============= ===============
 
 The hand-off rows are the mean clock arrival at the port registers that
 the hand-off Liberty models are built on, read with an ideal edge at the
@@ -114,21 +115,24 @@ functional constraints put on the clock port, as sign-off reads them
 way). The parent should balance to the Liberty models' figures with its
 own driver, and judge the result with flat timing (see below).
 
-In release 1.1 almost every gpu_clk register sits behind its unit's clock
-gate and a register gate (27,259 of 28,806); the register side and the
-reset synchronizers (218) sit behind none, and 1,329 registers behind one.
-The clock reaches the port registers 35.7 ps later at SS and 21.3 ps later
-at FF than in release 1.0.1. A parent that balanced its tree to release
-1.0.1's models must balance again to release 1.1's, and repeat its flat
-timing.
+In release 1.2 almost every gpu_clk register sits behind its unit's clock
+gate and a register gate (26,556 of 28,807); the register side and the
+reset synchronizers (222) sit behind none, and 2,029 registers behind one,
+among them the primitive port registers, which left the input stage's unit
+gate for the 800 ps grade. The clock reaches the port registers 28.9 ps
+later at SS and 17.3 ps later at FF than in release 1.1. A parent that
+balanced its tree to release 1.1's models must balance again to release
+1.2's, and repeat its flat timing. The spread of the port registers' clock
+arrival reaches 16.6 ps from their mean at SS in sign-off, against 40 ps (5% of the
+period).
 
-The SRAM macros are clocked through their own gates, each hung on its rate
-cache's unit gate output. Against the mean of the registers that launch
-into them, at SS view 0's four data banks see the edge 7 to 18 ps late and
-the other arrays 8 to 54 ps early; at FF view 0's data banks are 10 to
-19 ps late (run R22). Hold repair covers the late ones, and sign-off
-judges hold at every corner; the plan's rule that an SRAM is clocked no
-later than its registers is not met for those four banks.
+The SRAM macros are clocked through their own gates, which hang behind a
+clock buffer on their rate cache's unit gate output. Against the mean of
+the registers that launch into them, every macro sees the edge 30 to 66 ps
+early at SS and 15 to 44 ps early at FF (run R25, flow's extraction), so
+the plan's rule that an SRAM is clocked no later than its registers holds
+for all twelve. In release 1.1 view 0's four data banks were 7 to 19 ps
+late.
 
 Resets
 ------
@@ -157,15 +161,17 @@ Port budgets and the Liberty models
 The Magpie-TSU port timing table, which ``make views`` writes from the
 hand-off Liberty models and the functional constraints, gives for each
 port group the models' setup and hold, or clock-to-output, at SS and FF,
-beside the group's budget and the slack against it. On the released
-layout every group meets its budget at both corners. The smallest hold
-slack is 13.1 ps (``reg_we``) and the smallest setup slack 129.4 ps
-(``fill1_req_valid``). The budgets are the specification's:
+beside the group's budget and the slack against it. On release 1.2's
+layout every group meets its budget at both corners at 800 ps. The
+smallest hold slack is 9.7 ps (``prim_data``) and the smallest setup slack
+80.4 ps (``fill1_rsp_data``). The budgets are the specification's, kept in
+ps when the period moved to 800 ps, since the parent's logic beyond the
+ports does not get faster with the speed grade:
 
 ================================= ============ ===========================
 ports                             clock        outside share of the cycle
 ================================= ============ ===========================
-prim_*, scan_in, scan_out         gpu_clk      425 ps (half the period)
+prim_*, scan_in, scan_out         gpu_clk      425 ps
 desc*_data, desc*_valid, ready    gpu_clk      300 ps
 fill*_*                           gpu_clk      465 ps
 reg_*                             cfg_clk      2,250 ps
@@ -211,10 +217,10 @@ chain's length and inversion. For the released layout it reads:
 chains              flops   inverting  lockup latches
 =================== ======= ========== ===============
 0, 2, 10, 12, 14    1,818   no         0
-4                   1,818   no         2
-1, 7, 9, 11, 13, 15 1,819   yes        0
-5, 6                1,819   yes        2
-8                   1,820   no         2
+6, 8                1,818   no         2
+1, 9, 11, 13, 15    1,819   yes        0
+4, 7                1,819   yes        2
+5                   1,821   yes        2
 3                   1,824   no         2
 =================== ======= ========== ===============
 
@@ -224,27 +230,28 @@ inverted output. In functional use ``scan_en`` must be tied to 0.
 Power
 -----
 
-The workload draws 42.5 mW at TT in release 1.1 (85.0 mW in release
-1.0.1), split as follows (sign-off's power check on release 1.1's layout,
-run R22, by scripts/power_analysis.py).
+The workload draws 43.2 mW at TT at 800 ps in release 1.2 (42.5 mW at
+851 ps in release 1.1), split as follows (sign-off's power check, runs R26
+and R23, by scripts/power_analysis.py).
 
 =============================== ========== ========== ===========================================
-part                            1.0.1 mW   1.1 mW     what it is
+part                            1.1 mW     1.2 mW     what it is
 =============================== ========== ========== ===========================================
-8 tile banks (256x64)           38.5       19.0       12.0 of it the specification's estimate
-4 tag arrays (64x28)            14.8        3.6       1.6 of it the specification's estimate
-clock network                   15.7        5.9       2,289 clock buffers and 526 clock gates
-registers                       11.1        9.4
-other logic                     5.0         4.7
-outside the SRAM macros         31.7       20.0       goal at most 27.0 mW
+8 tile banks (256x64)           19.0       19.3       12.0 of it the specification's estimate
+4 tag arrays (64x28)             3.6        3.7       1.6 of it the specification's estimate
+clock network                    5.9        5.4       2,435 clock buffers and 526 clock gates
+registers                        9.4        9.8
+other logic                      4.7        5.1
+outside the SRAM macros         20.0       20.3       goal at most 22.5 mW at 800 ps
 =============================== ========== ========== ===========================================
 
-Release 1.1 gates each SRAM's clock with its access enable, puts a clock
-gate at the root of every unit, and lets synthesis put up to 64 registers
-behind one register gate (run R22). With no traffic, both clocks running
-and the configuration written, the block draws 1.03 mW outside the SRAM
-macros and 1.55 mW in them (18.13 and 39.48 mW in release 1.0.1), from
-``make idle-power``.
+Since release 1.1 each SRAM's clock is gated with its access enable, a
+clock gate stands at the root of every unit, and synthesis puts up to 64
+registers behind one register gate (run R22). With no traffic, both clocks
+running and the configuration written, release 1.2 draws 1.22 mW outside
+the SRAM macros and 1.55 mW in them at 800 ps (1.03 and 1.55 mW in
+release 1.1), from ``make idle-power``. The leakage outside the SRAM
+macros is 0.143 mW.
 
 The sign-off command adds the specification's estimates (1.5 mW per bank,
 0.4 mW per tag array) to the power of the kit's fakeram Liberty. That
@@ -252,9 +259,9 @@ Liberty charges 1.345 pJ on every clock edge that reaches the macro,
 enabled or not, and 0.13 mW of leakage, with the same figures for every
 fakeram size. We read them as placeholders rather than as a model of
 these arrays. With the estimate added on top, the SRAM power is counted
-twice, so the 42.5 mW is an upper bound. Of the 42.5 mW saved against
-release 1.0.1, 30.7 mW is the SRAM gates' saving of the kit's per-edge
-charge: a compiled SRAM stops its own clock when it is not enabled, so
+twice, so the 43.2 mW is an upper bound. Of the 42.5 mW that release 1.1
+saved against release 1.0.1, 30.7 mW is the SRAM gates' saving of the
+kit's per-edge charge: a compiled SRAM stops its own clock when it is not enabled, so
 with real macros that saving would mostly not appear, and the parent
 should not count on it.
 
@@ -327,8 +334,8 @@ The models give the L's area, 37,515.7 um2, which a parent's area report
 takes as the floor that the macro covers. The cells and macros inside take
 23,483.8 um2, and the notch, which is the rasterizer's, is not counted.
 The models carry no power groups, so a parent's power analysis sees none
-of the block's power. The workload draws 85.0 mW at TT, 1.70 mW of it
-leakage (run R20; see "Power").
+of the block's power. The workload draws 43.2 mW at TT, 1.69 mW of it
+leakage (run R26; see "Power").
 
 Models against flat timing
 --------------------------
@@ -351,7 +358,8 @@ A clock-to-output arc fails only where the model is optimistic, since the
 writer's clock-to-output is up to 1.05 ps pessimistic at SS and 0.49 ps at
 FF for a reason not found. On the release 1.0.1 views every arc is within
 the bound, and the check failed on a model with one setup arc changed by
-0.02 ps (run R20).
+0.02 ps (run R20). On release 1.2's views, built at 800 ps, every arc is
+within the bound again (``make views`` in run R26).
 
 The table also shows, without judging them, what the parent's own
 conditions change. The setup and hold arcs already carry the derates' share
@@ -371,8 +379,8 @@ What was not checked
 - Flat timing of the chip with this block: the models are checked against
   the budgets and against flat timing of the block alone, not against the
   parent. Hold inside a block can read a few ps worse in flat timing, and
-  the block's worst hold slack is 5.3 ps at FF in release 1.1 (8.3 ps in
-  release 1.0.1; run R23).
+  the block's worst hold slack is 9.4 ps at FF in release 1.2 (5.3 ps in
+  release 1.1; runs R26 and R23).
 - The models were compared with flat timing in the timer that wrote them.
   The open timer reads some arcs up to 14 ps apart (see "Models against
   flat timing"), and the parent's own timer may differ again.
@@ -394,40 +402,38 @@ What was not checked
 - The abstract against the GDS beyond the project's view check.
 - Antenna figures for the pins: the abstract carries none, so nets that
   the parent routes into the block's pins are not judged for antennas.
-- Global routing leaves 15 gcell edges one track over their adjusted
+- Global routing leaves 1 gcell edge one track over its adjusted
   capacity. Detailed routing is clean.
-- The SRAM clock against its registers: view 0's four data banks are
-  clocked up to 19 ps after their registers' mean (see "Clocks"). Hold
-  into them is judged at every corner by sign-off; the parent's flat
-  timing should judge it again with the real macros.
+- The SRAM clocks were read against their registers with the flow's
+  extraction (run R25), not sign-off's. The parent's flat timing should
+  judge the SRAM paths again with the real macros.
 
 The sign-off run also prints notes on what its own checks leave out. Those
-that the chip team needs are listed below with release 1.1's figures
-(run R23).
+that the chip team needs are listed below with release 1.2's figures
+(run R26).
 
 - DRC: each draw reads 95 of the 475 windows of the die. Within them the
-  deck reports 82,162 markers in 15 rules that the kit's stock
+  deck reports 82,234 markers in 14 rules that the kit's stock
   blocks carry too and that the deck does not judge, so that the chip's
   own deck can be set for them:
 
   ================ =======
   rule             markers
   ================ =======
-  V7.M8.AUX.2       15,334
-  V4.M5.AUX.2       14,974
-  V6.M7.AUX.2       11,337
-  V5.M6.AUX.2       10,820
-  M1.S.2             9,701
-  LIG.S.4-5          9,408
-  V2.M3.AUX.2        7,082
-  M4.S.5             2,390
-  M5.S.5               462
-  LIG.LISD.S.7         296
-  V0.S.1               255
-  M4.S.3                59
-  M4.S.4                35
-  V1.S.4                 6
-  LIG.SDT.S.8            3
+  V7.M8.AUX.2       15,110
+  V4.M5.AUX.2       14,870
+  V6.M7.AUX.2       11,274
+  V5.M6.AUX.2       11,256
+  M1.S.2             9,726
+  LIG.S.4-5          9,369
+  V2.M3.AUX.2        7,039
+  M4.S.5             2,465
+  M5.S.5               459
+  LIG.LISD.S.7         328
+  V0.S.1               257
+  M4.S.3                49
+  M4.S.4                21
+  GATE.S.1              11
   ================ =======
 
 - LVS: the kit has no LVS deck. The GDS's metal and vias were traced to
