@@ -303,7 +303,9 @@ Speed grade review
 The 1.25 GHz speed grade (release 1.2) runs ``gpu_clk`` at 800 ps and keeps
 every other target of release 1.1. Its job was read once before work
 began, against the requirements, the plan and release 1.1's run records.
-Each finding is listed with the case that fails without its fix.
+Each finding is listed with the case that fails without its fix. The job
+numbered them S1 to S5 and M1 to M4; here they are P1 to P5 and P6 to P9,
+since S1 to S4 already name the second round of the plan's review.
 
 .. list-table::
    :header-rows: 1

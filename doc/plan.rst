@@ -646,8 +646,9 @@ For release 1.2, the 800 ps speed grade, the RTL changed once more, in
 commit 0387159: the input stage's port registers left its unit gate, for
 the reason of run R24 and with the review cases I1 to I9. The outline,
 ports, function and cycle timing at the ports are unchanged, and the
-bench, coverage and mutants were run on that RTL before any layout. RTL
-freeze is declared again at that commit.
+bench, coverage and mutants passed on that RTL before it was committed
+(run R25 says how that overlapped the first layout trial). RTL freeze is
+declared again at that commit.
 
 The layout flow, in the order that matters for closure: scan flops are
 swapped in after the floorplan and stitched by location after global
