@@ -47,6 +47,7 @@ R25    C: margins 10/5.5, prune route    +28.0   0       +9.9    2         0    
 R25    D: cache gates ICGx5     route    +25.5   0       +9.7    1         0     87,328    19,318
 R25    E: cache gates ICGx8DC   route    +25.6   0       +9.9    2         0     87,328    19,318
 R25    F: SRAM gates buffered   route    +40.4   0       +9.7    1         0     87,328    19,318
+R26    release 1.2, cee6e1d     signoff  +49.3   0       +9.4    1         0     87,316    19,318
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -73,10 +74,11 @@ R23 release 1.1, make signoff and the release run, with the sign-off record
 renewed; R24 release 1.1's routed layout timed at the 800 ps speed grade,
 by unit, with each group's worst path taken apart; R25 the layout at 800 ps,
 trials A to F with the measure of each and the stage at which it was
-judged.
+judged; R26 release 1.2, the 800 ps speed grade, make signoff and the
+release run from a clean clone, with the sign-off record renewed.
 
 runs/signoff.csv is generated: the sign-off command writes it with
-``signoff run --record``. Its present figures were written by run R23's
-``make signoff SIGNOFF_FLAGS=--record`` on release 1.1's layout (commit
-befca0e, the layout of commit 02820d1), and later runs compare their main
+``signoff run --record``. Its present figures were written by run R26's
+``make signoff SIGNOFF_FLAGS=--record`` on release 1.2's layout (commit
+4c574cd, built from an empty folder), and later runs compare their main
 figures with it.
