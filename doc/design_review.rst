@@ -504,3 +504,132 @@ The review also found the plan silent on whether the register gates that
 synthesis infers take ``scan_en`` as their test enable. They do (the
 layout's scan step ties every gate's test enable to it), and the scan
 shift simulation of the routed netlist covers them.
+
+Rate limit review
+-----------------
+
+Release 1.3 adds a rate limit for each view to CONTROL, as an ECO on
+release 1.2's routed layout. The limit is held on the register side,
+crosses with the configuration update as bits 41:34 of the held data,
+rides in a marker's rate field through each view, and caps the combined
+rate between the walker's combiner and its run register. The change was
+read once before work began against the requirements, the released
+interface note and plan, the RTL of the register side, input stage and
+walker, the locked testbench and the sign-off rules for frozen layouts
+(E1 to E7). The changed interface and plan sections and the RTL patch
+then went to one fresh review against the requirements alone (R1 to R4).
+It worked a limit change with both views in flight and one stalled, a
+limit on one view only, a ``cfg_rst_n`` reset during an update's
+handshake, two updates in a row, a run across a tile edge where the limit
+merges two codes, and scan through the new registers. The patched RTL
+held in every case. The review could not see outside the patch whether
+``prim_rate`` loads for a marker and whether the earlier stages pass a
+marker's rate field; both hold in the RTL (the walker loads ``prim_rate``
+on every take, and the edge setup and the cache's job queue carry
+``rate`` for every item).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A single limit for both views cannot cap view 1 at 2x2 while view 0
+       keeps 4x4, since a marker enters both view queues in the same cycle.
+     - serious
+     - One enable and one limit for each view: LIMIT_ENABLE0 [2],
+       LIMIT_ENABLE1 [3], LIMIT_RATE0 [7:4], LIMIT_RATE1 [15:12].
+     - the bench's ``+test=limit`` run, one view limited and the other not
+   * - E2
+     - New registers named freely by the ECO script miss the constraints'
+       ``u_regs.u_gpu.marker_cfg*`` and the qualified crossing entry, so the
+       update is timed as a synchronous 200 ps path and crossings fail.
+     - serious
+     - Every new register takes the name that synthesis gives it in the
+       patched RTL, bus bit included (``update_data[41:34]``,
+       ``marker_cfg[41:34]``); constraints and crossing entries stay as they
+       are.
+     - sign-off's crossings, constrained and sdc checks in the ECO
+       configuration; the query table of run R27
+   * - E3
+     - The staging register's new bits cannot sit behind a unit gate, since
+       the register side's ``gpu_clk`` registers are on the free clock.
+     - minor
+     - A new register takes the clock of the existing register of its kind
+       beside it, with that register's load enable.
+     - the clock gate test, and sign-off's timing and equiv in the ECO
+       configuration
+   * - E4
+     - Release 1.2's note says unlisted bits ignore writes, so old software
+       may write ones to CONTROL's bits 7:2; the locked bench's pattern
+       0xA5A5A5A5 would enable a 4x4 limit.
+     - minor
+     - The interface note now says that unlisted bits are written as 0, and
+       the compatibility claim rests on that.
+     - the locked bench on the patched RTL: only the register test's three
+       readback lines fail (run R27)
+   * - E5
+     - One new bench run per case would take design.json past the sign-off
+       command's 12 runs.
+     - minor
+     - All new cases are in one run, ``+test=limit``.
+     - sign-off's design and bench checks in the ECO configuration
+   * - E6
+     - Release 1.2's faults patch ``rtl/`` and never reach the ECO's patched
+       copy, so copied as they stand they fail the faults check, and left out
+       nothing shows that the ECO's checks catch a planted fault.
+     - minor
+     - The ECO configuration has its own faults: the y axis capped by the x
+       limit in the RTL patch, caught by the bench, and a new limit flop off
+       its chain, caught by the scan check. Release 1.2's faults stay with
+       release 1.2's configuration.
+     - sign-off's faults check in the ECO configuration
+   * - E7
+     - The parent was said to take only timing models and a GDS, while the
+       hand-off also names the netlist, SPEF and SDC.
+     - minor
+     - The parent keeps its floorplan and LEF and takes the GDS, netlist,
+       Liberty, SPEF and SDC again.
+     - the integration notes, section "Release 1.3"
+   * - R1
+     - A ``cfg_rst_n`` reset after the ``gpu_clk`` side has taken an update's
+       request lets that marker enter with the cut-off write's limit, and a
+       primitive accepted between it and the default update uses that limit,
+       though the register never read back the value and the write was never
+       acknowledged.
+     - minor
+     - The interface note, section "Resets", and the plan now say that an
+       update already taken may still enter, and that primitives between its
+       marker and the default update use its set. The RTL is unchanged, as
+       in release 1.2 for every other field.
+     - the bench's ``cfg_reset`` and ``limit`` runs, which reset the register
+       side in mid-traffic with the limit on
+   * - R2
+     - The plan's list of the walker gate's opening terms leaves out a
+       marker in the walker's special stage, where ``limit`` loads, so by the
+       plan the gate would be closed and the new assertion would fire.
+     - minor
+     - ``special_valid`` is one of the gate's enable terms in the RTL; the
+       plan now names it.
+     - the walker's assertion that the limit's load implies the gate's
+       enable, in every bench run
+   * - R3
+     - "The limit costs no throughput" reads as covering updates, but every
+       marker costs the walker one cycle, as in release 1.2.
+     - minor
+     - The note now says that a fixed limit costs no throughput and that an
+       update, a change of limit included, costs one input port cycle and one
+       walker cycle in each view.
+     - the bench's workload run (rate 1.000) and ``+test=limit``
+   * - R4
+     - The changed sections do not say how the 34 new registers are scanned
+       or clocked; left to the ECO script, they could stay off the chains.
+     - minor
+     - The plan now lists them by clock and reset, and says that each joins
+       a chain of its own clock beside its neighbour, in groups of even size.
+     - the project's scan check and scan shift simulation on the ECO's
+       netlist; the fault that takes a new flop off its chain

@@ -159,7 +159,9 @@ index name          type reset  fields
 ===== ============= ==== ====== ============================================
 0     MAP_BASE      RW   0      [20:0] tile address of tile (0, 0)
 1     MAP_SIZE      RW   0x0F11 [4:0] MAP_WIDTH_M1, [12:8] MAP_HEIGHT_M1 (tiles minus one)
-2     CONTROL       RW   0      [1:0] COMBINE, [8] INVALIDATE (write only, reads 0)
+2     CONTROL       RW   0      [1:0] COMBINE, [2] LIMIT_ENABLE0, [3] LIMIT_ENABLE1,
+                                [7:4] LIMIT_RATE0, [8] INVALIDATE (write only, reads 0),
+                                [15:12] LIMIT_RATE1
 3     STATUS        RO   0      [0] UPDATE_BUSY, [1] GPU_WAITING
 4     PRIM_COUNT    RO   0      primitives accepted on the input port
 5     DESC0_COUNT   RO   0      descriptors sent on view 0
@@ -169,14 +171,33 @@ index name          type reset  fields
 9-15  (none)        RO   0      reads 0, writes are ignored
 ===== ============= ==== ====== ============================================
 
-Bits not listed read 0 and ignore writes. A write to a read-only index is
-acknowledged in the cycle after the request is seen and changes nothing.
-COMBINE selects how the map's code and the primitive's rate make the
-combined rate: 0 passthrough (the map's code), 1 override (the primitive's
-rate), 2 minimum and 3 maximum, each taken per axis (bits 3:2 and 1:0
-separately). UPDATE_BUSY is 1 while a configuration update is on its way to
+Bits not listed read 0, and software must write them as 0. A write to a
+read-only index is acknowledged in the cycle after the request is seen and
+changes nothing. COMBINE selects how the map's code and the primitive's rate
+make the combined rate: 0 passthrough (the map's code), 1 override (the
+primitive's rate), 2 minimum and 3 maximum, each taken per axis (bits 3:2
+and 1:0 separately). UPDATE_BUSY is 1 while a configuration update is on its way to
 the pipeline. GPU_WAITING is 1 while the pipeline waits for its first
 configuration after a ``gpu_clk`` reset.
+
+Each view has its own rate limit. With LIMIT_ENABLE\ *v* at 1, every run of
+view *v* takes the combined rate ``c`` that COMBINE gives, capped per axis by
+LIMIT_RATE\ *v*: bits 3:2 are ``min(c[3:2], LIMIT_RATEv[3:2])`` and bits 1:0
+are ``min(c[1:0], LIMIT_RATEv[1:0])``. With LIMIT_ENABLE\ *v* at 0, view *v*
+uses ``c`` unchanged. The other view is not affected. The limited rate is
+the combined rate everywhere: it decides which entries merge into one run
+(entries whose codes differ but limit to the same rate merge, across tile
+edges too), it is the descriptor's rate field, and it scales the gradients.
+The cache keeps the map's codes as fetched, so a change of limit needs no
+invalidate, and a write to CONTROL sets the invalidate flag only when
+INVALIDATE is 1. A fixed limit costs no throughput. An update, a change of
+limit included, costs one input port cycle and one walker cycle in each
+view, as every update does.
+
+The four limit fields are new in release 1.3. Releases 1.1 and 1.2 have no
+limit, and there CONTROL's bits 7:2 and 15:12 read 0 and ignore writes.
+Software written for those releases that writes 0 to unlisted bits behaves
+the same on release 1.3.
 
 The counters run on ``gpu_clk``, wrap at 2^32, and are copied to the register
 side continuously. A read returns a copy that is at most a few ``cfg_clk``
@@ -188,7 +209,8 @@ Configuration updates
 ---------------------
 
 The configuration in use by the pipeline is the set (MAP_BASE, MAP_SIZE,
-COMBINE) plus an invalidate flag. Every write to MAP_BASE, MAP_SIZE or
+COMBINE, LIMIT_ENABLE0, LIMIT_ENABLE1, LIMIT_RATE0, LIMIT_RATE1) plus an
+invalidate flag. Every write to MAP_BASE, MAP_SIZE or
 CONTROL sends the whole set to the pipeline as one update. The flag is set
 when MAP_BASE or MAP_SIZE has been written, or CONTROL was written with
 INVALIDATE at 1, since the last update was sent.
@@ -256,7 +278,9 @@ sends that default set to the pipeline as an update with the invalidate flag
 set. Primitives keep flowing meanwhile. Those accepted before the default
 update enters use the old configuration, and later ones the defaults. An
 access that was in progress is dropped, and ``reg_ack`` falls with the
-reset.
+reset. An update that the pipeline had already taken before the reset may
+still enter ahead of the default update, unacknowledged, and primitives
+accepted between the two use its set.
 
 While a domain is in reset, none of its ports accepts a transfer:
 ``prim_ready``, ``fill*_rsp_ready``, ``desc*_valid``, ``fill*_req_valid``

@@ -258,7 +258,14 @@ For each entry the walker reads the map's code ``mc`` from its window (tile
 entry ``(cx mod 8, cy mod 8)``) and combines it with the primitive's rate
 ``pr`` by COMBINE: passthrough gives ``mc``, override gives ``pr``, minimum
 gives ``{min(mc[3:2], pr[3:2]), min(mc[1:0], pr[1:0])}`` and maximum the same
-with max. It rejects the entry by the test of section "Edge setup".
+with max. From release 1.3 on, the view's rate limit ``lr`` then caps each
+axis: the entry's rate is ``{min(c[3:2], lr[3:2]), min(c[1:0], lr[1:0])}``,
+where ``c`` is the combiner's result and ``lr`` is all ones while the limit
+is off. The cap sits between the combiner and the run register
+``merge_rate``, so the run compare, the descriptor and the rescale all see
+the limited rate. It adds two gate levels to the window select and combiner
+stage, which had 79.5 ps of setup slack at SS in release 1.2. It rejects the
+entry by the test of section "Edge setup".
 
 A run is a maximal set of consecutive accepted entries in one row with one
 combined rate. A rejected entry, a change of rate and the end of a row each
@@ -273,8 +280,9 @@ accumulator steps do not depend on the window read, so the window mux,
 combiner and run compare run beside the step logic and meet only at the run
 register. The walker's flops are behind one clock gate at its root, under
 the unit rule of section "Clock gating": it opens for an offered walk job or
-marker, a loaded window, an entry or run in flight, a queued item and the
-reset.
+marker, a job or marker in its special stage (where COMBINE and the rate
+limit load), a loaded window, an entry or run in flight, a queued item and
+the reset.
 
 Rescale and output
 ------------------
@@ -308,7 +316,8 @@ The marker takes priority over the next primitive at the input stage, so
 ``prim_ready`` is 0 in the cycle in which it enters. Each stage that uses
 configuration holds one working copy and loads it when the marker reaches
 it: the edge setup (MAP_SIZE for the clamp), the sequencer (MAP_BASE,
-MAP_SIZE and the invalidate) and the walker (COMBINE). Because the marker
+MAP_SIZE and the invalidate) and the walker (COMBINE and, from release 1.3 on,
+the rate limit). Because the marker
 travels in order with the primitives and needs none of them, no stage needs
 a second copy, and a further update never waits for traffic.
 
@@ -316,15 +325,43 @@ After a ``gpu_clk`` reset the pipeline raises a waiting level, which crosses
 to the register side. The register side answers with an update of the full
 set, invalidate flag included. ``prim_ready`` stays 0 while the level is
 high. After a ``cfg_clk`` reset the register side sends its defaults in the
-same way, so the pipeline never uses a configuration that the registers do
-not hold. The handshake returns to idle when either side is reset alone: a
+same way, so the pipeline ends on the configuration that the registers
+hold. The handshake returns to idle when either side is reset alone: a
 request from before a ``gpu_clk`` reset is served as a new one after it, and
 the held data, which has no reset, is still stable then. A request that
 falls before its marker has entered, because the register side was reset,
 is not acknowledged when that marker enters. The register side then sends
 its defaults as a new request, whose marker follows the old one, so the
-pipeline ends on the defaults. A marker enters both view queues in the same
+pipeline ends on the defaults. Primitives accepted between the two markers
+use the old marker's set. A marker enters both view queues in the same
 cycle.
+
+The rate limit of release 1.3 travels with the same update. The register
+side turns each view's LIMIT_ENABLE and LIMIT_RATE into one 4-bit limit,
+all ones while the limit is off, as it loads the held data, so the held
+data and the staging register each grow by 8 bits (bits 41:34 of the
+update). The input stage puts view *v*'s limit into the rate field of the
+marker that enters view *v*'s queue, which a marker did not use before. The
+edge setup, the cache's job queue and the walk job already carry that field
+for a marker, so the limit needs no new register there. The walker loads it
+into its working copy beside COMBINE, with the same enable, and resets it to
+all ones. Releases 1.1 and 1.2 carry no limit.
+
+The limit adds 34 registers, each a scan flop on the clock of the existing
+register of its kind beside it:
+
+================================= ===== ============================ ==========
+registers                         bits  clock                        reset
+================================= ===== ============================ ==========
+LIMIT_ENABLE, LIMIT_RATE0 and 1   10    ``cfg_clk``                  0
+held data, bits 41:34             8     ``cfg_clk``, held-data gate  none
+staging register, bits 41:34      8     ``gpu_clk``, free            none
+walker ``limit``, each view       4     the walker's unit gate       all ones
+================================= ===== ============================ ==========
+
+Each group joins a scan chain of its own clock just ahead of a neighbour,
+in even numbers, so no chain changes its inversion or needs a lockup
+latch.
 
 The counters cross back by a second four-phase pair: the register side
 requests, the ``gpu_clk`` side copies the counters into a held register with
