@@ -441,8 +441,9 @@ eco-idle-power: $(ECO_LAYOUT_DIR)/magpie_tsu.def
 eco-power-report:
 	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_SIGNOFF_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
 
-# The ECO's routed layout with its new cells ringed, committed as doc/images/magpie_tsu_rate_limit.png
-ECO_NEW_CELLS := ^(rate_limit_|u_regs\.u_cfg\.limit_|u_regs\.u_cfg\.update_data\[(3[4-9]|4[01])\]|u_regs\.u_gpu\.marker_cfg\[(3[4-9]|4[01])\]|u_view[01]\.u_walker\.limit\[)
+# The ECO's routed layout with its new cells ringed, committed as doc/images/magpie_tsu_rate_limit.png. The DEF
+# gives the registers' bus bits with escaped brackets.
+ECO_NEW_CELLS := ^(rate_limit_|u_regs\.u_cfg\.limit_|u_regs\.u_cfg\.update_data\\\[(3[4-9]|4[01])\\\]|u_regs\.u_gpu\.marker_cfg\\\[(3[4-9]|4[01])\\\]|u_view[01]\.u_walker\.limit\\\[)
 .PHONY: eco-picture
 eco-picture: $(ECO_LAYOUT_DIR)/magpie_tsu.def eco/rate_limit/picture.tcl scripts/mark_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(ECO_LAYOUT_DIR)/route.png PICTURE_RESOLUTION=0.2 \

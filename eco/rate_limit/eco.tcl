@@ -63,11 +63,13 @@ proc net {name} {
   if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
   return $name
 }
-# cell NAME MASTER PIN NET ...: a new instance with its pins connected to nets, created where missing.
+# cell NAME MASTER PIN NET ...: a new instance with its pins connected to nets, created where missing. The
+# database holds a register's bus bit with its brackets escaped, as the netlist reader stored the others, so
+# that the netlist and parasitics writers give the new registers the form of the existing ones.
 proc cell {name master args} {
   set lib_master [$::db findMaster $master]
   if {$lib_master eq "NULL"} { error "eco: no cell $master" }
-  set inst [odb::dbInst_create $::block $lib_master $name]
+  set inst [odb::dbInst_create $::block $lib_master [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
   if {$inst eq "NULL"} { error "eco: cannot create $name" }
   foreach {pin net_name} $args {
     if {$net_name eq $name} { error "eco: cell $name would share its name with a net" }
@@ -151,12 +153,18 @@ set cfg_reg u_regs.u_cfg
 check_driver net5528 INVx6_ASAP7_75t_R
 check_driver _040120_ AOI21xp33_ASAP7_75t_R
 check_driver _040121_ INVxp33_ASAP7_75t_R
+# Those two terms already drive COMBINE's two gates, and a buffer each takes the ten new gates.
+cell rate_limit_control_held_buffer BUFx2_ASAP7_75t_R A _040120_ Y rate_limit_control_held
+cell rate_limit_control_load_buffer BUFx2_ASAP7_75t_R A _040121_ Y rate_limit_control_load
+near rate_limit_control_held_buffer "$cfg_reg.combine\[0\]\$_DFFE_PP_"
+near rate_limit_control_load_buffer "$cfg_reg.combine\[0\]\$_DFFE_PP_"
 set control_fields {}
 foreach {field bits data_bits} {limit_enable {0 1} {2 3} limit_rate0 {0 1 2 3} {4 5 6 7} limit_rate1 {0 1 2 3} {12 13 14 15}} {
   foreach bit $bits data_bit $data_bits {
     set name "$cfg_reg.$field\[$bit\]\$_DFFE_PP_"
     cell rate_limit_control_next_$data_bit OAI32xp33_ASAP7_75t_R A1 [qn "$cfg_reg.wdata_q\[$data_bit\]\$_DFF_P_"] \
-      A2 net5528 A3 _040120_ B1 _040121_ B2 rate_limit_control_qn_$data_bit Y rate_limit_control_d_$data_bit
+      A2 net5528 A3 rate_limit_control_held B1 rate_limit_control_load B2 rate_limit_control_qn_$data_bit \
+      Y rate_limit_control_d_$data_bit
     scan_flop $name rate_limit_control_d_$data_bit rate_limit_control_qn_$data_bit "$cfg_reg.combine\[0\]\$_DFFE_PP_"
     lappend control_fields $data_bit $name
   }
@@ -316,7 +324,8 @@ foreach {view reset_n reset_master held held_master load load_master next} $walk
 
   # Each axis of the combined rate r (bits hi, lo) is capped by the limit l:
   # hi' = r.hi & l.hi, lo' = (r.lo & ~r.hi & k) | (r.lo & l.lo) | (r.hi & f), with k = l.hi & ~l.lo and
-  # f = l.lo & ~l.hi taken from the limit register. The cells sit at the register that they feed.
+  # f = l.lo & ~l.hi taken from the limit register. The cells sit at the register that they feed, so that the
+  # limit register's outputs, which change only with a marker, carry the long wires.
   foreach {axis hi lo} {x 3 2 y 1 0} {
     set prefix rate_limit_w$view\_$axis
     set flop_hi "$walker.merge_rate\[$hi\]\$_DFFE_PP_"
@@ -333,7 +342,9 @@ foreach {view reset_n reset_master held held_master load load_master next} $walk
     cell $prefix\_rate_hi_n_gate INVx1_ASAP7_75t_SL A $rate_hi Y $prefix\_rate_hi_n
     cell $prefix\_lo_gate AO322x2_ASAP7_75t_SL A1 $rate_lo A2 $prefix\_rate_hi_n A3 $prefix\_limit_high_only \
       B1 $rate_lo B2 $prefix\_limit_lo C1 $rate_hi C2 $prefix\_limit_low_only Y $prefix\_lo
-    foreach part {hi rate_hi_n lo} { near $prefix\_$part\_gate $flop_hi $flop_lo }
+    foreach part {limit_hi limit_lo limit_high_only limit_low_only hi rate_hi_n lo} {
+      near $prefix\_$part\_gate $flop_hi $flop_lo
+    }
     move $flop_hi D $prefix\_hi
     move $flop_lo D $prefix\_lo
   }

@@ -3,7 +3,7 @@
 import re
 import sys
 
-FLOP = "u_view0.u_walker.limit[1]$_DFFE_PP_"
+FLOP = "u_view0.u_walker.limit\\[1\\]$_DFFE_PP_"
 
 
 def main():
