@@ -423,7 +423,7 @@ eco-scan-check:
 # that is given the patched RTL must never reach the release's stages, whose synthesis reads RTL: it takes the
 # ECO's layout files as they are.
 ECO_AS_BUILT := $(foreach file,final.odb magpie_tsu.def magpie_tsu.v magpie_tsu.spef,-o $(ECO_LAYOUT_DIR)/$(file))
-eco-dft: $(ECO_LAYOUT_DIR)/magpie_tsu.def
+eco-dft: $(ECO_LAYOUT_DIR)/magpie_tsu.def $(ECO_SRC)/patched
 	$(MAKE) --no-print-directory scan-sim xcheck DFT_DEF=$< DFT_DIR=$(ECO_DIR)/dft RTL="$(ECO_RTL)" $(ECO_AS_BUILT)
 
 # The walker loop on the ECO's routed layout, committed as runs/walker_loop_rate_limit.rpt
