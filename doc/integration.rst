@@ -9,7 +9,9 @@ from release 1.2 (commit cee6e1d, the layout of commit 4c574cd), its
 sign-off run R26 and its layout record R25, unless a figure names another
 release or run. The views are those that ``make views`` builds from that
 layout at 800 ps. Release 1.1 (commit d9138a3) stays the 1.175 GHz
-hand-off, with its own views built from its own commit.
+hand-off, with its own views built from its own commit. Release 1.3 is release 1.2's
+layout with the rate limit added as an ECO; section "Release 1.3" says
+what changes for the parent.
 
 Outline and the notch
 ---------------------
@@ -285,6 +287,38 @@ the derate of the standard cells), or on the kit's placeholder power.
 
 The parent should repeat timing, power and drop with the real macros'
 data when it has them.
+
+Release 1.3
+-----------
+
+Release 1.3 adds a rate limit for each view in CONTROL (Magpie-TSU
+interface note, section "Register port") and is built as a functional ECO
+on release 1.2's placed and routed block. No cell of release 1.2 moved,
+was removed or changed size, and the ports, pins, pin order and outline
+are release 1.2's, so the parent keeps its floorplan and release 1.2's LEF
+abstract, which is equal to release 1.3's byte for byte. The parent takes
+the other views again from ``build/eco/rate_limit/views/``: the GDS, the
+final netlist, the Liberty models at SS and FF, the SPEF and the SDC of
+both modes.
+
+The ECO adds 149 cells, 34 of them scan flops. The port registers'
+insertion moves by under 0.1 ps on ``gpu_clk`` (312.85 ps at SS, 186.71 ps
+at FF) and by 1.7 and 1.0 ps on ``cfg_clk`` (105.17 and 64.42 ps), so a
+tree balanced to release 1.2's models needs no change, and the parent's
+flat timing should still be repeated with the new netlist and SPEF. The
+worst setup slack inside the block is +32.1 ps at SS, in the walker's new
+cap, and the worst hold slack +6.1 ps at FF; the power outside the SRAM
+macros is 20.33 mW in the workload and 1.24 mW idle (run R27).
+
+The new registers joined chains 1, 3, 4 and 11, which now hold 1,823,
+1,840, 1,829 and 1,823 flops; no chain changed its inversion or lockup
+latches, and the tester's patterns must be taken again from release 1.3's
+shift simulation (``make eco-dft``).
+
+Software must write CONTROL's bits that are not listed as 0. Releases 1.1
+and 1.2 ignore writes to bits 7:2 and 15:12, and release 1.3 takes them as
+the limit fields, so a driver that wrote ones there before would now limit
+the rate. With those bits at 0, release 1.3 behaves as release 1.2.
 
 Hand-off views
 --------------

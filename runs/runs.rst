@@ -48,6 +48,9 @@ R25    D: cache gates ICGx5     route    +25.5   0       +9.7    1         0    
 R25    E: cache gates ICGx8DC   route    +25.6   0       +9.9    2         0     87,328    19,318
 R25    F: SRAM gates buffered   route    +40.4   0       +9.7    1         0     87,328    19,318
 R26    release 1.2, cee6e1d     signoff  +49.3   0       +9.4    1         0     87,316    19,318
+R27    rate limit ECO, first    route    -362.5  -2.16   -98.8   1         0     87,027    n/a
+R27    ECO, selects at queues   route    +15.4   0       +6.2    1         0     87,027    n/a
+R27    ECO sign-off, 4e977fd    signoff  +32.1   0       +6.1    1         0     87,015    n/a
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -75,10 +78,14 @@ renewed; R24 release 1.1's routed layout timed at the 800 ps speed grade,
 by unit, with each group's worst path taken apart; R25 the layout at 800 ps,
 trials A to F with the measure of each and the stage at which it was
 judged; R26 release 1.2, the 800 ps speed grade, make signoff and the
-release run from a clean clone, with the sign-off record renewed.
+release run from a clean clone, with the sign-off record renewed; R27 release 1.3, the
+rate limit as a functional ECO on release 1.2's routed database, with its
+own sign-off configuration and record.
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``signoff run --record``. Its present figures were written by run R26's
 ``make signoff SIGNOFF_FLAGS=--record`` on release 1.2's layout (commit
 4c574cd, built from an empty folder), and later runs compare their main
-figures with it.
+figures with it. The rows of the rate limit ECO's configuration
+(magpie_tsu_rate_limit) were written by run R27's ``signoff run --record``
+on the ECO's layout of commit 4e977fd.
