@@ -687,6 +687,11 @@ bench, coverage and mutants passed on that RTL before it was committed
 (run R25 says how that overlapped the first layout trial). RTL freeze is
 declared again at that commit.
 
+Release 1.3 leaves rtl/ as it is. Its rate limit is a patch applied to a
+copy of the RTL, and its layout is an ECO on release 1.2's routed database
+(section "Configuration" and run R27), so release 1.2's RTL freeze and
+outline stand for it.
+
 The layout flow, in the order that matters for closure: scan flops are
 swapped in after the floorplan and stitched by location after global
 placement; after the clock tree each chain is reordered so that flops on
