@@ -219,8 +219,27 @@ chain in the ECO's routed DEF, which the project's scan check catches
 which the ECO's copy and layout do not read, so they stay with release
 1.2's configuration.
 
-Not done in this run
---------------------
+Release runs
+------------
 
-The clean-clone release runs of both configurations are recorded in the
-README's release table once they have run.
+At commit 562a948, in a clone whose build folder started empty at commit
+ee9088c (the commits between change only documents), the build rebuilt
+release 1.2's routed DEF and the ECO's routed DEF byte for byte equal to
+those above, and ``make signoff SIGNOFF_FLAGS=--release`` then ended, in
+127 minutes:
+
+::
+
+  SIGNOFF PASS magpie_tsu: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  PASS idle_logic_power_mw: 1.220 mW against at most 1.500 mW
+  Leakage outside the SRAM macros: 0.143 mW, bound 0.450 mW.
+  PASS  record       21 of 21 items passed
+  SIGNOFF PASS magpie_tsu_rate_limit: 31 passed; not applicable: antenna, rebuilt, levels
+  PASS idle_logic_power_mw: 1.244 mW against at most 1.500 mW
+  Leakage outside the SRAM macros: 0.143 mW, bound 0.450 mW.
+
+The same target built the views of both layouts (``make views`` and
+``make eco-views``, PASS) and ran every project check of both. A plain
+``make signoff`` without ``--release`` was not run again at that commit;
+the ECO configuration's record run above is the one without it. CI on a
+clean clone of 562a948 passed in 23.6 minutes, beside the sign-off run.

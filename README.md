@@ -36,7 +36,7 @@ doc/integration.rst, section "Hand-off views".
 | 1.0 | ba63983 | first hand-off to chip integration: RTL at one plane lane, reference model and testbench, constraints of both modes, the layout scripts, sign-off configuration, documents and run records | `make signoff` and `signoff run --release`, both SIGNOFF PASS (R19) |
 | 1.0.1 | f3e75c0 | hand-off views that a chip team reads alone: plain SDC of both modes resolved on the layout and read by the timer with nothing of the flow; LEF clock pins, symmetry and origin; Liberty area of the L; the models compared with flat timing (doc/model_timing.rst); sign-off's notes in the integration notes; the kit's platform path set once. Layout unchanged: the routed DEF equals 1.0's byte for byte | `make signoff`, SIGNOFF PASS (R20) |
 | 1.2 | cee6e1d | the 1.25 GHz speed grade: `gpu_clk` at 800 ps with the function, ports, outline, modes, corners and power saving of 1.1. The input stage's primitive port registers take the free clock and its unit gate a registered enable; the layout keeps the DC clock gates out, repairs hold with the margins of 10 and 5.5 ps and removes the tree stage's hold buffers that global routing does not need, and hangs the SRAM gates behind a buffer of their own. The port registers' insertion moves by +28.9 ps at SS and +17.3 ps at FF (312.8 and 186.7 ps): a parent must balance again to 1.2's models (doc/integration.rst, section "Clocks"). Release 1.1 stays the 1.175 GHz hand-off and builds from its own commit | `make signoff` (recording, then comparing the record) and `signoff run --release`, all SIGNOFF PASS (R26) |
-| 1.3 | (run R27) | a rate limit for each view in CONTROL (LIMIT_ENABLE0/1, LIMIT_RATE0/1), capping each axis of every run's combined rate, made as a functional ECO on release 1.2's routed database (base cee6e1d): 149 cells added, none moved, removed or resized; ports, pins, pin order, outline and the LEF abstract unchanged. The parent keeps its floorplan and takes the GDS, netlist, Liberty, SPEF and SDC again (doc/integration.rst, section "Release 1.3"). Software writes CONTROL's unlisted bits as 0 | the ECO configuration's `signoff run --record` SIGNOFF PASS (R27); the clean-clone runs are recorded in run R27 |
+| 1.3 | 562a948 | a rate limit for each view in CONTROL (LIMIT_ENABLE0/1, LIMIT_RATE0/1), capping each axis of every run's combined rate, made as a functional ECO on release 1.2's routed database (base cee6e1d): 149 cells added, none moved, removed or resized; ports, pins, pin order, outline and the LEF abstract unchanged. The parent keeps its floorplan and takes the GDS, netlist, Liberty, SPEF and SDC again (doc/integration.rst, section "Release 1.3"). Software writes CONTROL's unlisted bits as 0 | `make signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS in both configurations (release bars, record compared), idle power and leakage checks passed (R27) |
 | 1.1 | d9138a3 | power recovery with the function, clock, ports and outline of 1.0.1: a clock gate at the root of every unit, one on each SRAM's clock opened by its access enable, register gates of up to 64 registers, the 704-bit port register loaded only with a valid primitive, and an idle plane unit taking a job at once (its slot count rests at 0); the rows under the notch end one row lower, so that every rail there reaches the straps. The gpu_clk insertion at the port registers moves by +35.7 ps at SS and +21.3 ps at FF (283.9 and 169.4 ps): a parent must balance its tree to release 1.1's models and repeat its flat timing (doc/integration.rst, section "Clocks") | `make signoff` and `signoff run --release`, both SIGNOFF PASS (R23) |
 
 ## Targets and results
@@ -52,8 +52,10 @@ signed off at 851 ps as run R23 left it, and builds from its own commit.
 
 Release 1.3's figures are those of run R27, the sign-off of the ECO's
 configuration on the ECO's layout of commit 4e977fd, and of the project's
-checks on that layout; the clean-clone release runs of both configurations are recorded in run
-R27.
+checks on that layout; from a clean clone of the release commit 562a948 with an empty build,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt both layouts and ended
+SIGNOFF PASS in both configurations (release 1.2: 30 checks; release 1.3:
+31 checks, record 21 of 21, faults 2 of 2).
 
 Each row names the run that its figures come from. Release 1.1's are from
 run R23, the sign-off of the layout of commit 02820d1 (release commit
@@ -67,7 +69,7 @@ fakeram models plus the specification's estimate, so it is an estimate.
 
 | target | specification | release 1.1 (851 ps) | release 1.2 (800 ps) | release 1.3 (800 ps, ECO) |
 |---|---|---|---|---|
-| full sign-off verdict | SIGNOFF PASS at every locked limit, release bars | `make signoff` SIGNOFF PASS, 30 checks passed with the record and the five faults; `signoff run --release` SIGNOFF PASS (R23) | `make signoff` SIGNOFF PASS, 30 checks passed with the record (21 of 21) and the five faults, none open, idle power and leakage checks passed; `signoff run --release` SIGNOFF PASS, 30 checks passed (R26, cee6e1d). The record itself was written by `make signoff SIGNOFF_FLAGS=--record` at 4c574cd, SIGNOFF PASS with 29 checks | ECO configuration: `signoff run --record` SIGNOFF PASS, 30 checks, none open, frozen 5 of 5, faults 2 of 2 (R27, layout of 4e977fd); clean-clone runs in run R27 |
+| full sign-off verdict | SIGNOFF PASS at every locked limit, release bars | `make signoff` SIGNOFF PASS, 30 checks passed with the record and the five faults; `signoff run --release` SIGNOFF PASS (R23) | `make signoff` SIGNOFF PASS, 30 checks passed with the record (21 of 21) and the five faults, none open, idle power and leakage checks passed; `signoff run --release` SIGNOFF PASS, 30 checks passed (R26, cee6e1d). The record itself was written by `make signoff SIGNOFF_FLAGS=--record` at 4c574cd, SIGNOFF PASS with 29 checks | ECO configuration: `signoff run --record` SIGNOFF PASS, 30 checks, none open, frozen 5 of 5, faults 2 of 2 (R27, layout of 4e977fd); clean clone at 562a948: `make signoff` with `--release`, SIGNOFF PASS, 31 checks, record 21 of 21 (R27) |
 | gpu_clk period | 851 ps; 800 ps in the 1.25 GHz grade (`target_ns` 0.800) | 851 ps | 800 ps, held by sign-off's sdc check (R26) | 800 ps (R27) |
 | setup at SS, functional and shift | no negative slack | +16.9 ps, +636.3 ps (R23); -30.1 ps with 67 failing endpoints when timed at 800 ps (R24) | +49.3 ps, +594.4 ps (R26). Worst path inside view 1's edge setup (`x_in` to `u_x1`) | +32.1 ps, +563.3 ps (R27). Worst path in view 1's walker cap (`cy[1]` to `merge_rate[2]`) |
 | hold at SS, TT and FF | no negative slack | +27.5, +13.9, +5.3 ps, both modes (R23) | +28.1, +15.8, +9.4 ps, both modes (R26) | +23.3, +13.0, +6.1 ps, both modes (R27) |
