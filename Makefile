@@ -333,7 +333,7 @@ doc/pins.rst: $(VIEW_DIR)/check.txt scripts/pin_table.py scripts/port_timing.py 
 # fails the run.
 SIGNOFF := signoff run signoff/magpie_tsu.toml -j 4
 .PHONY: ci ci-place ci-route ci-early ci-function
-ci: tools-present check-model gate-idle ci-place ci-route dft-route equiv-route ci-early ci-function ci-eco
+ci: tools-present check-model gate-idle ci-place ci-route dft-route equiv-route ci-early ci-function
 
 ci-place: place checks
 	python3 scripts/ci_gate.py $(LAYOUT_DIR)/reports/place_timing.rpt --stage place
@@ -347,113 +347,6 @@ ci-early: $(LAYOUT_DIR)/place.def
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-# The rate limit ECO: the patches, the locked bench on the patched RTL, the patched RTL's synthesis, the ECO
-# script through its routing with the same gate, the proof of its netlist, and the function checks of its own
-# configuration.
-ECO_SIGNOFF := signoff run signoff/magpie_tsu_rate_limit.toml -j 4
-.PHONY: ci-eco
-ci-eco: eco-src eco-locked-bench eco-synth eco-gate eco-equiv
-	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/rate_limit_function
-
-# RATE LIMIT ECO
-# Release 1.3 is release 1.2's routed database with the rate limit added by the script in eco/rate_limit. Its
-# RTL, model and bench are patched copies under the build folder, so that release 1.2 still builds from rtl/
-# and the locked bench stays as it is.
-ECO_DIR := $(BUILD)/eco/rate_limit
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/rate_limit/*.patch))
-ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
-ECO_BENCH := $(ECO_SRC)/model/tsu_model_pkg.sv $(ECO_SRC)/tb/tsu_tb_pkg.sv $(ECO_SRC)/tb/tsu_tb.sv
-
-$(ECO_SRC)/src.sum: $(RTL) model/tsu_model_pkg.sv tb/tsu_tb_pkg.sv tb/tsu_tb.sv $(ECO_PATCHES) FORCE
-	$(content_stamp)
-
-$(ECO_SRC)/patched: $(ECO_SRC)/src.sum
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
-
-$(ECO_RTL) $(ECO_BENCH): $(ECO_SRC)/patched ;
-
-.PHONY: eco-src eco-synth eco-route eco-gds eco-gate eco-checks eco-dft eco-walker-report eco-idle-power \
-  eco-power-report eco
-eco-src: $(ECO_SRC)/patched
-
-# The ECO's synthesis, layout, equivalence proof and views
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_LAYOUT_DIR := $(ECO_DIR)/flow
-ECO_CHECK_DIR := $(ECO_LAYOUT_DIR)/checks
-ECO_START_DB := $(BUILD)/flow/final.odb
-include tools/eco.mk
-include tools/eco_bench.mk
-
-eco-synth: $(ECO_SYNTH_DIR)/magpie_tsu.v
-eco-route: $(ECO_LAYOUT_DIR)/magpie_tsu.def
-eco-gds: $(ECO_LAYOUT_DIR)/magpie_tsu.gds
-
-$(ECO_LAYOUT_DIR)/magpie_tsu.gds: $(ECO_LAYOUT_DIR)/magpie_tsu.def flow/gds.py
-	klayout -zz -rd def=$< -rd gds=$@ -rd platform=$(PLATFORM_DIR) -r flow/gds.py > $(ECO_LAYOUT_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_LAYOUT_DIR)/gds.log; exit 1; }
-
-# The CI gate on the ECO's final figures: router violations, overflow, unrouted nets and negative slack
-eco-gate: $(ECO_LAYOUT_DIR)/magpie_tsu.def
-	python3 scripts/ci_gate.py $(ECO_LAYOUT_DIR)/reports/final.rpt --stage eco --hold --drc
-
-# The floorplan, scan and Vt checks on the ECO's routed DEF
-eco-checks: $(ECO_LAYOUT_DIR)/magpie_tsu.def
-	@mkdir -p $(ECO_CHECK_DIR)
-	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl > $(ECO_CHECK_DIR)/floorplan.txt 2>&1; \
-	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(ECO_CHECK_DIR)/floorplan.txt
-	CHECK_DEF=$< $(OPENROAD) scripts/check_scan.tcl > $(ECO_CHECK_DIR)/scan.txt 2>&1; \
-	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(ECO_CHECK_DIR)/scan.txt
-	python3 scripts/check_vt.py $< > $(ECO_CHECK_DIR)/vt.txt; cat $(ECO_CHECK_DIR)/vt.txt
-	grep -q '^PASS floorplan' $(ECO_CHECK_DIR)/floorplan.txt
-	grep -q '^PASS scan' $(ECO_CHECK_DIR)/scan.txt
-	grep -q '^PASS vt' $(ECO_CHECK_DIR)/vt.txt
-
-# The scan check alone on the ECO's routed DEF as it stands, for the fault that takes a new flop off its chain
-.PHONY: eco-scan-check
-eco-scan-check:
-	@mkdir -p $(ECO_CHECK_DIR)
-	CHECK_DEF=$(ECO_LAYOUT_DIR)/magpie_tsu.def $(OPENROAD) scripts/check_scan.tcl > $(ECO_CHECK_DIR)/scan_only.txt 2>&1; \
-	  grep -e '^CHECK' -e '^FAIL' -e '^PASS' $(ECO_CHECK_DIR)/scan_only.txt; grep -q '^PASS scan' $(ECO_CHECK_DIR)/scan_only.txt
-
-# The scan shift and four-state simulations on the ECO's netlist, the latter also on the patched RTL. A sub-make
-# that is given the patched RTL must never reach the release's stages, whose synthesis reads RTL: it takes the
-# ECO's layout files as they are.
-ECO_AS_BUILT := $(foreach file,final.odb magpie_tsu.def magpie_tsu.v magpie_tsu.spef,-o $(ECO_LAYOUT_DIR)/$(file))
-eco-dft: $(ECO_LAYOUT_DIR)/magpie_tsu.def $(ECO_SRC)/patched
-	$(MAKE) --no-print-directory scan-sim xcheck DFT_DEF=$< DFT_DIR=$(ECO_DIR)/dft RTL="$(ECO_RTL)" $(ECO_AS_BUILT)
-
-# The walker loop on the ECO's routed layout, committed as runs/walker_loop_rate_limit.rpt
-eco-walker-report: $(ECO_LAYOUT_DIR)/magpie_tsu.def $(WALKER_SDC)
-	@mkdir -p $(ECO_CHECK_DIR)
-	$(call walker_loop,$<,$(ECO_LAYOUT_DIR)/magpie_tsu.spef,eco_walker,$(ECO_CHECK_DIR)/walker.rpt)
-	cp $(ECO_CHECK_DIR)/walker.rpt runs/walker_loop_rate_limit.rpt
-
-# Idle power and the power report of the ECO's layout, from its own sign-off run
-ECO_SIGNOFF_DIR := $(BUILD)/signoff/rate_limit
-eco-idle-power: $(ECO_LAYOUT_DIR)/magpie_tsu.def
-	$(MAKE) --no-print-directory idle-power IDLE_DIR=$(ECO_DIR)/idle IDLE_DEF=$(ECO_LAYOUT_DIR)/magpie_tsu.def \
-	  IDLE_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/TT.spef $(ECO_AS_BUILT)
-
-eco-power-report:
-	$(MAKE) --no-print-directory power-report POWER_RUN=$(ECO_SIGNOFF_DIR) CHECK_DIR=$(ECO_CHECK_DIR)
-
-# The ECO's routed layout with its new cells ringed, committed as doc/images/magpie_tsu_rate_limit.png. The DEF
-# gives the registers' bus bits with escaped brackets.
-ECO_NEW_CELLS := ^(rate_limit_|u_regs\.u_cfg\.limit_|u_regs\.u_cfg\.update_data\\\[(3[4-9]|4[01])\\\]|u_regs\.u_gpu\.marker_cfg\\\[(3[4-9]|4[01])\\\]|u_view[01]\.u_walker\.limit\\\[)
-.PHONY: eco-picture
-eco-picture: $(ECO_LAYOUT_DIR)/magpie_tsu.def eco/rate_limit/picture.tcl scripts/mark_picture.py
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(ECO_LAYOUT_DIR)/route.png PICTURE_RESOLUTION=0.2 \
-	  BUILD_DIR=$(ECO_LAYOUT_DIR) $(OPENROAD) eco/rate_limit/picture.tcl > $(ECO_LAYOUT_DIR)/picture.log 2>&1 \
-	  || { tail -5 $(ECO_LAYOUT_DIR)/picture.log; exit 1; }
-	python3 scripts/mark_picture.py $(ECO_LAYOUT_DIR)/route.png $< --cells '$(ECO_NEW_CELLS)' --resolution 0.2 \
-	  --radius 8 --out doc/images/magpie_tsu_rate_limit.png
-
-eco: eco-gate eco-checks eco-dft eco-equiv
-
 # SIGN-OFF
 # The whole level from a clean checkout to GDS, then the sign-off command and
 # the project's own checks. It runs outside CI.
@@ -463,13 +356,7 @@ eco: eco-gate eco-checks eco-dft eco-equiv
 # SIGNOFF_FLAGS adds flags to the sign-off run: --record writes the run's figures to runs/signoff.csv when
 # a release moves them on purpose, and that run's record check then compares nothing.
 SIGNOFF_FLAGS ?=
-# Release 1.2's configuration runs first, then the rate limit ECO's, on its own layout and folders; one run at a
-# time.
-signoff: gds views checks checks-route walker-report dft-route equiv-route eco-gds eco-views eco-gate eco-checks \
-    eco-dft eco-equiv eco-walker-report eco-locked-bench
+signoff: gds views checks checks-route walker-report dft-route equiv-route
 	signoff run signoff/magpie_tsu.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; status=$$?; \
 	  $(MAKE) --no-print-directory idle-power || status=1; \
-	  $(MAKE) --no-print-directory power-report || status=1; \
-	  $(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	  $(MAKE) --no-print-directory eco-idle-power || status=1; \
-	  $(MAKE) --no-print-directory eco-power-report || status=1; exit $$status
+	  $(MAKE) --no-print-directory power-report || status=1; exit $$status

@@ -69,7 +69,8 @@
       "+test=cfg_reset",
       "+test=regs",
       "+test=rescale",
-      "+test=runs"
+      "+test=runs",
+      "+test=limit"
     ],
     "timescale": "1ns/1ps"
   },

@@ -692,6 +692,17 @@ copy of the RTL, and its layout is an ECO on release 1.2's routed database
 (section "Configuration" and run R27), so release 1.2's RTL freeze and
 outline stand for it.
 
+For release 1.4 the RTL changes once more, at the commit that folds release
+1.3's rate limit into rtl/: the patches of release 1.3 (commit 562a948) are
+applied as they stand, so that the functional change of release 1.3 enters
+the RTL of record and the next full layout carries it without an ECO. The
+model and bench are release 1.3's patched files, which the lock now holds,
+and the bench runs the limit test with the eleven earlier runs. The walker's
+limit gates stay where release 1.3 put them, before the run register. The
+outline, ports and pins are unchanged. RTL freeze is declared again at that
+commit; any later RTL change needs a reason from a report, a review or a
+failing test, as before.
+
 The layout flow, in the order that matters for closure: scan flops are
 swapped in after the floorplan and stitched by location after global
 placement; after the clock tree each chain is reordered so that flops on

@@ -6,7 +6,7 @@ module input_queue
   input  logic         rst_n,
   input  logic         push,
   input  logic         push_marker,
-  input  logic [367:0] push_payload,  // rate, ID and vertices, or the marker's set in bits 33:0
+  input  logic [367:0] push_payload,  // rate, ID and vertices, or the marker's limit and set
   output logic         room,
   output logic         room_next,
   output logic         out_valid,

@@ -11,7 +11,7 @@ module input_stage
   input  logic              hold,          // waiting for a configuration
   input  logic              marker_valid,
   output logic              marker_ready,
-  input  cfg_t              marker_cfg,
+  input  update_t           marker_cfg,
   output logic              v0_valid,
   input  logic              v0_ready,
   output view_item_t        v0_item,
@@ -115,12 +115,13 @@ module input_stage
   end
 
   // SPLIT INTO VIEWS
-  // A marker's set takes the place of the low vertex bits.
+  // A marker's set takes the place of the low vertex bits, and the view's rate limit that of the rate.
   logic [1:0][367:0] payload;
 
   for (genvar v = 0; v < 2; v++) begin : g_view
-    assign payload[v][367:CFG_W] = {port_data[703:672], port_data[v*PART_W+CFG_W +: PART_W-CFG_W]};
-    assign payload[v][CFG_W-1:0] = marker_fire ? marker_cfg : port_data[v*PART_W +: CFG_W];
+    assign payload[v][367:364] = marker_fire ? marker_cfg.limit[v] : port_data[703:700];
+    assign payload[v][363:CFG_W] = {port_data[699:672], port_data[v*PART_W+CFG_W +: PART_W-CFG_W]};
+    assign payload[v][CFG_W-1:0] = marker_fire ? marker_cfg.cfg : port_data[v*PART_W +: CFG_W];
   end
 
   // VIEW QUEUES AND TRANSPORT REGISTERS

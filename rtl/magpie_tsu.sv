@@ -78,7 +78,7 @@ module magpie_tsu
   logic       hold;
   logic       marker_valid;
   logic       marker_ready;
-  cfg_t       marker_cfg;
+  update_t    marker_cfg;
   logic       v0_valid;
   logic       v0_ready;
   view_item_t v0_item;

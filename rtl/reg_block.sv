@@ -15,7 +15,7 @@ module reg_block
   output logic        hold,
   output logic        marker_valid,
   input  logic        marker_ready,
-  output cfg_t        marker_cfg,
+  output update_t     marker_cfg,
   input  logic        prim_pulse,
   input  logic        desc0_pulse,
   input  logic        desc1_pulse,
@@ -25,7 +25,7 @@ module reg_block
 
   // CROSSING SIGNALS
   logic             update_req;   // cfg_clk
-  cfg_t             update_data;  // cfg_clk, held
+  update_t          update_data;  // cfg_clk, held
   logic             update_ack;   // gpu_clk
   logic             waiting;      // gpu_clk
   logic             count_req;    // cfg_clk

@@ -12,7 +12,7 @@ module reg_cfg
   output logic [31:0]      reg_rdata,
   output logic             update_req,
   input  logic             update_ack_async,  // from gpu_clk
-  output cfg_t             update_data,
+  output update_t          update_data,
   input  logic             waiting_async,     // from gpu_clk
   output logic             count_req,
   input  logic             count_ack_async,   // from gpu_clk
@@ -69,6 +69,9 @@ module reg_cfg
   logic [4:0]  width_m1;
   logic [4:0]  height_m1;
   logic [1:0]  combine;
+  logic [1:0]  limit_enable;  // view 1, view 0
+  logic [3:0]  limit_rate0;
+  logic [3:0]  limit_rate1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,6 +79,9 @@ module reg_cfg
       width_m1 <= CFG_RESET.width_m1;
       height_m1 <= CFG_RESET.height_m1;
       combine <= CFG_RESET.combine;
+      limit_enable <= '0;
+      limit_rate0 <= '0;
+      limit_rate1 <= '0;
     end else if (cfg_write) begin
       case (addr_q[1:0])
         2'd0: map_base <= wdata_q[20:0];
@@ -83,7 +89,12 @@ module reg_cfg
           width_m1 <= wdata_q[4:0];
           height_m1 <= wdata_q[12:8];
         end
-        default: combine <= wdata_q[1:0];
+        default: begin
+          combine <= wdata_q[1:0];
+          limit_enable <= wdata_q[3:2];
+          limit_rate0 <= wdata_q[7:4];
+          limit_rate1 <= wdata_q[15:12];
+        end
       endcase
     end
   end
@@ -126,11 +137,13 @@ module reg_cfg
   // Held data has no reset and changes only while the handshake is idle.
   always_ff @(posedge clk) begin
     if (send_start) begin
-      update_data.invalidate <= invalidate_pending;
-      update_data.combine <= combine;
-      update_data.height_m1 <= height_m1;
-      update_data.width_m1 <= width_m1;
-      update_data.map_base <= map_base;
+      update_data.cfg.invalidate <= invalidate_pending;
+      update_data.cfg.combine <= combine;
+      update_data.cfg.height_m1 <= height_m1;
+      update_data.cfg.width_m1 <= width_m1;
+      update_data.cfg.map_base <= map_base;
+      update_data.limit[0] <= limit_enable[0] ? limit_rate0 : 4'hF;
+      update_data.limit[1] <= limit_enable[1] ? limit_rate1 : 4'hF;
     end
   end
 
@@ -169,7 +182,7 @@ module reg_cfg
         read_value[4:0] = width_m1;
         read_value[12:8] = height_m1;
       end
-      4'd2: read_value[1:0] = combine;
+      4'd2: read_value[15:0] = {limit_rate1, 4'd0, limit_rate0, limit_enable, combine};
       4'd3: read_value[1:0] = {waiting, update_busy};
       4'd4: read_value = count_copy[0];
       4'd5: read_value = count_copy[1];

@@ -6,11 +6,11 @@ module reg_gpu
   input  logic             rst_n,
   input  logic             update_req_async,  // from cfg_clk
   output logic             update_ack,
-  input  cfg_t             update_data,       // held on cfg_clk while update_req is high
+  input  update_t          update_data,       // held on cfg_clk while update_req is high
   output logic             waiting,
   output logic             marker_valid,
   input  logic             marker_ready,
-  output cfg_t             marker_cfg,
+  output update_t          marker_cfg,
   input  logic             count_req_async,   // from cfg_clk
   output logic             count_ack,
   output logic [4:0][31:0] count_data,
@@ -58,7 +58,7 @@ module reg_gpu
   always_ff @(posedge clk) begin
     if (take) begin
       marker_cfg <= update_data;
-      marker_cfg.invalidate <= update_data.invalidate | waiting;
+      marker_cfg.cfg.invalidate <= update_data.cfg.invalidate | waiting;
     end
   end
 

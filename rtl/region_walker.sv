@@ -41,6 +41,7 @@ module region_walker
 
   // CURRENT JOB
   logic [1:0]        combine;
+  logic [3:0]        limit;            // rate limit, all ones when off
   logic              special_marker;   // 1: marker, 0: job with an empty box
   logic [1:0]        special_combine;
   logic [SEQ_W-1:0]  seq;
@@ -152,11 +153,13 @@ module region_walker
       entry_valid <= 1'b0;
       special_valid <= 1'b0;
       combine <= CFG_RESET.combine;
+      limit <= '1;
     end else if (advance) begin
       entry_valid <= (entry_valid & ~final_entry) | take_entries;
       special_valid <= take & ~take_entries;
       if (special_valid & special_marker) begin
         combine <= special_combine;
+        limit <= prim_rate;
       end
     end
   end
@@ -168,6 +171,7 @@ module region_walker
   logic [3:0]   window_code;
   logic [3:0]   map_code;
   logic [3:0]   rate;
+  logic [3:0]   limited_rate;
   logic         accept;
 
   assign head_code = win_tile[{cy[2:0], cx[2:0], 2'b00} +: 4];
@@ -184,6 +188,10 @@ module region_walker
                        (map_code[1:0] > prim_rate[1:0]) ? map_code[1:0] : prim_rate[1:0]};
     endcase
   end
+
+  // A marker's rate limit caps each axis of the combined rate.
+  assign limited_rate = {(rate[3:2] < limit[3:2]) ? rate[3:2] : limit[3:2],
+                         (rate[1:0] < limit[1:0]) ? rate[1:0] : limit[1:0]};
 
   assign accept = entry_valid & ~acc[0][27] & ~acc[1][27] & ~acc[2][27];
 
@@ -224,7 +232,7 @@ module region_walker
       merge_row_start <= row_start;
       merge_final <= final_entry;
       merge_accept <= accept;
-      merge_rate <= rate;
+      merge_rate <= limited_rate;
       merge_x <= cx;
       merge_y <= cy;
       merge_seq <= seq;
@@ -330,5 +338,7 @@ module region_walker
       end
     end
   end
+
+  limit_load_gated: assert property (@(posedge clk) (advance & special_valid & special_marker) |-> gate_enable);
 
 endmodule

@@ -22,6 +22,14 @@ package tsu_pkg;
 
   localparam cfg_t CFG_RESET = '{invalidate: 1'b1, combine: 2'd0, height_m1: 5'd15, width_m1: 5'd17, map_base: 21'd0};
 
+  // CONFIGURATION UPDATE
+  // A view's rate limit is a rate code that caps each axis, all ones when the limit is off. A marker carries
+  // its view's limit in the rate field.
+  typedef struct packed {
+    logic [1:0][3:0] limit;  // view 1, view 0
+    cfg_t            cfg;
+  } update_t;
+
   // ONE VERTEX OF ONE VIEW, x IN THE LOW BITS
   typedef struct packed {
     logic [31:0] q;  // 1/w, FP32
@@ -32,9 +40,9 @@ package tsu_pkg;
 
   // ONE VIEW'S PART OF A PRIMITIVE, OR A CONFIGURATION MARKER
   typedef struct packed {
-    logic          marker;   // 1: cfg is valid and the rest is unused
+    logic          marker;   // 1: cfg and rate are valid and the rest is unused
     cfg_t          cfg;
-    logic [3:0]    rate;
+    logic [3:0]    rate;     // primitive's shading rate, or a marker's rate limit
     logic [27:0]   prim_id;
     vertex_t [2:0] vtx;
   } view_item_t;
@@ -89,11 +97,11 @@ package tsu_pkg;
 
   // EDGE SETUP TO TILE SEQUENCER AND WALKER
   typedef struct packed {
-    logic              marker;  // 1: cfg is valid and the rest is unused
+    logic              marker;  // 1: cfg and rate are valid and the rest is unused
     cfg_t              cfg;
     logic [SEQ_W-1:0]  seq;
     logic              empty;   // box clamped empty: no lookup, no entry
-    logic [3:0]        rate;    // primitive's own shading rate
+    logic [3:0]        rate;    // primitive's own shading rate, or a marker's rate limit
     logic [7:0]        cx_lo;
     logic [7:0]        cx_hi;
     logic [7:0]        cy_lo;

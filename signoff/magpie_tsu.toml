@@ -121,6 +121,12 @@ name = "walker_primitive_pause"
 patch = "tests/faults/walker_primitive_pause.patch"
 fails = "bench"
 
+# The walker caps each run's y axis by its view's x limit; the bench's limit run fails it
+[[fault]]
+name = "limit_axis_swap"
+patch = "tests/faults/limit_axis_swap.patch"
+fails = "bench"
+
 # The routed netlist's chain cut, then the shift simulation on it
 [[fault]]
 name = "cut_scan_chain"

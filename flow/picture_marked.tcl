@@ -8,8 +8,8 @@ read_lef $platform_dir/lef/fakeram7_64x28.lef
 read_def $::env(PICTURE_DEF)
 
 # PICTURE
-# Cells, macros and pins only: the supply nets and the signal wires would cover the placement. The new cells
-# are marked on the image afterwards.
+# Cells, macros and pins only: the supply nets and the signal wires would cover the placement. The cells of
+# interest are marked on the image afterwards (scripts/mark_picture.py).
 set options {}
 foreach option {{Nets/Power false} {Nets/Ground false} {Nets/Signal false} {Nets/Clock false} {Layers/M8 false}
     {Layers/M9 false} {Layers/V8 false} {Layers/V7 false}} {

@@ -111,10 +111,19 @@ static drop is highest at view 1's first tag array.
 
 ## Status
 
+Main is on the way to release 1.4, a new base layout at 800 ps. Release
+1.3's rate limit is folded into rtl/, model/ and tb/ (its patches applied as
+they stand), and release 1.3's ECO build has left main: release 1.3 builds
+from its own commit 562a948 (`make eco-route`, `make eco-views` and the
+rest there), release 1.2 from cee6e1d and release 1.1 from d9138a3.
+Releases 1.2 and 1.3 were signed off under the lock of their time. The lock
+now holds release 1.3's bench and model, so a sign-off run at their commits
+today fails its lock check, and only that check.
+
 The figures here are those of release 1.2 (commit cee6e1d) and release 1.3
-(the ECO's layout of commit 4e977fd, run R27). Release 1.2's layout is
+(the ECO's layout of commit 4e977fd, run R27). Release 1.2's layout was
 built by `make` from rtl/, flow/ and constraints/, which release 1.3 left
-as they were; release 1.3's is built from it by the ECO script.
+as they were; release 1.3's was built from it by the ECO script.
 
 RTL freeze is declared again at commit 0387159 (doc/plan.rst, section
 "Status"), after the input stage change of the 800 ps grade, whose reason
@@ -207,22 +216,17 @@ the layout flow through detailed routing and the routed ECO with the
 project's checks (floorplan, scan chains, Vt mix, walker loop, scan shift
 simulation, four-state check, placed and routed slack, router violations), `signoff run --early` on the placed DEF,
 `signoff run --only lock,design,bench,coverage,mutants`, and the equivalence
-proof of the routed netlist against the RTL; then release 1.3's ECO: the
-patches, the locked bench on the patched RTL (`make eco-locked-bench`),
-the patched RTL's synthesis, the ECO script through its incremental
-routing with the same gate, the proof of the ECO's netlist against the
-patched RTL, and `signoff run --only lock,design,bench,coverage,mutants` in
-the ECO's configuration. A miss that signoff/pending
+proof of the routed netlist against the RTL. A miss that signoff/pending
 does not list fails it, and so does a gcell edge over capacity after global
-routing or the ECO, unless signoff/pending lists it. On a clean clone it
-took 23 minutes on this machine in release 1.3's first rehearsal, beside
-a sign-off run (10 minutes before the ECO was added).
+routing or the routed ECO, unless signoff/pending lists it. Release 1.3's
+ECO steps left CI with the fold of the rate limit into rtl/. On a clean
+clone, CI took 23 minutes with the ECO steps (release 1.3) and 10 minutes
+before them.
 
 `make signoff` rebuilds the level to GDS, builds the hand-off views and
 the walker loop report, runs the project's checks on the routed layout,
 the whole `signoff run` and then the idle power check and the power report
-with its leakage bound; then the same for release 1.3's ECO in its own
-folders and configuration. It runs outside CI.
+with its leakage bound. It runs outside CI.
 `make signoff SIGNOFF_FLAGS=--record` renews runs/signoff.csv when a
 release moves the figures on purpose. Other targets: `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make gds`, `make picture`,
@@ -250,23 +254,18 @@ the installed `/opt/orfs/flow` otherwise, and passes it to every script.
 
 ## How an ECO is built here
 
-A change asked for as an ECO leaves rtl/, flow/, constraints/ and the
-released sign-off configuration as they are, so that `make` rebuilds the
-released routed database byte for byte. The change lives in eco/NAME:
-patches to the RTL, model and bench, which `make eco-src` applies to a
-copy under build/, and a layout script that starts from the released
-database. The script finds every object by its exact name, makes plain
-netlist edits (new cells and nets, pins moved from net to net), gives new
-registers the names that synthesis gives them in the patched RTL, clocks
-each from its neighbour's leaf and stitches it into its neighbour's chain,
-legalises only the new cells with every start cell locked, routes the
-changed nets incrementally and repairs hold on the touched nets only. The
-patched RTL is synthesized afresh, and the ECO's own sign-off
-configuration proves the ECO's netlist against it and holds the frozen
-items to the released layout. For release 1.3 that is eco/rate_limit and
-signoff/magpie_tsu_rate_limit.toml, with `make eco-route`, `make eco`
-(gate, checks, scan and four-state simulations, equivalence), `make
-eco-views` and `make eco-picture`.
+Release 1.3 was a functional ECO on release 1.2's routed database, built
+from commit 562a948: its RTL, model and bench changes were patches applied
+to a copy under build/, and a layout script made plain netlist edits by
+name (new registers under the names that synthesis gives them, clocked from
+a neighbour's leaf and stitched into its chain), legalised only the new
+cells with every start cell locked, routed the changed nets incrementally
+and repaired hold on the touched nets only; its own sign-off configuration
+proved the ECO's netlist against the patched RTL and held the frozen items
+to the released layout. The edit, legalisation and incremental routing
+procedures are kept in flow/eco_lib.tcl for a later ECO on release 1.4's
+base; the rate limit's own patches, script and configuration left main with
+the fold.
 
 ## Documents
 
@@ -277,7 +276,8 @@ eco-views` and `make eco-picture`.
 - doc/integration.rst: notes for the chip team, with the generated pin
   table (doc/pins.rst) and port timing table (doc/port_timing.rst).
 - runs/walker_loop.rpt: the walker loop report of release 1.2's layout,
-  and runs/walker_loop_rate_limit.rpt that of release 1.3's, generated.
+  and runs/walker_loop_rate_limit.rpt that of release 1.3's, generated
+  (by `make eco-walker-report` at commit 562a948).
 - runs/runs.rst: the table of runs, and a record of each run that decided
   something; runs/r22_power_analysis.txt and runs/r26_power_analysis.txt
   are the generated power analyses of release 1.1's and release 1.2's
