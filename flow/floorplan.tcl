@@ -108,5 +108,8 @@ source flow/power.tcl
 
 source flow/scan_swap.tcl
 
+source flow/spare_cells.tcl
+place_spare_groups
+
 write_db $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

@@ -9,6 +9,9 @@ set_routing_layers -signal $signal_layers
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+source flow/spare_cells.tcl
+spare_clocks
+
 source flow/scan_stitch.tcl
 
 write_db $build_dir/global.odb

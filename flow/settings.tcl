@@ -23,6 +23,18 @@ set pin_side_keepout 1.0
 set power_net VDD
 set ground_net VSS
 
+# SPARE CELLS
+# Mix, Vt, pitch and reach are derived in the plan, section "Spare cells". A group lies in one row within
+# spare_reach of its grid point; a point with no row in reach (inside a macro's keep-out or the notch) gets
+# no group.
+set spare_group [dict create SDFHx1 2 NAND2x1 2 NOR2x1 3 INVx2 3 BUFx4 1 OAI21x1 1 AO22x1 1 TIEHIx1 1 \
+  TIELOx1 1]
+set spare_tied_high {NOR2x1 OAI21x1}
+set spare_flavour L
+set spare_pitch 12.1
+set spare_reach 6.0
+set spare_max_reach 12.1  ;# Manhattan, any row point to the nearest spare gate or flop, as routed
+
 # PLACEMENT
 set place_density 0.70
 set signal_layers M2-M7

@@ -75,7 +75,7 @@ def def_cells(path, pattern):
     die = [int(v) for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     cells = []
-    for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?PLACED \( (-?\d+) (-?\d+) \)", components, re.M):
+    for name, x, y in re.findall(r"^\s*- (\S+) \S+ .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", components, re.M):
         if re.search(pattern, name):
             cells.append((int(x) / units, int(y) / units))
     return [v / units for v in die], cells
