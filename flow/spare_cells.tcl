@@ -109,14 +109,14 @@ proc place_spare_groups {} {
       set row_y [[$row getBBox] yMin]
       set low [odb::dbNet_create $block [format "spare_cell_%02d_low" $group]]
       set high [odb::dbNet_create $block [format "spare_cell_%02d_high" $group]]
-      set x $start
+      set cursor $start
       foreach cell [spare_group_cells $group] {
         lassign $cell name kind
         set inst [odb::dbInst_create $block [spare_master $kind] $name]
         $inst setOrient [$row getOrient]
-        $inst setLocation $x $row_y
+        $inst setLocation $cursor $row_y
         $inst setPlacementStatus FIRM
-        set x [expr {$x + [[$inst getMaster] getWidth]}]
+        set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
           if {[$mterm getSigType] in {POWER GROUND}} continue
