@@ -208,7 +208,7 @@ report_stage cts_built
 # POST-TREE REPAIR
 repair_design
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $cts_hold_margin -hold_missed_only -max_buffer_percent 30
 detailed_placement
 check_placement
 

@@ -1,8 +1,9 @@
 source flow/settings.tcl
-set corners {slow fast}
+set corners {slow typical fast}
 source flow/libraries.tcl
 source flow/report.tcl
 source flow/route_repair.tcl
+source flow/hold_prune.tcl
 read_db $build_dir/detail_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/magpie_tsu_func.sdc
@@ -44,8 +45,40 @@ foreach inst [$block getInsts] {
   dict set places_before [$inst getName] [$inst getLocation]
 }
 
+# HOLD BUFFERS THAT THE ROUTED DESIGN DOES NOT NEED
+# A chain loses its buffers from the driver's end for as long as every endpoint keeps the ECO's margin at SS,
+# TT and FF in this mode and in shift mode, whose session wrote its own counts. The changed nets are routed
+# again and extracted before any buffer is added, so that repair sees the routes that it will keep.
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+hold_prune $eco_hold_margin $corners $report_dir/hold_prune_eco.txt [hold_prune_read_fits $build_dir/hold_shift_fits.txt]
+set pruned {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} { dict set pruned $name $net }
+}
+destroy_wires $pruned
+puts "eco: [dict size $pruned] nets to route again after the hold buffer removal"
+file delete -force $report_dir/congestion_prune.rpt
+global_route -end_incremental -congestion_report_file $report_dir/congestion_prune.rpt
+detailed_route -output_drc $report_dir/prune_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+repair_route_violations $report_dir/prune_drc.rpt prune
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_pruned.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/eco_pruned.spef
+}
+report_stage eco_pruned
+
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 5
 repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement

@@ -2,7 +2,7 @@ source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
 source flow/report.tcl
-read_db $build_dir/eco.odb
+read_db $build_dir/port_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/magpie_tsu_func.sdc
 source $platform_dir/setRC.tcl
@@ -64,7 +64,7 @@ report_stage final [list \
   "unrouted nets: $unrouted" \
   "unconnected supply pins: $unsupplied" \
   "global route: [overflow_of $report_dir/overflow_global_route.txt] gcell edges over the adjusted capacity" \
-  "ECO global route: [overflow_of $report_dir/overflow_eco.txt] gcell edges over the adjusted capacity" \
+  "ECO global route: [expr {max([overflow_of $report_dir/overflow_eco.txt], [overflow_of $report_dir/overflow_port_hold.txt])}] gcell edges over the adjusted capacity" \
   "detailed route: [count_lines $report_dir/route_drc.rpt {violation type:*}] violations" \
-  "routed ECO: [count_lines $report_dir/eco_drc.rpt {violation type:*}] violations" \
+  "routed ECO: [expr {[count_lines $report_dir/eco_drc.rpt {violation type:*}] + [count_lines $report_dir/port_hold_drc.rpt {violation type:*}]}] violations" \
   "antennas: [count_lines $report_dir/antenna.rpt {*violat*}] report lines on violations"]

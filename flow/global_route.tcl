@@ -43,7 +43,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_timing.rpt

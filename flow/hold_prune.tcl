@@ -42,13 +42,18 @@ proc hold_prune_endpoint {iterm} {
   return 0
 }
 
-proc hold_prune {margin corners report_path} {
+# LIMITS reads, for each chain by its first buffer, how many buffers another mode's session found removable
+# (hold_prune_fits); the chain then loses no more than that.
+# With FITS_PATH, nothing is removed: each chain's removable count is written there instead, and a chain whose
+# endpoints this mode does not time may lose every buffer as far as this mode goes.
+proc hold_prune {margin corners report_path {limits {}} {fits_path ""}} {
   set block [ord::get_db_block]
+  set fits {}
 
   # CHAINS
   # From each last buffer back to the first, which a plain driver feeds.
   set chains {}
-  set kept [dict create logic 0 branch 0 lockup 0 clocks 0 margin 0 unconstrained 0]
+  set kept [dict create logic 0 branch 0 lockup 0 clocks 0 margin 0 unconstrained 0 other_mode 0]
   foreach inst [$block getInsts] {
     if {![hold_prune_is_buffer $inst]} continue
     set out_net [[$inst findITerm Y] getNet]
@@ -91,7 +96,12 @@ proc hold_prune {margin corners report_path} {
     foreach corner $corners {
       set ends [find_timing_paths -path_delay min -corner $corner -to $load_pins -group_path_count [llength $load_pins] \
         -endpoint_path_count 1]
-      if {[llength $ends] != [llength $load_pins]} { set usable 0; dict incr kept unconstrained; break }
+      if {[llength $ends] != [llength $load_pins]} {
+        set usable 0
+        dict incr kept unconstrained
+        if {[llength $ends] == 0 && $fits_path ne ""} { dict set fits [[lindex $buffers 0] getName] $count }
+        break
+      }
       set slacks {}
       foreach end $ends {
         if {[get_name [get_property $end startpoint_clock]] ne [get_name [$end target_clk]]} { set usable 0 }
@@ -113,10 +123,31 @@ proc hold_prune {margin corners report_path} {
       set best [expr {$corner eq [lindex $corners 0] ? $fit : min($best, $fit)}]
       if {!$best} break
     }
-    if {!$usable} continue
+    set first [[lindex $buffers 0] getName]
+    if {!$usable} {
+      if {$fits_path ne "" && ![dict exists $fits $first]} { dict set fits $first 0 }
+      continue
+    }
+    if {$fits_path ne ""} {
+      dict set fits $first $best
+      continue
+    }
+    if {[llength $limits]} {
+      if {![dict exists $limits $first]} { error "hold buffer chain at $first has no limit from the other mode" }
+      if {[dict get $limits $first] < $best} { dict incr kept other_mode }
+      set best [expr {min($best, [dict get $limits $first])}]
+    }
     if {!$best} { dict incr kept margin; continue }
     if {$best == $count} { incr removed_chains }
     foreach inst [lrange $buffers 0 [expr {$best - 1}]] { lappend removals [$inst getName] }
+  }
+
+  if {$fits_path ne ""} {
+    set out [open $fits_path w]
+    dict for {first fit} $fits { puts $out "$first $fit" }
+    close $out
+    puts "hold buffer chains judged: [dict size $fits], removable buffers [tcl::mathop::+ 0 {*}[dict values $fits]]"
+    return
   }
 
   # REMOVAL
@@ -131,4 +162,18 @@ proc hold_prune {margin corners report_path} {
   dict for {reason count} $kept { puts $out "chains kept whole, $reason: $count" }
   close $out
   puts "hold buffers removed: $gone"
+}
+
+# The removable count of each chain as hold_prune wrote it with a fits path.
+proc hold_prune_read_fits {path} {
+  set limits {}
+  set in [open $path r]
+  foreach line [split [read $in] "\n"] {
+    if {$line eq ""} continue
+    if {![regexp {^(\S+) ([0-9]+)$} $line -> first fit]} { error "$path: unreadable line '$line'" }
+    dict set limits $first $fit
+  }
+  close $in
+  if {![dict size $limits]} { error "$path: no chains" }
+  return $limits
 }

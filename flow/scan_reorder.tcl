@@ -3,9 +3,12 @@
 # each run of one clock between them, the flops are reordered so that those on one leaf net of the tree
 # follow each other, leaf after leaf in the order in which the placement-based chain first met them.
 # A hop between two flops of one leaf has almost no skew, and in run R08 no such hop needed a hold buffer,
-# while 45% of the hops between leaves did. Within each window of eight leaves in that order, the leaves
-# go from the latest clock arrival to the earliest, so that most hops between leaves launch late and
-# capture early: the hops' hold buffers fell from 2,408 to 2,248 (run R15, rows f and j). A synchronizer's first
+# while 45% of the hops between leaves did. A hop needs buffers when its capturing leaf is clocked later than
+# its launching leaf by more than the flop's clock-to-output and wire leave over its hold time. Within each
+# window of eight leaves in that order, the leaves therefore climb in clock arrival through every other leaf
+# and come down through the rest, so that no hop climbs by more than two places in the window's arrival order
+# and the next window starts near the arrival where this one ends. Run R15's order, from the latest arrival
+# down to the earliest, put one climb over the window's whole range at every window's end. A synchronizer's first
 # stage stays right ahead of its second stage. Buffers left driving nothing are removed; repair_design
 # then mends the new hops' wires.
 set block [ord::get_db_block]
@@ -172,7 +175,13 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
       foreach leaf [lrange $leaf_order $start [expr {$start + $leaf_window - 1}]] {
         lappend window [list $leaf [leaf_arrival [lindex [dict get $members $leaf] 0 0]]]
       }
-      foreach item [lsort -real -decreasing -index 1 $window] { lappend sorted_order [lindex $item 0] }
+      set ascending [lsort -real -increasing -index 1 $window]
+      set rising {}
+      set falling {}
+      for {set i 0} {$i < [llength $ascending]} {incr i} {
+        if {$i % 2} { set falling [linsert $falling 0 [lindex $ascending $i 0]] } else { lappend rising [lindex $ascending $i 0] }
+      }
+      lappend sorted_order {*}$rising {*}$falling
     }
     foreach leaf $sorted_order {
       foreach unit [dict get $members $leaf] { lappend new_order {*}$unit }

@@ -1,7 +1,8 @@
 # Endpoints that hold buffers serve, at one corner and mode a session (CORNER = ss, tt or ff; SDC of the mode),
 # read from the routed DEF with a SPEF. Each endpoint gets a class from what drives it and what it is, the
 # number of hold buffers on its chain, its hold slack, the chain's delay and the clock figures of its worst
-# hold path. Written to HOLD_TSV, with a count of buffers by class.
+# hold path, and for chains that may lose buffers the arrival at each buffer. Written to HOLD_TSV, with a count
+# of buffers by class.
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -103,6 +104,44 @@ proc hold_row {end head source_inst} {
 }
 
 # CHAIN AND CLASS
+# A data input with a hold check of its own, as flow/hold_prune.tcl takes it.
+proc hold_endpoint {iterm} {
+  set master [[$iterm getInst] getMaster]
+  set name [[$iterm getMTerm] getName]
+  if {[$master isBlock]} { return 1 }
+  set cell [$master getName]
+  if {[regexp {^(SDF|DFF)} $cell]} { return [expr {$name in {D SI}}] }
+  if {[regexp {^ICG} $cell]} { return [expr {$name eq "ENA"}] }
+  return 0
+}
+
+# Whether a chain may lose buffers from its driver's end: free, or kept whole as branch, lockup, port, logic or
+# port_fed, with the rules of flow/hold_prune.tcl. Buffers are given from the endpoint's side.
+proc chain_kind {buffers driver} {
+  global block
+  set out_net [[[$block findInst [lindex $buffers 0]] findITerm Y] getNet]
+  foreach name [lrange $buffers 1 end] {
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    if {[llength [$net getBTerms]]} { return branch }
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads != 1} { return branch }
+  }
+  set loads {}
+  foreach iterm [$out_net getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+  foreach iterm $loads { if {[is_hold [$iterm getInst]]} { return branch } }
+  if {$driver ne "" && [string match scan_lockup_* [[$driver getInst] getName]]} { return lockup }
+  foreach iterm $loads { if {[string match scan_lockup_* [[$iterm getInst] getName]]} { return lockup } }
+  if {[llength [$out_net getBTerms]]} { return port }
+  foreach iterm $loads { if {![hold_endpoint $iterm]} { return logic } }
+  if {$driver eq ""} { return port_fed }
+  return free
+}
+
+proc early_arrival {pin} {
+  expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
+
 proc chain {net} {
   set buffers {}
   while {1} {
@@ -116,6 +155,7 @@ proc chain {net} {
 set classes {}
 set buffer_classes {}
 set rows {}
+set chains {}
 dict for {name term} $endpoints {
   if {[string match *dbBTerm* $term]} {
     set net [$term getNet]
@@ -160,7 +200,10 @@ dict for {name term} $endpoints {
   } elseif {[[$term getMTerm] getName] eq "SI"} {
     set launch_net [expr {$source_inst eq "" ? "" : [clock_net $source_inst]}]
     set capture_net [clock_net $sink_inst]
-    if {[string match scan_lockup_* [$source_inst getName]]} {
+    # A spare flop takes the clock of a nearby branch rather than that of its chain neighbours.
+    if {[string match spare_cell_* [$sink_inst getName]] || ($source_inst ne "" && [string match spare_cell_* [$source_inst getName]])} {
+      set class scan_spare
+    } elseif {[string match scan_lockup_* [$source_inst getName]]} {
       set class scan_after_lockup
     } elseif {$launch_net ne "" && $launch_net eq $capture_net} {
       set class scan_one_leaf
@@ -176,6 +219,11 @@ dict for {name term} $endpoints {
     set class logic_input
   }
   foreach buffer $buffers { dict lappend buffer_classes $buffer $class }
+  set kind [expr {[llength $buffers] ? [chain_kind $buffers $driver] : "none"}]
+  if {$kind eq "free"} {
+    dict set chains $name [list [lreverse $buffers] [get_pins "[get_full_name [get_cells [$sink_inst getName]]]/[[$term getMTerm] getName]"]]
+  }
+  set kinds($name) [list $kind [join [lreverse $buffers] ,]]
 
   set pin_key [string map {\\ {}} $name]
   if {![dict exists $worst $pin_key]} {
@@ -188,10 +236,53 @@ dict for {name term} $endpoints {
   lappend rows [list $name $class $leaf [llength $buffers] {*}$row [expr {$source_inst eq "" ? "" : [$source_inst getName]}]]
 }
 
+# CHAINS THAT MAY LOSE BUFFERS
+# Every endpoint of a free chain, above the bound too: its worst slack, whether that path keeps one clock, and the
+# earliest arrival at each buffer's input from the driver's end, then at the endpoint. Taking the first k buffers
+# away takes the k-th arrival less the first off the slack, as flow/hold_prune.tcl reckons it.
+set free_ends {}
+set missing {}
+dict for {name chain} $chains {
+  set pin_key [string map {\\ {}} $name]
+  if {[dict exists $worst $pin_key]} {
+    dict set free_ends $name [dict get $worst $pin_key]
+  } else {
+    lappend missing [lindex $chain 1]
+  }
+}
+if {[llength $missing]} {
+  foreach end [find_timing_paths -path_delay min -to $missing -group_path_count [llength $missing] -endpoint_path_count 1] {
+    dict set free_ends [get_full_name [$end pin]] $end
+  }
+}
+puts "free chains' endpoints: [dict size $chains], timed above $slack_bound ps: [llength $missing]"
+set chain_columns {}
+dict for {name chain} $chains {
+  lassign $chain buffers pin
+  set key [get_full_name $pin]
+  if {![dict exists $free_ends $key]} { set key $name }
+  if {![dict exists $free_ends $key]} {
+    dict set chain_columns $name [list unconstrained "" ""]
+    continue
+  }
+  set end [dict get $free_ends $key]
+  set same_clock 0
+  catch { set same_clock [expr {[get_name [get_property $end startpoint_clock]] eq [get_name [$end target_clk]]}] }
+  set arrivals {}
+  foreach buffer $buffers { lappend arrivals [format %.2f [early_arrival [get_pins [get_full_name [get_cells $buffer]]/A]]] }
+  lappend arrivals [format %.2f [early_arrival $pin]]
+  dict set chain_columns $name [list [format %.2f [expr {[$end slack] * $ps}]] $same_clock [join $arrivals ,]]
+}
+
 # REPORT
 set out [open $::env(HOLD_TSV) w]
-puts $out [join {endpoint class clocks buffers slack_ps chain_ps slack_without_ps launch_latency_ps capture_latency_ps crpr_ps hold_time_ps source} \t]
-foreach row $rows { puts $out [join $row \t] }
+puts $out [join {endpoint class clocks buffers slack_ps chain_ps slack_without_ps launch_latency_ps capture_latency_ps crpr_ps hold_time_ps source chain_kind chain worst_slack_ps same_clock arrivals_ps} \t]
+foreach row $rows {
+  set name [lindex $row 0]
+  while {[llength $row] < 12} { lappend row "" }
+  set extra [expr {[dict exists $chain_columns $name] ? [dict get $chain_columns $name] : [list "" "" ""]}]
+  puts $out [join [list {*}$row {*}$kinds($name) {*}$extra] \t]
+}
 close $out
 set counts {}
 dict for {buffer names} $buffer_classes {
