@@ -37,13 +37,13 @@ LAYOUT_RUN = BUILD_DIR=$(LAYOUT_DIR) NETLIST=$(SYNTH_DIR)/magpie_tsu.v CTS_ARGS=
 CTS_ARGS := -max_skew 32
 
 $(LAYOUT_DIR)/floorplan.sum: $(SYNTH_DIR)/magpie_tsu.v $(LAYOUT_COMMON) flow/floorplan.tcl flow/macros.tcl \
-    flow/pins.tcl flow/power.tcl flow/scan_swap.tcl FORCE
+    flow/pins.tcl flow/power.tcl flow/scan_swap.tcl flow/spare_cells.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sum
 	$(LAYOUT_RUN) flow/floorplan.tcl > $(LAYOUT_DIR)/floorplan.log 2>&1 || { tail -20 $(LAYOUT_DIR)/floorplan.log; exit 1; }
 
-$(LAYOUT_DIR)/global.sum: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl FORCE
+$(LAYOUT_DIR)/global.sum: $(LAYOUT_DIR)/floorplan.odb $(LAYOUT_COMMON) flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/global.odb: $(LAYOUT_DIR)/global.sum
@@ -84,14 +84,32 @@ $(LAYOUT_DIR)/detail_route.sum: $(LAYOUT_DIR)/global_route.odb $(LAYOUT_COMMON) 
 $(LAYOUT_DIR)/detail_route.odb: $(LAYOUT_DIR)/detail_route.sum
 	$(LAYOUT_RUN) flow/detail_route.tcl > $(LAYOUT_DIR)/detail_route.log 2>&1 || { tail -20 $(LAYOUT_DIR)/detail_route.log; exit 1; }
 
-$(LAYOUT_DIR)/eco.sum: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_COMMON) flow/report.tcl flow/route_repair.tcl flow/eco.tcl FORCE
+# Shift mode's hold buffer counts for the routed ECO, from a session of its own
+$(LAYOUT_DIR)/hold_shift.sum: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_COMMON) constraints/magpie_tsu_shift.sdc \
+    flow/hold_prune.tcl flow/hold_shift.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/hold_shift_fits.txt: $(LAYOUT_DIR)/hold_shift.sum
+	$(LAYOUT_RUN) flow/hold_shift.tcl > $(LAYOUT_DIR)/hold_shift.log 2>&1 || { tail -20 $(LAYOUT_DIR)/hold_shift.log; exit 1; }
+	@grep 'hold buffer chains judged' $(LAYOUT_DIR)/hold_shift.log
+
+$(LAYOUT_DIR)/eco.sum: $(LAYOUT_DIR)/detail_route.odb $(LAYOUT_DIR)/hold_shift_fits.txt $(LAYOUT_COMMON) flow/report.tcl \
+    flow/route_repair.tcl flow/hold_prune.tcl flow/eco.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/eco.odb: $(LAYOUT_DIR)/eco.sum
 	$(LAYOUT_RUN) flow/eco.tcl > $(LAYOUT_DIR)/eco.log 2>&1 || { tail -20 $(LAYOUT_DIR)/eco.log; exit 1; }
 	@cat $(LAYOUT_DIR)/reports/eco_before.rpt
 
-$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/eco.odb $(LAYOUT_COMMON) flow/report.tcl flow/finish.tcl FORCE
+$(LAYOUT_DIR)/port_hold.sum: $(LAYOUT_DIR)/eco.odb $(LAYOUT_COMMON) flow/route_repair.tcl flow/eco_lib.tcl \
+    flow/port_hold.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/port_hold.odb: $(LAYOUT_DIR)/port_hold.sum
+	$(LAYOUT_RUN) flow/port_hold.tcl > $(LAYOUT_DIR)/port_hold.log 2>&1 || { tail -20 $(LAYOUT_DIR)/port_hold.log; exit 1; }
+	@grep '^port hold' $(LAYOUT_DIR)/port_hold.log
+
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/port_hold.odb $(LAYOUT_COMMON) flow/report.tcl flow/finish.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sum
