@@ -627,6 +627,244 @@ which the integration note states. The macro power estimates (1.5 mW per
 
 The Vt mix is LVT and RVT freely, with SLVT on at most 32% of cells.
 
+Spare cells
+-----------
+
+Release 1.4's base layout has spare cells, so that a fault found after the
+base layers are made can be fixed in metal alone. The spares come in groups
+of one fixed mix that are placed on a regular grid over the whole L: both
+arms, beside the notch, and in the channels between the macros. The figures
+below come from ``scripts/spare_bounds.py``, which reads the kit's Liberty
+files and ``setRC.tcl``. Run it from the top of the repository with
+``python3 scripts/spare_bounds.py``.
+
+Group
+~~~~~
+
+A group holds 15 cells:
+
+========= ===== ==============================================================
+cell      count use
+========= ===== ==============================================================
+SDFHx1    2     pipeline stage or state bit, on a scan chain
+NAND2x1   2     AND and OR terms, with an inverter
+NOR2x1    3     OR terms with an inverter, and the OR input of an OAI22 or OAI32
+INVx2     3     inversion, and the select of the 2:1 select
+BUFx4     1     long wire
+OAI21x1   1     OR-AND term, the core of an OAI22 or OAI32
+AO22x1    1     2:1 select with one inverter
+TIEHIx1   1     ties for the group's inputs
+TIELOx1   1
+========= ===== ==============================================================
+
+The kit has no mux cell, so a 2:1 select is an AO22 with one of the
+group's inverters on the select. Every gate input is tied through the
+group's own tie cells, and the gate outputs are left open. Each flop has
+its D tied, SE on ``scan_en``, SI and QN on a scan chain, and CK on the
+clock net of the nearest register that sits behind a unit gate or a
+register gate. The SRAM gates and any gate with a constant enable are
+passed over, so a spare flop is never on a free clock and never behind a
+gate that a timer reads as stopped. The spare flops are therefore not
+clocked in idle.
+
+Release 1.3's rate limit ECO (run R27) is the example we have of a late
+change. It added 34 scan flops and 115 gates, 1 flop for 3.4 gates. Built
+from spares instead, those gates become 235 spare gates, since OR2, OR3,
+OAI22, OAI32, NAND3, NAND4, AND2 and AO322 have to be made from the
+group's simple kinds. That is about 7 spare gates for every flop, and the
+group has 5.5. Inverters and NOR2 gates run out first, which is why the
+group has three of each:
+
+========== ============= ============ ============================
+spare      needed by R27 in a group   groups that R27 would empty
+========== ============= ============ ============================
+INVx2      92            3            31
+OAI21x1    26            1            26
+NOR2x1     76            3            26
+NAND2x1    43            2            22
+SDFHx1     34            2            17
+AO22x1     8             1            8
+BUFx4      2             1            2
+========== ============= ============ ============================
+
+A metal fix mostly needs inversion and simple AND and OR terms, sometimes a
+2:1 select, a buffer for a long wire, or a flop for a pipeline stage or a
+state bit. The flops are the one kind that cannot be built from the others,
+so we keep two a group. An AOI22 was the kind that the example used least
+(its four AO322 gates), and it is left out: an AO322 is made of NAND2
+gates and inverters instead.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+All spares take one Vt. The delay and leakage of the gates at SS, with a
+40 ps input slew into 10 um of wire and two NAND2x1 inputs (3.9 fF), are:
+
+========= ============= ============= ==============
+gate      LVT ps        RVT ps        SLVT ps
+========= ============= ============= ==============
+NAND2x1   39.6          48.5          33.8
+NOR2x1    34.1          44.2          28.0
+INVx2     23.4          29.6          19.4
+AOI22x1   37.2          46.6          31.1
+OAI21x1   36.8          46.1          30.8
+AO22x1    50.1          64.4          41.8
+========= ============= ============= ==============
+
+Leakage at TT is about 0.9 nW per simple gate in LVT, ten times less in RVT
+and ten times more in SLVT.
+
+The hardest case is a fix on the walker loop, which keeps +18.0 ps at SS in
+the flow's extraction. A fix there is timed on estimated wire before the
+metal is routed, so it must keep 5 ps, the 99.9% loss from global routing
+to routed extraction measured in run R22. That leaves 13 ps. One spare gate
+in series behind a NAND2xp33, the size of the loop's own gates, adds at
+least 38.4 ps even with no detour (INVx2 in SLVT), and 39.9 ps in LVT. No
+Vt fits. This agrees with run R27, whose two new gate levels took 61.5 ps
+from the loop. A fix on the loop must therefore add no level to it: the new
+logic sits on the side input, as the rate limit's cap gates do, or a spare
+takes the place of a loop gate.
+
+The loop does not decide the Vt, so the spacing does. Per gate, SLVT is
+about 5 ps faster than LVT, which gains 0.8 um of reach (below), and leaks
+ten times as much. RVT is 9 to 14 ps slower and needs half as many groups
+again. The design's flops are SDFHx1 in LVT, and a spare flop of the same
+Vt keeps the hold of its scan hop as it is. An SLVT flop would be 4.7 ps
+earlier from CK to QN at FF, against the +6.1 ps of hold that sign-off
+reads at FF. We take LVT.
+
+Spacing
+~~~~~~~
+
+We bound D, the largest distance from any point of a row to the nearest
+group, in two ways. A wire's length is Manhattan, so the script works with
+the one-way routed reach R from a fix's site to its spare.
+
+We use the following wire model. The fixed net leaves its site, runs R on
+M3 and M4 to the spare, and comes the same way back. The driver ahead of
+the spare is a NAND2xp33 in RVT, since 57% of the routed netlist's logic
+cells are xp33 and most cells are RVT. The sink is one NAND2x1 input. With
+``setRC.tcl``'s M3 and M4 figures (28.3 ohm/um and 0.172 fF/um), the
+Liberty slew of R27's first layout comes to 368 ps, and the layout read
+420 ps: a NOR2xp33 (RVT) drove 48 um into an AO322 input at SS. We scale
+the capacitance by 1.15 to meet that point, which gives 0.198 fF/um.
+
+The setup bound is checked against the slack of the control units' gpu_clk
+data pins at SS on release 1.3's routed layout in the flow's extraction.
+The percentiles were read once by a timer query of every register data pin
+on that layout and are constants in the script.
+These units are the input stage, register side, fill ports and output
+stages, with 7,482 pins:
+
+=========== ======= ======= ======= ======= =======
+share below 1%      5%      10%     25%     50%
+=========== ======= ======= ======= ======= =======
+slack, ps   71.7    93.3    113.0   145.8   245.4
+R, LVT, um  1.4     4.6     7.4     12.1    26.0
+=========== ======= ======= ======= ======= =======
+
+The bound takes the 25% point, 145.8 ps. A fix keeps 10 ps at SS: the
+loop's 5 ps, plus 5 ps for the spare's place inside its group, which the
+estimate does not see. The slowest spare gate then reaches 12.1 um in LVT
+(9.9 um in RVT, 12.9 um in SLVT). A fix on a path below the 25% point needs
+a nearer group or its own timing.
+
+For the slew bound, the weakest spare gate drives R into two NAND2x1 inputs
+at SS with an 80 ps input slew. It must stay within 250 ps, which is 70 ps
+under the 0.32 ns limit because R27's first layout overshot the limit by
+100 ps. That allows 90.6 um in LVT, so the setup bound decides.
+
+The worst point of a square grid of pitch P lies at the centre of four
+groups, P away in Manhattan distance and P/sqrt(2) in a straight line. So
+the pitch is R:
+
+- pitch 12.1 um
+- D = 8.6 um in a straight line (pitch = D sqrt(2)), or 12.1 um routed
+
+Macros, their halos and the notch remove grid points, and groups next to
+them shift into the rows that remain. The layout check measures the real
+largest routed distance from a row to a group and holds it to 12.1 um.
+
+Count and cost
+~~~~~~~~~~~~~~
+
+The L has 37,520 um2 of area. The macros with 5 um halos all round take
+12,692 um2, which leaves 24,828 um2 of rows. Halos on the die edge and
+halos shared between mirrored banks are counted whole, so the row area is
+slightly understated. At a 12.1 um pitch the grid has 170 groups:
+
+=============================================== ==========================
+figure                                          LVT
+=============================================== ==========================
+groups; cells                                   170; 2,550 (2.6% of 98,000)
+area                                            302.4 um2 (1.78 um2, 6.6 um
+                                                of one row per group)
+leakage at TT; at SS                            2.9 uW; 28.4 uW
+idle cost (leakage at TT, spare clocks stopped) 0.003 mW of the 0.1 mW allowed
+workload cost, every clock edge                 at most 0.737 mW
+=============================================== ==========================
+
+The workload figure assumes that each of the 340 spare flops is clocked in
+every cycle at 1.25 GHz. Each clock pin draws the TT clock-pin energy
+(1.132 fJ per cycle at 20 ps of slew, averaged over its states and summed
+over both supplies, as in our power analysis) plus the charge of its pin
+and 5 um of leaf wire. The spares sit behind unit gates, so the workload
+clocks them less often than that. Even at this bound, the workload figure
+is 21.07 mW against 22.5 mW, and leakage outside the macros is 0.146 mW
+against 0.45 mW.
+
+A sparser grid of 70 groups, about 1% of the cells, would have an 18.8 um
+pitch. A fix at its far point needs 193 ps of slack at SS, which lies
+between the 25% and 50% points of the control pins, so such a grid serves
+only fixes on the looser part of the control paths. We take the 12.1 um
+grid, at 2.6% of the cells and 1.8% of their area.
+
+Fixes that use a spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop is already clocked from the gated branch of the unit next to
+it, and it is already on a scan chain. A metal-only fix connects D and
+QN. It takes the flop off its tie, leaves SE and SI as they are, and times
+the new paths on the unit's branch as it is. If the new state belongs to
+another unit, or has to be clocked whenever that unit is, we move CK to a
+leaf net of that unit's branch. That is a metal change like any other, and
+the fix then times setup and hold into and out of the flop on its new leaf,
+together with its scan hop, since the hop's launch clock moves too. A flop
+that sits behind a stopped gate holds its value, so state kept there must
+not be needed while its unit idles.
+
+Placement and checks
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script places the groups after the rows, macros, keep-outs,
+taps and power grid exist, and before global placement, so that the logic
+is placed around them (``flow/spare_cells.tcl``, settings in
+``flow/settings.tcl``). It finds the rows and their free spans by query,
+puts each group in one row as near its grid point as a free span allows,
+within 6 um, and gives every spare a fixed status. The grid has as many
+columns and rows as the pitch needs to cover the core, spread evenly and
+centred (20 by 16 points, 12.09 by 11.59 um apart), so that the points at
+the edges and corners reach as far as those inside. A grid point with no
+row in reach, inside a macro's keep-out or the notch, gets no group. On
+release 1.4's layouts 211 of the 320 points get a group: 3,165 cells, 2.2%
+of the cell area, and the farthest row point lies 10.5 um from the centre
+of a spare cell (run R28). That is more than the 170 groups that the row
+area above gives, since the rows between macros and along the notch hold
+groups whose grid points lie partly over keep-outs. Every
+spare instance, tie cells included, is a top-level instance named
+``spare_cell_NN_KIND``; the input queues already use ``spare_`` for their
+skid entries, so scripts and configuration match the whole prefix. The
+spare gates and ties are marked do-not-touch, so that repair leaves them as
+they are. The spare flops are not, because the tree builder must be free to
+take them as sinks. After global placement each spare flop takes its clock
+net, and the scan stitcher then takes it into a chain with the others.
+
+The project's floorplan check holds the layout to this section: the count
+and kinds of each group, the largest routed distance from any row to a
+group, every tied input, open gate outputs, and fixed, legal spares. It
+reports the spares' share of the utilization apart. The power report gives
+the spares a row of their own, where their cost is measured.
+
 Verification
 ------------
 
@@ -707,8 +945,10 @@ The layout flow, in the order that matters for closure: scan flops are
 swapped in after the floorplan and stitched by location after global
 placement; after the clock tree each chain is reordered so that flops on
 one leaf net of the tree follow each other, and within each window of
-eight leaves the leaves run from the latest clock arrival to the earliest,
-so that most hops between leaves launch late and capture early; the SRAM
+eight leaves the leaves climb in clock arrival through every other leaf
+and come down through the rest (since release 1.4; before, they ran from
+the latest arrival to the earliest, which left one climb over the window's
+whole range at every window's end); the SRAM
 clock pins are taken off the macro tree and each gets its own buffer, hung
 one level above a nearby leaf buffer so that the SRAM is clocked no later
 than its registers (since release 1.1 each SRAM's own gate hangs there, on a
@@ -722,7 +962,10 @@ them at SS, TT and FF, on the global routes, before its own repair: a
 chain on endpoints loses its buffers from the driver's end for as long as
 every endpoint keeps the margin, and a chain that drives logic, branches,
 crosses clocks or passes a lockup latch stays whole. A chain into a clock
-gate is judged at the gate's enable.
+gate is judged at the gate's enable. Since release 1.4 every repair adds
+buffers only where an endpoint misses the stage's margin, and the routed
+ECO first removes, at its own margin and in both modes, the buffers that
+the routed design does not need (section "Hold margins").
 
 Hold margins
 ~~~~~~~~~~~~
@@ -774,3 +1017,36 @@ under both estimates, rather than each stage on its own database, the
 99% losses are 9.3 and 6.9 ps, because each stage's own repair lifts the
 endpoints it fixed out of the window; run R15 does not say which reading
 it used.
+
+Release 1.4 counts its hold buffers against need on the routed design. On
+release 1.2's routed design, 4,149 of the 7,474 buffers could go with every
+endpoint keeping 3.5 ps at SS, TT and FF in both modes in the flow's
+extraction (3,946 in sign-off's extraction), so the target is at most
+3,325. Most of the surplus was not the margins themselves. The layout
+tool's hold repair also pads endpoints that already meet its margin by a
+little: at global routing it added 2,362 buffers while 8 endpoints were
+under 5.5 ps, and the routed ECO padded 1,142 narrow endpoints with 1,124
+buffers. The measured losses also exceed what the margins allow for at
+FF, 6.2 ps from the tree's estimate to global routing and 6.2 ps from
+global routing to the routed extraction at the 99th percentile, so the
+margins stay as they are and pay for themselves at the next stage.
+
+We therefore change three things and keep the margins of 10, 5.5 and
+3.5 ps:
+
+- Each stage repairs only the endpoints that miss its margin, with no
+  padding of those that meet it.
+- The routed ECO first removes the hold buffers that the routed design
+  does not need. A chain loses its buffers from the driver's end for as
+  long as every endpoint keeps 3.5 ps at SS, TT and FF in the functional
+  constraints, and no more than a session in the shift constraints allows
+  for the same chain on the same routes. The changed nets are routed again
+  and extracted, and the ECO's repair then adds buffers only where an
+  endpoint misses 3.5 ps on those routes.
+- Scan hops between clock leaves are ordered so that no hop climbs far in
+  clock arrival (section "Status" gives the order).
+
+Up to 3.2 ps was lost from the routed extraction to sign-off (finding S2),
+but on release 1.2 the largest loss was 9.3 ps, on an input port path, and
+13 endpoints lost more than 3.2 ps, all on input port paths. Sign-off judges
+hold at every corner in both modes.

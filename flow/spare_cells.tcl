@@ -40,6 +40,22 @@ proc row_free_spans {} {
   return $rows
 }
 
+# Grid points over the core, in database units: as many columns and rows as the pitch needs to cover the core,
+# spread evenly and centred, so that the points along the edges and at the corners reach as far as those
+# inside.
+proc spare_grid {core pitch} {
+  set points {}
+  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+  set rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / double($rows))}]
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend points [list [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / double($columns))}] $y]
+    }
+  }
+  return $points
+}
+
 # The group's cells, in placement order, as {name kind}.
 proc spare_group_cells {group} {
   set cells {}
@@ -70,88 +86,87 @@ proc place_spare_groups {} {
 
   set group 0
   set dropped 0
-  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+  foreach point [spare_grid $core $pitch] {
+    lassign $point x y
 
-      # Nearest start in any row within reach of the grid point, with the group centred on it where it fits
-      set best ""
-      set best_distance $reach
-      set index 0
-      foreach entry $rows {
-        lassign $entry row centre spans
-        set dy [expr {abs($centre - $y)}]
-        if {$dy < $best_distance} {
-          set step [[$row getSite] getWidth]
-          set origin [[$row getBBox] xMin]
-          foreach span $spans {
-            lassign $span x0 x1
-            if {$x1 - $x0 < $width} continue
-            set start [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]
-            set start [expr {$origin + (($start - $origin + $step - 1) / $step) * $step}]
-            if {$start + $width > $x1} continue
-            set distance [expr {hypot($start + $width / 2 - $x, $dy)}]
-            if {$distance < $best_distance} {
-              set best_distance $distance
-              set best [list $index $start]
-            }
+    # Nearest start in any row within reach of the grid point, with the group centred on it where it fits
+    set best ""
+    set best_distance $reach
+    set index 0
+    foreach entry $rows {
+      lassign $entry row centre spans
+      set dy [expr {abs($centre - $y)}]
+      if {$dy < $best_distance} {
+        set step [[$row getSite] getWidth]
+        set origin [[$row getBBox] xMin]
+        foreach span $spans {
+          lassign $span x0 x1
+          if {$x1 - $x0 < $width} continue
+          set start [expr {min(max($x - $width / 2, $x0), $x1 - $width)}]
+          set start [expr {$origin + (($start - $origin + $step - 1) / $step) * $step}]
+          if {$start + $width > $x1} continue
+          set distance [expr {hypot($start + $width / 2 - $x, $dy)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $index $start]
           }
         }
-        incr index
       }
-      if {$best eq ""} {
-        incr dropped
-        continue
-      }
-
-      # Cells, ties and nets of the group
-      lassign $best index start
-      lassign [lindex $rows $index] row centre spans
-      set row_y [[$row getBBox] yMin]
-      set low [odb::dbNet_create $block [format "spare_cell_%02d_low" $group]]
-      set high [odb::dbNet_create $block [format "spare_cell_%02d_high" $group]]
-      set cursor $start
-      foreach cell [spare_group_cells $group] {
-        lassign $cell name kind
-        set inst [odb::dbInst_create $block [spare_master $kind] $name]
-        $inst setOrient [$row getOrient]
-        $inst setLocation $cursor $row_y
-        $inst setPlacementStatus FIRM
-        set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
-        foreach iterm [$inst getITerms] {
-          set mterm [$iterm getMTerm]
-          if {[$mterm getSigType] in {POWER GROUND}} continue
-          set pin [$mterm getName]
-          set tie [expr {[lsearch -exact $::spare_tied_high $kind] >= 0 ? $high : $low}]
-          if {[string match TIEHI* $kind]} {
-            $iterm connect $high
-          } elseif {[string match TIELO* $kind]} {
-            $iterm connect $low
-          } elseif {[string match SDFH* $kind]} {
-            if {$pin eq "D"} { $iterm connect $low }
-            if {$pin eq "SE"} { $iterm connect [[$block findBTerm scan_en] getNet] }
-          } elseif {[$iterm isInputSignal]} {
-            $iterm connect $tie
-          }
-        }
-        if {![string match SDFH* $kind]} { $inst setDoNotTouch 1 }
-      }
-      $low setDoNotTouch 1
-      $high setDoNotTouch 1
-
-      # The span that the group took
-      set kept {}
-      foreach span $spans {
-        lassign $span x0 x1
-        if {$start >= $x0 && $start + $width <= $x1} {
-          if {$start > $x0} { lappend kept [list $x0 $start] }
-          if {$start + $width < $x1} { lappend kept [list [expr {$start + $width}] $x1] }
-        } else {
-          lappend kept $span
-        }
-      }
-      lset rows $index 2 $kept
-      incr group
+      incr index
     }
+    if {$best eq ""} {
+      incr dropped
+      continue
+    }
+
+    # Cells, ties and nets of the group
+    lassign $best index start
+    lassign [lindex $rows $index] row centre spans
+    set row_y [[$row getBBox] yMin]
+    set low [odb::dbNet_create $block [format "spare_cell_%02d_low" $group]]
+    set high [odb::dbNet_create $block [format "spare_cell_%02d_high" $group]]
+    set cursor $start
+    foreach cell [spare_group_cells $group] {
+      lassign $cell name kind
+      set inst [odb::dbInst_create $block [spare_master $kind] $name]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $cursor $row_y
+      $inst setPlacementStatus FIRM
+      set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        set tie [expr {[lsearch -exact $::spare_tied_high $kind] >= 0 ? $high : $low}]
+        if {[string match TIEHI* $kind]} {
+          $iterm connect $high
+        } elseif {[string match TIELO* $kind]} {
+          $iterm connect $low
+        } elseif {[string match SDFH* $kind]} {
+          if {$pin eq "D"} { $iterm connect $low }
+          if {$pin eq "SE"} { $iterm connect [[$block findBTerm scan_en] getNet] }
+        } elseif {[$iterm isInputSignal]} {
+          $iterm connect $tie
+        }
+      }
+      if {![string match SDFH* $kind]} { $inst setDoNotTouch 1 }
+    }
+    $low setDoNotTouch 1
+    $high setDoNotTouch 1
+
+    # The span that the group took
+    set kept {}
+    foreach span $spans {
+      lassign $span x0 x1
+      if {$start >= $x0 && $start + $width <= $x1} {
+        if {$start > $x0} { lappend kept [list $x0 $start] }
+        if {$start + $width < $x1} { lappend kept [list [expr {$start + $width}] $x1] }
+      } else {
+        lappend kept $span
+      }
+    }
+    lset rows $index 2 $kept
+    incr group
   }
   global_connect
   puts "spare cells: $group groups of [llength [spare_group_cells 0]] cells, $dropped grid points without a row in reach"

@@ -6,7 +6,7 @@ import sys
 
 KEY = "idle_logic_power_mw"
 FIGURES = ("power_mw", "macro_power_mw", "logic_power_mw")
-KINDS = ("clock_buffers", "clock_gates", "registers", "sram_macros", "other")
+KINDS = ("clock_buffers", "clock_gates", "registers", "sram_macros", "spare_cells", "other")
 NUMBER = r"[0-9]+(?:\.[0-9]+)?"
 
 

@@ -131,10 +131,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 set scan_flops 0
+set spare_flops 0
+set spare_chains {}
 foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFFASR)} [[$inst getMaster] getName]]} {
     incr scan_flops
     if {![dict exists $on_chain [$inst getName]]} { fail "scan flop [$inst getName] is on no chain" }
+    if {[string match spare_cell_* [$inst getName]]} {
+      incr spare_flops
+      if {[dict exists $on_chain [$inst getName]]} { dict incr spare_chains [dict get $on_chain [$inst getName]] }
+    }
   }
 }
 set plain_flops 0
@@ -143,6 +149,7 @@ foreach inst [$block getInsts] {
 }
 
 puts "CHECK [llength $lengths] chains, lengths [lsort -integer $lengths], $scan_flops scan flops, $plain_flops flops off the chains"
+puts "CHECK $spare_flops spare flops, [tcl::mathop::+ 0 {*}[dict values $spare_chains]] of them on [dict size $spare_chains] chains"
 if {[llength $lengths] != $chain_count} {
   fail "[llength $lengths] complete chains, not $chain_count"
 } elseif {[llength $lengths]} {

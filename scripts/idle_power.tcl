@@ -73,7 +73,7 @@ if {$share < $min_annotated} {
 
 # POWER BY KIND
 report_power
-set kinds {clock_buffers clock_gates registers sram_macros other}
+set kinds {clock_buffers clock_gates registers sram_macros spare_cells other}
 foreach kind $kinds {
   dict set power $kind 0.0
   dict set count $kind 0
@@ -82,7 +82,9 @@ set scene [sta::cmd_scene]
 foreach inst [get_cells *] {
   set cell [get_property $inst ref_name]
   if {[$inst liberty_cell] eq "NULL"} continue
-  if {[string match clkbuf* [get_full_name $inst]]} {
+  if {[string match spare_cell_* [get_full_name $inst]]} {
+    set kind spare_cells
+  } elseif {[string match clkbuf* [get_full_name $inst]]} {
     set kind clock_buffers
   } elseif {[string match ICG* $cell]} {
     set kind clock_gates

@@ -43,8 +43,9 @@ UNITS = [
     ("u_cfg_reset", "reset synchronizers"),
 ]
 GLUE = "top-level glue"
+SPARE = "spare cells"
 TRUNK = "clock trunk, shared"
-UNIT_ORDER = [name for _, name in UNITS if name != "reset synchronizers"] + ["reset synchronizers", GLUE, TRUNK]
+UNIT_ORDER = [name for _, name in UNITS if name != "reset synchronizers"] + ["reset synchronizers", GLUE, SPARE, TRUNK]
 UNIT_ORDER = list(dict.fromkeys(UNIT_ORDER))
 
 KINDS = ["SRAM", "clock buffers", "clock gates", "register clock", "register data", "logic", "hold buffers",
@@ -376,6 +377,9 @@ def named_unit(name):
         fail(f"instance {name} has a hierarchical name outside the known units")
     if name.startswith(("scan_lockup_", "scan_mux_")):
         return GLUE
+    # The input queues' skid registers are spare_* too, so the whole prefix is matched.
+    if name.startswith("spare_cell_"):
+        return SPARE
     return None
 
 
@@ -593,6 +597,9 @@ def main():
         below = collections.Counter(anchors[sink] for sink, _ in registers_below(name))
         if not below:
             fail(f"clock cell {name} clocks no register")
+        # Spare flops hang on the leaves of the units around them, and do not move a leaf to the trunk.
+        if len(below) > 1:
+            below.pop(SPARE, None)
         if name in anchors:
             clock_unit[name] = anchors[name]
         elif is_gate(instances[name][0]):
@@ -739,6 +746,15 @@ def main():
           f"({mixed_gates} gates clock registers of more than one unit). Physical cells without power: "
           f"{len(physical):,}.")
     print()
+    spares = [name for name in instances if name.startswith("spare_cell_")]
+    if spares:
+        masters = collections.Counter(instances[name][0] for name in spares)
+        print(f"Spare cells: {len(spares):,} (" + ", ".join(f"{count:,} {cell}" for cell, count in sorted(masters.items()))
+              + f"), {sum(sum(powers[name][1:]) for name in spares) * 1e6:.2f} uW, of which leakage "
+              f"{sum(powers[name][3] for name in spares) * 1e6:.2f} uW. Cells that serve them, such as hold buffers "
+              f"on their scan inputs, are in their row as well. A clock buffer or gate that also clocks other "
+              f"registers goes by those registers.")
+        print()
     print(table(["figure", "this table mW", "report mW", "difference mW"],
                 [[label, f"{ours * 1e3:.3f}", f"{theirs:.3f}", f"{ours * 1e3 - theirs:+.4f}"]
                  for label, ours, theirs in checks]))

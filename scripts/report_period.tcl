@@ -34,8 +34,10 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc plain {name} { string map {\\ {}} $name }
 
-# Unit of a named register: the view's unit, the register side's half, or the top-level module instance.
+# Unit of a named register: the view's unit, the register side's half, the spare cells, or the top-level module
+# instance.
 proc unit_of_name {name} {
+  if {[string match spare_cell_* [plain $name]]} { return spare_cells }
   set parts [split [plain $name] .]
   if {[llength $parts] < 2} { return "" }
   if {[regexp {^u_(view[01]|regs)$} [lindex $parts 0]]} { return "[lindex $parts 0].[lindex $parts 1]" }
@@ -62,6 +64,8 @@ proc unit_of_cell {inst} {
           if {[dict exists $seen $load_name]} continue
           dict set seen $load_name 1
           set unit [unit_of_name $load_name]
+          # Spare flops hang on the units' gated leaves and say nothing of the gate above them.
+          if {$unit eq "spare_cells"} continue
           if {$unit ne ""} { return $unit }
           lappend next $load_cell
         }

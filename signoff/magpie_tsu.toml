@@ -162,3 +162,12 @@ command = "make check-floorplan"
 says = "is placed R180"
 needs = ["build/synth/magpie_tsu.v", "build/flow/floorplan.odb", "build/flow/global.odb", "build/flow/repair.odb",
          "build/flow/place.odb", "build/flow/place.def"]
+
+# One group of spare cells taken out of a copy of the placed DEF, about half a minute
+[[fault]]
+name = "spare_group_removed"
+build = "python3 tests/faults/spare_group_removed.py build/flow/place.def --out build/faults/spare_group_removed.def"
+command = "make check-floorplan-def FLOORPLAN_DEF=build/faults/spare_group_removed.def"
+says = "spare groups, fewer than the"
+needs = ["build/synth/magpie_tsu.v", "build/flow/floorplan.odb", "build/flow/global.odb", "build/flow/repair.odb",
+         "build/flow/place.odb", "build/flow/place.def"]
