@@ -30,7 +30,7 @@ synth: $(SYNTH_DIR)/magpie_tsu.v
 floorplan: $(LAYOUT_DIR)/floorplan.def
 place: $(LAYOUT_DIR)/place.def
 cts: $(LAYOUT_DIR)/cts.def
-route: $(LAYOUT_DIR)/magpie_tsu.def
+route: $(LAYOUT_DIR)/magpie_tsu.def $(LAYOUT_DIR)/synth_spares.v
 gds: $(LAYOUT_DIR)/magpie_tsu.gds
 
 # PICTURE

@@ -632,8 +632,9 @@ Spare cells
 
 Release 1.4's base layout has spare cells, so that a fault found after the
 base layers are made can be fixed in metal alone. The spares come in groups
-of one fixed mix that are placed on a regular grid over the whole L: both
-arms, beside the notch, and in the channels between the macros. The figures
+of one fixed mix that are placed on a regular checkerboard over the whole
+L, with more groups where the checkerboard does not reach: both arms,
+beside the notch, and in the channels between the macros. The figures
 below come from ``scripts/spare_bounds.py``, which reads the kit's Liberty
 files and ``setRC.tcl``. Run it from the top of the repository with
 ``python3 scripts/spare_bounds.py``.
@@ -660,12 +661,18 @@ TIELOx1   1
 The kit has no mux cell, so a 2:1 select is an AO22 with one of the
 group's inverters on the select. Every gate input is tied through the
 group's own tie cells, and the gate outputs are left open. Each flop has
-its D tied, SE on ``scan_en``, SI and QN on a scan chain, and CK on the
-clock net of the nearest register that sits behind a unit gate or a
-register gate. The SRAM gates and any gate with a constant enable are
-passed over, so a spare flop is never on a free clock and never behind a
-gate that a timer reads as stopped. The spare flops are therefore not
-clocked in idle.
+its D tied, SE on ``scan_en``, SI and QN on a scan chain, and CK on a gated
+branch of the clock of its neighbourhood, which the nearest register
+gives. On ``gpu_clk`` that is the clock net of the nearest register below a
+unit's clock gate, which stops when its unit idles. The register side's
+own gates on ``gpu_clk`` run with its free counter handshake and are not
+used, nor are the SRAM gates. On ``cfg_clk`` it is the clock net of the
+nearest register below a register gate, which opens only on a write (the
+held update data). A gate with a constant enable is never used, since a
+timer reads it as a stopped clock. The spare flops are therefore not
+clocked in idle, and the groups beside the register side have their flops
+on ``cfg_clk``, where the stitcher puts them between that chain's lockup
+latches.
 
 Release 1.3's rate limit ECO (run R27) is the example we have of a late
 change. It added 34 scan flops and 115 gates, 1 flop for 3.4 gates. Built
@@ -721,9 +728,13 @@ to routed extraction measured in run R22. That leaves 13 ps. One spare gate
 in series behind a NAND2xp33, the size of the loop's own gates, adds at
 least 38.4 ps even with no detour (INVx2 in SLVT), and 39.9 ps in LVT. No
 Vt fits. This agrees with run R27, whose two new gate levels took 61.5 ps
-from the loop. A fix on the loop must therefore add no level to it: the new
-logic sits on the side input, as the rate limit's cap gates do, or a spare
-takes the place of a loop gate.
+from the loop. A fix on the loop must therefore add no level to it, and
+must not load a loop net with a spare's wire either: from a net that a
+NAND2xp33 drives, 2 um of wire to a spare's input already costs 25.9 ps in
+the script's model. The new logic reads the loop's registers, whose
+outputs are driven harder (10.9 ps for the same wire), and feeds a side
+input, as the rate limit's cap gates do. Swapping a loop gate for a spare
+costs 10.2 ps even at no distance and is not planned.
 
 The loop does not decide the Vt, so the spacing does. Per gate, SLVT is
 about 5 ps faster than LVT, which gains 0.8 um of reach (below), and leaks
@@ -764,26 +775,35 @@ R, LVT, um  1.4     4.6     7.4     12.1    26.0
 =========== ======= ======= ======= ======= =======
 
 The bound takes the 25% point, 145.8 ps. A fix keeps 10 ps at SS: the
-loop's 5 ps, plus 5 ps for the spare's place inside its group, which the
-estimate does not see. The slowest spare gate then reaches 12.1 um in LVT
-(9.9 um in RVT, 12.9 um in SLVT). A fix on a path below the 25% point needs
-a nearer group or its own timing.
+loop's 5 ps, and 5 ps for the detour that a routed wire takes beside the
+straight route. The slowest spare gate then reaches 12.1 um in LVT (9.9 um
+in RVT, 12.9 um in SLVT). The reach counts to the spare of the kind that
+the fix needs, not to the nearest group, so every kind must lie within
+12.1 um of every row point. A fix on a path below the 25% point needs a
+nearer group or its own timing.
 
 For the slew bound, the weakest spare gate drives R into two NAND2x1 inputs
 at SS with an 80 ps input slew. It must stay within 250 ps, which is 70 ps
 under the 0.32 ns limit because R27's first layout overshot the limit by
 100 ps. That allows 90.6 um in LVT, so the setup bound decides.
 
-The worst point of a square grid of pitch P lies at the centre of four
-groups, P away in Manhattan distance and P/sqrt(2) in a straight line. So
-the pitch is R:
+Manhattan distance reaches a diamond around each group, and diamonds cover
+the plane with half the points of a square grid: on a checkerboard of
+pitch P (the points of a square grid whose column and row add up to an
+even number), every point lies within P of a group, Manhattan. So the
+pitch is R:
 
-- pitch 12.1 um
-- D = 8.6 um in a straight line (pitch = D sqrt(2)), or 12.1 um routed
+- pitch 12.1 um, every row point within 12.1 um routed of a group centre
+- D = 8.6 um in a straight line at the centres of the checkerboard's
+  empty squares
 
-Macros, their halos and the notch remove grid points, and groups next to
-them shift into the rows that remain. The layout check measures the real
-largest routed distance from a row to a group and holds it to 12.1 um.
+A group is 6.6 um long, so its single instances (the BUF, the OAI21, the
+AO22 and the ties) stand in its middle and the kinds with two or three
+instances at its ends and middle. Macros, their halos and the notch remove
+checkerboard points, and row ends beside them lie farther from the groups
+that remain. The floorplan script therefore adds groups at the row point
+farthest from a spare of some kind until every kind is within 12.1 um of
+every row point, and the floorplan check measures each kind again.
 
 Count and cost
 ~~~~~~~~~~~~~~
@@ -791,7 +811,8 @@ Count and cost
 The L has 37,520 um2 of area. The macros with 5 um halos all round take
 12,692 um2, which leaves 24,828 um2 of rows. Halos on the die edge and
 halos shared between mirrored banks are counted whole, so the row area is
-slightly understated. At a 12.1 um pitch the grid has 170 groups:
+slightly understated. At a 12.1 um pitch a square grid over the rows would
+have 170 groups; the checkerboard needs half of them before the fill:
 
 =============================================== ==========================
 figure                                          LVT
@@ -813,19 +834,29 @@ clocks them less often than that. Even at this bound, the workload figure
 is 21.07 mW against 22.5 mW, and leakage outside the macros is 0.146 mW
 against 0.45 mW.
 
-A sparser grid of 70 groups, about 1% of the cells, would have an 18.8 um
-pitch. A fix at its far point needs 193 ps of slack at SS, which lies
-between the 25% and 50% points of the control pins, so such a grid serves
-only fixes on the looser part of the control paths. We take the 12.1 um
-grid, at 2.6% of the cells and 1.8% of their area.
+On the layout the checkerboard has 160 points over the core, 105 of them
+with a row in reach, and the fill adds 57 groups along the notch, the
+macros' keep-outs and the die's edges: 162 groups, 2,430 cells (2.4% of
+the placed cells, 1.7% of the cell area) and 324 spare flops, 5 of them on
+``cfg_clk`` (run R28). The workload bound above scales to about 0.70 mW
+for 324 flops. A square grid would need about 210 groups, and a sparser
+checkerboard of 13 um leaves row ends near the macros out of reach even
+after 100 added groups. A grid of 70 groups, about 1% of the cells, would
+have an 18.8 um pitch on a square grid; a fix at its far point needs 193
+ps of slack at SS, between the 25% and 50% points of the control pins, so
+such a grid serves only fixes on the looser part of the control paths.
+
+The 0.1 mW for the spares' idle cost is the job's allowance inside the
+1.5 mW idle bound, which release 1.3 met at 1.244 mW.
 
 Fixes that use a spare flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A spare flop is already clocked from the gated branch of the unit next to
-it, and it is already on a scan chain. A metal-only fix connects D and
+it, or of the register side's update data, and it is already on a scan
+chain in the stretch of its own clock. A metal-only fix connects D and
 QN. It takes the flop off its tie, leaves SE and SI as they are, and times
-the new paths on the unit's branch as it is. If the new state belongs to
+the new paths on the branch as it is. If the new state belongs to
 another unit, or has to be clocked whenever that unit is, we move CK to a
 leaf net of that unit's branch. That is a metal change like any other, and
 the fix then times setup and hold into and out of the flop on its new leaf,
@@ -841,16 +872,13 @@ taps and power grid exist, and before global placement, so that the logic
 is placed around them (``flow/spare_cells.tcl``, settings in
 ``flow/settings.tcl``). It finds the rows and their free spans by query,
 puts each group in one row as near its grid point as a free span allows,
-within 6 um, and gives every spare a fixed status. The grid has as many
-columns and rows as the pitch needs to cover the core, spread evenly and
-centred (20 by 16 points, 12.09 by 11.59 um apart), so that the points at
-the edges and corners reach as far as those inside. A grid point with no
-row in reach, inside a macro's keep-out or the notch, gets no group. On
-release 1.4's layouts 211 of the 320 points get a group: 3,165 cells, 2.2%
-of the cell area, and the farthest row point lies 10.5 um from the centre
-of a spare cell (run R28). That is more than the 170 groups that the row
-area above gives, since the rows between macros and along the notch hold
-groups whose grid points lie partly over keep-outs. Every
+within 6 um, and gives every spare a fixed status. The checkerboard has as
+many columns and rows as the pitch needs to cover the core, spread evenly
+and centred (20 columns and 16 rows, 12.09 by 11.59 um apart), so that the
+points at the edges and corners reach as far as those inside. A point with
+no row in reach, inside a macro's keep-out or the notch, gets no group.
+The script then measures each kind's farthest row point and adds a group
+there, in the nearest free span, until every kind is in reach. Every
 spare instance, tie cells included, is a top-level instance named
 ``spare_cell_NN_KIND``; the input queues already use ``spare_`` for their
 skid entries, so scripts and configuration match the whole prefix. The
@@ -860,8 +888,10 @@ take them as sinks. After global placement each spare flop takes its clock
 net, and the scan stitcher then takes it into a chain with the others.
 
 The project's floorplan check holds the layout to this section: the count
-and kinds of each group, the largest routed distance from any row to a
-group, every tied input, open gate outputs, and fixed, legal spares. It
+and kinds of each group, a group at every checkerboard point with a row in
+reach, each kind's largest routed distance from any row point, every tied
+input, open gate outputs, the flops' clocks, scan enables and scan inputs,
+and fixed, legal spares. It
 reports the spares' share of the utilization apart. The power report gives
 the spares a row of their own, where their cost is measured.
 
@@ -1045,8 +1075,22 @@ We therefore change three things and keep the margins of 10, 5.5 and
   endpoint misses 3.5 ps on those routes.
 - Scan hops between clock leaves are ordered so that no hop climbs far in
   clock arrival (section "Status" gives the order).
+- A last session with the fast corner alone repairs the input ports' paths
+  at 3.5 ps. The port budgets count from a reference register that the
+  constraints pick nearest the mean clock arrival at every corner loaded,
+  and with SS and FF in one session that register is clocked a few
+  picoseconds later at FF than the one that FF alone gives, as sign-off
+  times it. Without the session, 8 input endpoints missed hold in sign-off
+  by up to 0.68 ps (run R28).
 
-Up to 3.2 ps was lost from the routed extraction to sign-off (finding S2),
+Up to 3.2 ps was lost from the routed extraction to sign-off (finding P2),
 but on release 1.2 the largest loss was 9.3 ps, on an input port path, and
 13 endpoints lost more than 3.2 ps, all on input port paths. Sign-off judges
 hold at every corner in both modes.
+
+The margins stay at 10, 5.5 and 3.5 ps although the measured 99% losses
+are larger than the 4.5 and 2 ps that they leave for the next estimate. The
+next stage repairs what the estimate takes away, and the routed ECO then
+removes what the routed design does not need, so the margins now decide
+where buffers go first rather than how many stay. The routed ECO began at
+-4.4 ps of hold at FF on the first spare layout and ended at +3.6 ps.

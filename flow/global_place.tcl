@@ -11,6 +11,7 @@ global_placement -timing_driven -density $place_density
 
 source flow/spare_cells.tcl
 spare_clocks
+write_spare_connections $build_dir/spare_cells.txt
 
 source flow/scan_stitch.tcl
 

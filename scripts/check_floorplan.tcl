@@ -491,21 +491,13 @@ proc farthest_point {y xs cells} {
   return $worst
 }
 set sample_step [expr {round(1.0 * $dbu)}]
-set usable {}
-set buckets {}
-dict for {group insts} $spares {
-  foreach inst $insts {
-    if {[string match TIE* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set cell [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] [$inst getName]]
-    lappend usable $cell
-    dict lappend buckets [expr {int([lindex $cell 1]) / $pitch}] $cell
-  }
-}
-set worst [list -1 "" "" ""]
-if {![llength $usable]} {
-  fail "no spare cells"
-} else {
+
+# Farthest row point from the nearest of CELLS, as {distance x name y}.
+proc farthest_row_point {cells} {
+  global rows_at row_step sample_step pitch
+  set buckets {}
+  foreach cell $cells { dict lappend buckets [expr {int([lindex $cell 1]) / $pitch}] $cell }
+  set worst [list -1 "" "" ""]
   dict for {row_y row_list} $rows_at {
     set y [expr {$row_y + $row_step / 2.0}]
     set xs {}
@@ -516,20 +508,45 @@ if {![llength $usable]} {
     }
     set xs [lsort -integer $xs]
     set bucket [expr {int($y) / $pitch}]
-    set cells {}
-    foreach near [list [expr {$bucket - 1}] $bucket [expr {$bucket + 1}]] {
-      if {[dict exists $buckets $near]} { lappend cells {*}[dict get $buckets $near] }
+    set near {}
+    foreach index [list [expr {$bucket - 1}] $bucket [expr {$bucket + 1}]] {
+      if {[dict exists $buckets $index]} { lappend near {*}[dict get $buckets $index] }
     }
     set certain [expr {min($y - ($bucket - 1) * $pitch, ($bucket + 2) * $pitch - $y)}]
-    set found [expr {[llength $cells] ? [farthest_point $y $xs $cells] : [list 1e18 "" ""]}]
-    if {[lindex $found 0] > $certain} { set found [farthest_point $y $xs $usable] }
+    set found [expr {[llength $near] ? [farthest_point $y $xs $near] : [list 1e18 "" ""]}]
+    if {[lindex $found 0] > $certain} { set found [farthest_point $y $xs $cells] }
     if {[lindex $found 0] > [lindex $worst 0]} { set worst [list {*}$found $y] }
   }
-  lassign $worst distance x name y
-  puts [format "CHECK spare reach: farthest row point (%.2f, %.3f) is %.2f um Manhattan from the centre of %s (limit %.1f um, rows sampled every %.1f um)" \
-    [um $x] [um $y] [um $distance] $name $spare_max_reach [um $sample_step]]
-  if {[um $distance] > $spare_max_reach} {
-    fail [format "row point (%.2f, %.3f) is %.2f um from the nearest spare cell, above spare_max_reach %.1f um" [um $x] [um $y] [um $distance] $spare_max_reach]
+  return $worst
+}
+
+# Each kind is measured to its own nearest instance, since a fix needs a spare of the right kind.
+set usable {}
+set by_kind {}
+dict for {group insts} $spares {
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} continue
+    set box [$inst getBBox]
+    set cell [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] [$inst getName]]
+    lappend usable $cell
+    dict lappend by_kind [regsub {_ASAP7.*$} $master {}] $cell
+  }
+}
+if {![llength $usable]} {
+  fail "no spare cells"
+} else {
+  lassign [farthest_row_point $usable] distance x name y
+  puts [format "CHECK spare reach: farthest row point (%.2f, %.3f) is %.2f um Manhattan from the centre of %s, the nearest spare cell of any kind (rows sampled every %.1f um)" \
+    [um $x] [um $y] [um $distance] $name [um $sample_step]]
+  foreach kind [lsort [dict keys $by_kind]] {
+    lassign [farthest_row_point [dict get $by_kind $kind]] distance x name y
+    puts [format "CHECK spare reach %s: farthest row point (%.2f, %.3f) is %.2f um from %s (limit %.1f um)" \
+      $kind [um $x] [um $y] [um $distance] $name $spare_max_reach]
+    if {[um $distance] > $spare_max_reach} {
+      fail [format "row point (%.2f, %.3f) is %.2f um from the nearest spare %s, above spare_max_reach %.1f um" \
+        [um $x] [um $y] [um $distance] $kind $spare_max_reach]
+    }
   }
 }
 

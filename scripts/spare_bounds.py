@@ -368,7 +368,7 @@ def group_figures(vt):
 
 
 cells_per_group = sum(count for _, count in GROUP)
-print(f"Group of {cells_per_group} cells; pitch equals the Manhattan reach, D = pitch / sqrt(2)")
+print(f"Group of {cells_per_group} cells; square grid whose pitch equals the Manhattan reach, D = pitch / sqrt(2)")
 print(f"{'vt':5} {'reach um':>9} {'pitch um':>9} {'D um':>6} {'groups':>7} {'cells':>6} {'area um2':>9}"
       f" {'leak TT uW':>11} {'leak SS uW':>11} {'clock uW':>9} {'row um':>7}")
 for vt in VT_SUFFIX:
@@ -384,15 +384,12 @@ pitch = min(reach[CHOSEN_VT][CHOSEN_POINT], weakest[CHOSEN_VT])
 groups = math.ceil(row_area / pitch ** 2)
 area, leak_tt, leak_ss, clock, flops = group_figures(CHOSEN_VT)
 idle = groups * leak_tt
-CHOSEN_VT = "LVT"
-pitch = min(reach[CHOSEN_VT][CHOSEN_POINT], weakest[CHOSEN_VT])
-groups = math.ceil(row_area / pitch ** 2)
-area, leak_tt, leak_ss, clock, flops = group_figures(CHOSEN_VT)
-idle = groups * leak_tt
 energy = cell("SDFHx1", CHOSEN_VT, "TT").clock_energy("CLK", CLOCK_SLEW)
 print(f"Chosen: {CHOSEN_VT}, slack point {CHOSEN_POINT}, pitch {pitch:.1f} um, D {pitch / math.sqrt(2):.1f} um,"
       f" {groups} groups, {groups * cells_per_group} cells ({groups * cells_per_group / PLACED_CELLS:.1%} of"
       f" {PLACED_CELLS:,} placed), {groups * area:.1f} um2, {area / ROW_HEIGHT:.1f} um of one row a group")
+print(f"  a checkerboard of the same pitch reaches as far, Manhattan, with {math.ceil(row_area / (2 * pitch ** 2))}"
+      " groups before the groups that the layout adds where macros and the notch leave row ends out of reach")
 print(f"  idle cost {idle * 1e3:.4f} mW (leakage at TT, spare clocks stopped), bound {IDLE_BOUND * 1e3:.1f} mW:"
       f" {'PASS' if idle <= IDLE_BOUND else 'FAIL'}")
 print(f"  workload cost at most {(idle + groups * clock) * 1e3:.3f} mW: {groups * flops} clock pins, SDFHx1 clock"

@@ -3,7 +3,9 @@ design = "design.json"
 patience = 3.0
 
 [files]
-synth = "build/synth/magpie_tsu.v"
+# The synthesized netlist with the layout's spare cells added by name (flow/synth_spares.tcl): the spares are placed
+# by the floorplan and have no RTL, and the equivalence check pairs the final netlist's registers with these.
+synth = "build/flow/synth_spares.v"
 def = "build/flow/magpie_tsu.def"
 gds = "build/flow/magpie_tsu.gds"
 
