@@ -50,6 +50,11 @@ $(LAYOUT_DIR)/global.odb: $(LAYOUT_DIR)/global.sum
 	$(LAYOUT_RUN) flow/global_place.tcl > $(LAYOUT_DIR)/global.log 2>&1 || { tail -20 $(LAYOUT_DIR)/global.log; exit 1; }
 	@grep 'scan chains' $(LAYOUT_DIR)/global.log
 
+# The synthesized netlist with the layout's spare cells, for sign-off's equivalence check
+$(LAYOUT_DIR)/synth_spares.v: $(LAYOUT_DIR)/global.odb flow/synth_spares.tcl
+	$(LAYOUT_RUN) flow/synth_spares.tcl > $(LAYOUT_DIR)/synth_spares.log 2>&1 || { tail -20 $(LAYOUT_DIR)/synth_spares.log; exit 1; }
+	@grep '^synth spares' $(LAYOUT_DIR)/synth_spares.log
+
 $(LAYOUT_DIR)/repair.sum: $(LAYOUT_DIR)/global.odb $(LAYOUT_COMMON) flow/repair.tcl FORCE
 	$(content_stamp)
 
