@@ -43,6 +43,17 @@ picture-route: $(LAYOUT_DIR)/route.png
 $(LAYOUT_DIR)/route.png: $(LAYOUT_DIR)/magpie_tsu.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ BUILD_DIR=$(LAYOUT_DIR) $(OPENROAD) flow/picture.tcl > $(LAYOUT_DIR)/picture_route.log 2>&1
 
+# SPARE CELL PICTURE
+# The routed layout with a ring around each group of spare cells, at the group's AO22 in its middle; committed as
+# doc/images/magpie_tsu_spares.png.
+.PHONY: picture-spares
+picture-spares: $(LAYOUT_DIR)/magpie_tsu.def flow/picture_marked.tcl scripts/mark_picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT_DIR)/route_cells.png PICTURE_RESOLUTION=0.2 \
+	  BUILD_DIR=$(LAYOUT_DIR) $(OPENROAD) flow/picture_marked.tcl > $(LAYOUT_DIR)/picture_spares.log 2>&1 \
+	  || { tail -5 $(LAYOUT_DIR)/picture_spares.log; exit 1; }
+	python3 scripts/mark_picture.py $(LAYOUT_DIR)/route_cells.png $< --cells '^spare_cell_[0-9]+_ao22$$' --resolution 0.2 \
+	  --radius 6 --out doc/images/magpie_tsu_spares.png
+
 # GDS
 # The routed DEF streamed with the kit's cell layouts. The SRAMs have no layout and stay empty cells.
 $(LAYOUT_DIR)/magpie_tsu.gds: $(LAYOUT_DIR)/magpie_tsu.def flow/gds.py

@@ -633,3 +633,185 @@ on every take, and the edge setup and the cache's job queue carry
        a chain of its own clock beside its neighbour, in groups of even size.
      - the project's scan check and scan shift simulation on the ECO's
        netlist; the fault that takes a new flop off its chain
+
+Release 1.4 base layout review
+------------------------------
+
+Release 1.4 folds release 1.3's rate limit into the RTL, adds spare cells
+to a new base layout and recovers the hold buffers that the routed design
+does not need. The job was read once before filing against the
+requirements, the released plan, runs R25 to R27, the sign-off
+configurations, the flow's scan swap, stitch and check scripts, the power
+analysis script, the port timing table and the sign-off command's rules
+for structure, equivalence, frozen layouts and the lock (B1 to B10). The
+plan's sections "Spare cells" and "Hold margins" then went to one fresh
+review against the requirements and the released plan (C1 onward).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - A spare scan flop with D, SI and SE tied is stitched anyway, since
+       the stitcher takes every scan flop by master; its SE stays low, so
+       in shift it loads D and the shift simulation sees no pattern at
+       ``scan_out``. Kept out of the stitcher, it fails the scan check as
+       on no chain.
+     - serious
+     - A spare flop is a scan flop on a chain with SE on ``scan_en`` and
+       only D tied; the floorplan check exempts its clock and scan pins.
+     - the scan check (422 spare flops on the 16 chains) and the shift
+       simulation on the routed netlist
+   * - B2
+     - The power analysis sorts every register into a unit by name; a
+       top-level spare register has no unit, so the report stops and the
+       leakage bound gets no figure.
+     - serious
+     - The scripts that sort cells by name or master learn the
+       ``spare_cell_`` prefix, and the power report gives the spares a row
+       of their own.
+     - ``make power-report`` in ``make signoff``
+   * - B3
+     - Removing a hold buffer whose endpoint keeps +1.0 ps at FF in the
+       routed extraction leaves -2.2 ps in sign-off, since up to 3.2 ps is
+       lost between the two (finding S2). The functional class alone
+       holds too few buffers to reach half of 7,474.
+     - serious
+     - Need is judged against 3.5 ps at SS, TT and FF in both modes; the
+       target is 7,474 - N with N counted first on release 1.2 by that
+       rule (N = 4,149); scan hops are repaired at the chain order.
+     - sign-off hold at every corner in both modes; ``make report-hold``
+   * - B4
+     - With the input port buffers trimmed to need, ``prim_data`` keeps 0
+       to 3.5 ps of hold instead of 9.7 ps, so a parent balanced to
+       release 1.2 and timing flat sees input hold go negative if the port
+       registers' insertion moves by +4.9 ps at FF.
+     - serious
+     - In the hand-off port timing table every input group's hold slack at
+       FF is at least the insertion change at FF, and every output group's
+       setup slack at SS at least the change at SS.
+     - ``doc/port_timing.rst`` from ``make views``; the integration notes
+   * - B5
+     - About 90 spare clock gates on the free ``gpu_clk`` tree would cost
+       about 0.4 mW of idle power against 0.256 mW of headroom; a gate with
+       a tied enable reads as a stopped clock and leaves its registers
+       unclocked.
+     - serious
+     - A spare flop hangs on a gated branch that stops in idle, never
+       behind a gate with a tied enable; no spare clock gates.
+     - ``make idle-power``; sign-off's constrained and clocks checks
+   * - B6
+     - At the fold commit, CI's ECO steps reapply the patches to folded
+       files and fail.
+     - minor
+     - The fold commit retires the ECO's steps from CI and
+       ``make signoff``.
+     - CI at the fold commit
+   * - B7
+     - Under the new lock a sign-off run at release 1.2's or 1.3's commit
+       fails its lock check.
+     - minor
+     - The README says that those releases were signed off under the lock
+       of their time.
+     - README
+   * - B8
+     - The spacing was derived from setup alone; in release 1.3's first
+       ECO layout a NOR2 drove 48 um at 0.42 ns against 0.32 ns.
+     - minor
+     - The spacing is derived from setup with a stated margin and from the
+       slew of the weakest spare driver (plan, section "Spare cells").
+     - ``scripts/spare_bounds.py``; sign-off's electrical check on the next
+       metal-only fix
+   * - B9
+     - The input queues use ``spare_`` for their skid entries, about 370
+       registers a view, so that prefix would match RTL registers.
+     - minor
+     - The spare prefix is ``spare_cell_``.
+     - the floorplan check; the scripts' prefix
+   * - B10
+     - A metal-only fix cannot change Vt, and the walker loop kept only
+       +18.0 ps in release 1.3's layout.
+     - minor
+     - The spares' one Vt is chosen from a fix on the walker loop, which
+       shows that no spare may add a level to the loop; LVT is then taken
+       for reach and leakage.
+     - the plan's section "Spare cells"
+   * - C1
+     - A fix beside view 1's walker loop that taps a loop net loads it with
+       a spare's wire: from a net that a NAND2xp33 drives, 2 um costs
+       25.9 ps and 4.5 um 35.4 ps in the spacing script's model, against
+       the 13 ps that the loop leaves; swapping a loop gate for a spare
+       costs 10.2 ps at no distance. The plan ruled out only a gate level
+       in series.
+     - serious
+     - A loop fix reads the loop's registers (10.9 ps for 2 um) and feeds a
+       side input; no spare replaces a loop gate (plan, section "Spare
+       cells").
+     - ``make walker-report`` on the layout; a trial metal fix was not made
+   * - C2
+     - A fix on the register side needs a ``cfg_clk`` flop, and every spare
+       flop sat on ``gpu_clk``, the nearest ones behind the register side's
+       count data gates. Moved to ``cfg_clk`` in metal, such a flop stays
+       in a ``gpu_clk`` stretch of its chain with no lockup latch, and its
+       hop misses hold by about 90 ps.
+     - serious
+     - A spare flop takes the clock of its neighbourhood's domain from the
+       nearest register; on ``cfg_clk`` the update data's register gate,
+       so the stitcher puts it in the chain's ``cfg_clk`` stretch (5 spare
+       flops on the layout).
+     - sign-off's crossings check and the scan shift simulation on the
+       routed netlist; the scan check
+   * - C3
+     - The spacing allowed 5 ps for a spare's place inside its 6.6 um
+       group, which the model prices at 43.7 ps, and the floorplan check
+       measured to the nearest cell of any kind: the farthest row point
+       lay 15.85 um from an AO22 and 15.39 um from an OAI21.
+     - serious
+     - Every kind is held to 12.1 um from every row point: single kinds in
+       the group's middle, a checkerboard of 12.1 um, and groups added
+       where a kind is out of reach; the floorplan check measures each
+       kind.
+     - the floorplan check (every kind within 12.1 um on the layout)
+   * - C4
+     - Eight spare flops sat behind the count data gates, which load on
+       every round of the free counter handshake, so they were clocked in
+       idle against the plan's word.
+     - minor
+     - On ``gpu_clk`` only branches below a unit's clock gate are used.
+     - ``make idle-power``; the power report's spare row
+   * - C5
+     - The count and cost table stayed at the estimate (170 groups) while
+       the layout had 211 groups and 3,165 cells.
+     - minor
+     - The plan gives the layout's count (162 groups, 2,430 cells) beside
+       the estimate, and the cost is measured in the power report.
+     - the floorplan check; ``make power-report``
+   * - C6
+     - The hold margins text named the wrong finding for the 3.2 ps loss,
+       cited a run without a record, kept the margins against its own rule
+       without saying why, and left the fast-corner port session out.
+     - minor
+     - Finding P2; run R28's record with the counts; the margins'
+       role after the routed removal and the port session in the plan.
+     - run R28
+   * - C7
+     - Sign-off's ``equiv`` had never run with spares: it left the 303
+       spare registers undecided against the plain synthesized netlist,
+       which fails.
+     - minor
+     - The equivalence check takes the synthesized netlist with the
+       layout's spares added by name (``flow/synth_spares.tcl``).
+     - sign-off's ``equiv``
+
+The fresh review also checked and found consistent: the group's contents
+and ties, scan shift and capture with the spares in (every spare flop on a
+chain, clock gates open in shift, no X in capture), the spares' leaf nets
+(309 of 310 shared with functional registers), the spacing script's
+figures, and the hold removal on endpoints that are also scan hops (both
+modes time D and SI, and the shift session's counts never cut below the
+functional ones on the layout). It did not make a metal fix.
