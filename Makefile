@@ -110,13 +110,18 @@ $(BUILD)/faults/%.sdc: $(FUNC_SDC)
 	cp $< $@
 
 # FLOORPLAN CHECK OF A GIVEN DEF
-# The floorplan check on FLOORPLAN_DEF, so that a fault can point it at a doctored copy of the placed layout.
+# The floorplan check on FLOORPLAN_DEF, so that a fault can point it at a doctored copy of the placed layout. A
+# copy that no fault has written is the placed DEF itself, so that the fault's command passes on a clean copy.
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/place.def
 .PHONY: check-floorplan-def
 check-floorplan-def: $(FLOORPLAN_DEF)
 	@mkdir -p $(CHECK_DIR)
 	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan_def.txt | grep -e '^CHECK' -e '^FAIL' -e '^PASS'; \
 	  grep -q '^PASS floorplan' $(CHECK_DIR)/floorplan_def.txt
+
+$(BUILD)/faults/%.def: $(LAYOUT_DIR)/place.def
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # PLACED TIMING BY RTL PATH
 report-paths: $(LAYOUT_DIR)/place.def

@@ -198,6 +198,23 @@ global_connect
 
 source flow/scan_reorder.tcl
 
+# ROOT DELAY
+# The parent balances its tree to release 1.2's insertion at the port registers. This tree reaches them about
+# 33 ps earlier at SS and 20 ps earlier at FF, a gap close to the ratio of a buffer's delay at the two corners,
+# so buffers between the clock port and the tree's root make it up without changing any skew inside the block
+# (run R28).
+# They stand beside the root buffer, so that the port still drives the long wire to it as the parent sees.
+set port_loads [lsearch -all -inline -not [lmap iterm [[[$block findBTerm gpu_clk] getNet] getITerms] {
+  expr {[$iterm isInputSignal] ? $iterm : ""} }] {}]
+if {[llength $port_loads] != 1} { error "gpu_clk drives [llength $port_loads] pins, not the tree's root alone" }
+set root [[lindex $port_loads 0] getInst]
+set dbu [$block getDbUnitsPerMicron]
+set root_place [lmap value [$root getLocation] { expr {double($value) / $dbu} }]
+foreach cell $gpu_clk_root_delay {
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [$root getName]/A] -location $root_place \
+    -buffer_name gpu_clk_delay
+}
+
 # PORT BUDGETS FROM THE TREE
 # The port delays count from the mean clock arrival at the registers, which exists only now.
 set ::clock_tree_built 1

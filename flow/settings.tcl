@@ -44,6 +44,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_gate ICGx4_ASAP7_75t_R
+set gpu_clk_root_delay {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # TIMING REPAIR
 # Each stage's hold margin is the next stage's margin plus the 99th percentile of the hold slack that the
