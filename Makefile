@@ -381,7 +381,7 @@ ci-function:
 # SIGNOFF_FLAGS adds flags to the sign-off run: --record writes the run's figures to runs/signoff.csv when
 # a release moves them on purpose, and that run's record check then compares nothing.
 SIGNOFF_FLAGS ?=
-signoff: gds views checks checks-route walker-report dft-route equiv-route
+signoff: gds $(LAYOUT_DIR)/synth_spares.v views checks checks-route walker-report dft-route equiv-route
 	signoff run signoff/magpie_tsu.toml -j 4 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full; status=$$?; \
 	  $(MAKE) --no-print-directory idle-power || status=1; \
 	  $(MAKE) --no-print-directory power-report || status=1; exit $$status
