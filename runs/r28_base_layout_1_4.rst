@@ -67,25 +67,26 @@ sign-off's extraction the median loss is 0.36 ps and the 99th percentile
 Trials
 ------
 
-======= ============================================================ ======= ====== ======= ======== ======
-trial   change                                                       setup   hold   hold    overflow spare
-                                                                     SS ps   FF ps  buffers edges    groups
-======= ============================================================ ======= ====== ======= ======== ======
-1       folded RTL; 57 groups on a 23 um grid; release 1.2's hold     +13.2   +9.6   7,880   6        57
-        flow
-2       routed removal at 3.5 ps in both modes before the routed     +13.1   +6.1   6,234   6        57
-        ECO's repair
-3       groups on a 12.1 um grid; scan hops climb through every other +30.9   +6.9   6,474   17       176
-        leaf of a window
-4       repair only where an endpoint misses the margin (no padding)  +20.8   +3.6   3,135   21       176
-5       input ports repaired at 3.5 ps in a session of FF alone       +20.8   +3.6   3,262   21       176
-6       the placement cursor no longer moves the grid                 +12.6   +3.6   2,905   4        210
-7       grid spread evenly over the core                              +26.8   +3.6   3,040   6        211
-8       checkerboard of 12.1 um with groups added where a kind is     +19.6   +3.6   3,034   8        162
-        out of reach; spare clocks by domain
-no      trial 4's flow without spares                                 n/a     n/a    2,862   12       0
-spares
-======= ============================================================ ======= ====== ======= ======== ======
+========= ==================================================== ======= ====== ======= ======== ======
+trial     change                                               setup   hold   hold    overflow spare
+                                                               SS ps   FF ps  buffers edges    groups
+========= ==================================================== ======= ====== ======= ======== ======
+1         folded RTL; 57 groups on a 23 um grid; release 1.2's +13.2   +9.6   7,880   6        57
+          hold flow
+2         routed removal at 3.5 ps in both modes before the    +13.1   +6.1   6,234   6        57
+          routed ECO's repair
+3         groups on a 12.1 um grid; scan hops climb through    +30.9   +6.9   6,474   17       176
+          every other leaf of a window
+4         repair only where an endpoint misses the margin (no  +20.8   +3.6   3,135   21       176
+          padding)
+5         input ports repaired at 3.5 ps in a session of FF    +20.8   +3.6   3,262   21       176
+          alone
+6         the placement cursor no longer moves the grid        +12.6   +3.6   2,905   4        210
+7         grid spread evenly over the core                     +26.8   +3.6   3,040   6        211
+8         checkerboard of 12.1 um with groups added where a    +19.6   +3.6   3,034   8        162
+          kind is out of reach; spare clocks by domain
+no spares trial 4's flow without spares                        n/a     n/a    2,862   12       0
+========= ==================================================== ======= ====== ======= ======== ======
 
 Trial 2 removed 3,321 buffers from the routed design, but its repair put
 2,480 back: with padding still on, every endpoint that the removal left
@@ -137,6 +138,38 @@ or out of a spare flop 36, SRAM inputs 256, ahead of a gate 324, mixed 33,
 lockup latch 1. By the rule above, 3 of its 3,040 buffers are not needed.
 The SRAM input class grew from 62 to 256: release 1.2's padding had given
 those endpoints room that the routed design now gives them buffers for.
+
+Clock insertion
+---------------
+
+Trial 8's tree reached the port registers 32.7 ps earlier at SS and 20.4 ps
+earlier at FF than release 1.2's (hand-off arrival 280.1 and 166.3 ps
+against 312.8 and 186.7 ps, ``make report-arrivals``), and on trial 7 by
+30.3 and 16.2 ps; the tree builder's result moved with the placement.
+The parent balances to release 1.2's figures, so trials 9 to 13 put buffers
+between ``gpu_clk``'s pin and the tree's root, which shifts every register
+alike and changes no skew inside the block. Placed where the tool chose,
+two BUFx4 drove the long wire from the pin themselves and added 68 and
+36 ps. Beside the root buffer:
+
+======= ======================== ============ ============ =======
+trial   root delay               SS ps        FF ps        hold
+                                                           buffers
+======= ======================== ============ ============ =======
+9       two BUFx4                330.1        195.1        n/a
+10      one BUFx2                299.9        176.9        3,157
+11      one BUFx4                304.4        180.0        3,222
+12      two BUFx2                317.4        186.7        3,204
+13      BUFx3 and BUFx2          315.4        185.7        3,343
+======= ======================== ============ ============ =======
+
+The gap is 1.6 times larger at SS than at FF, about a buffer's ratio
+between the corners, so only whole buffers were tried. Trial 13 came
+closest in insertion but ended over the hold buffer target; trial 12
+(+4.6 ps at SS, 0.0 ps at FF) is the release's. The hold buffers move by
+a few hundred between such trials, mostly at the input ports, whose
+budgets count from a reference register that the repair sessions pick
+anew.
 
 Not done
 --------
