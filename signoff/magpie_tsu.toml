@@ -171,6 +171,6 @@ needs = ["build/synth/magpie_tsu.v", "build/flow/floorplan.odb", "build/flow/glo
 name = "spare_group_removed"
 build = "python3 tests/faults/spare_group_removed.py build/flow/place.def --out build/faults/spare_group_removed.def"
 command = "make check-floorplan-def FLOORPLAN_DEF=build/faults/spare_group_removed.def"
-says = "spare groups, fewer than the"
+says = "above spare_max_reach"
 needs = ["build/synth/magpie_tsu.v", "build/flow/floorplan.odb", "build/flow/global.odb", "build/flow/repair.odb",
          "build/flow/place.odb", "build/flow/place.def"]
