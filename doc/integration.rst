@@ -320,6 +320,59 @@ and 1.2 ignore writes to bits 7:2 and 15:12, and release 1.3 takes them as
 the limit fields, so a driver that wrote ones there before would now limit
 the rate. With those bits at 0, release 1.3 behaves as release 1.2.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new base layout of the block at 800 ps. Its RTL carries
+release 1.3's rate limit, so its function, registers and software notes
+are release 1.3's. The outline, ports, pins and pin order are release
+1.2's, and the LEF abstract is equal to release 1.2's byte for byte, so the
+parent keeps its floorplan and its copy of the abstract. It takes the
+other views again from ``build/views/``: the GDS, the final netlist, the
+Liberty models at SS and FF, the SPEF and the SDC of both modes.
+
+The clock tree is new. Two buffers between ``gpu_clk``'s pin and the
+tree's root bring the port registers' insertion back to release 1.2's,
+so a tree balanced to release 1.2's models needs no change on
+``gpu_clk``. ``cfg_clk``'s insertion rose:
+
+========================= ============= ============= ===============
+port registers, corner    release 1.2   release 1.4   1.4 against 1.2
+========================= ============= ============= ===============
+gpu_clk SS, hand-off      312.8 ps      317.3 ps      +4.5 ps
+gpu_clk FF, hand-off      186.7 ps      186.7 ps      0.0 ps
+cfg_clk SS, hand-off      103.5 ps      122.5 ps      +19.0 ps
+cfg_clk FF, hand-off      63.4 ps       76.2 ps       +12.8 ps
+========================= ============= ============= ===============
+
+The figures are the hand-off Liberty models' mean clock arrival at the port
+registers (``build/views/clock_arrival_*.txt``, run R29). On ``gpu_clk``
+every input group's hold slack at FF in the port timing table is at least
+the change at FF (0.0 ps; the least is ``prim_data``'s 5.0 ps), and every
+output group's setup slack at SS is far above the change at SS (+4.5 ps),
+so a parent balanced to release 1.2 keeps its margins there. On
+``cfg_clk`` the register port's write data keeps 9.1 ps of hold at FF,
+less than the +12.8 ps by which the block's registers are now clocked
+later: a parent that keeps its ``cfg_clk`` balance of release 1.2 would
+miss hold at ``reg_wdata`` by about 3.7 ps. The parent must balance
+``cfg_clk`` to release 1.4's models, which its 5 ns period and the port's
+2.25 ns budgets allow, and repeat its flat timing with the new netlist
+and SPEF on both clocks.
+
+The layout holds 162 groups of spare cells for metal-only fixes
+(doc/images/magpie_tsu_spares.png rings each group at its AO22). Every
+spare instance is a top-level instance named ``spare_cell_NN_KIND``, in
+LVT: two scan flops, two NAND2, three NOR2, three inverters, a buffer, an
+OAI21, an AO22 and a tie cell of each polarity. Gate inputs are tied to
+the group's own tie cells and gate outputs are open. The 324 spare flops
+sit on the scan chains, with D tied and their clocks on gated branches
+that stop when the block is idle (319 below units' clock gates on
+``gpu_clk``, 5 below the register side's update data gate on ``cfg_clk``).
+The chains now hold 1,840 to 1,844 flops, and the tester's patterns must be taken
+again from release 1.4's shift simulation (``make dft-route``). A fix that
+uses a spare is a metal-only change of the block, and the parent takes its
+views again as for any release.
+
 Hand-off views
 --------------
 

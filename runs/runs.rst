@@ -51,6 +51,12 @@ R26    release 1.2, cee6e1d     signoff  +49.3   0       +9.4    1         0    
 R27    rate limit ECO, first    route    -362.5  -2.16   -98.8   1         0     87,027    n/a
 R27    ECO, selects at queues   route    +15.4   0       +6.2    1         0     87,027    n/a
 R27    ECO sign-off, 4e977fd    signoff  +32.1   0       +6.1    1         0     87,015    n/a
+R28    1: fold, 57 spare groups route    +13.2   0       +9.6    6         0     87,027    19,291
+R28    2: routed removal        route    +13.1   0       +6.1    6         0     87,027    19,291
+R28    4: no hold padding       route    +20.8   0       +3.6    21        0     87,027    19,291
+R28    5: FF port session       route    +20.8   0       +3.6    21        0     87,027    19,291
+R28    8: spare checkerboard    route    +19.6   0       +3.6    8         0     87,027    19,291
+R29    release 1.4, 9feecc7     signoff  +31.4   0       +1.7    10        0     87,027    19,291
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -80,12 +86,17 @@ trials A to F with the measure of each and the stage at which it was
 judged; R26 release 1.2, the 800 ps speed grade, make signoff and the
 release run from a clean clone, with the sign-off record renewed; R27 release 1.3, the
 rate limit as a functional ECO on release 1.2's routed database, with its
-own sign-off configuration and record.
+own sign-off configuration and record; R28 release 1.4's base layout
+trials (the fold, the spare cells, the hold buffers by need on release
+1.2 and on the new layouts, the clock root delay); R29 release 1.4, make
+signoff recording, then comparing the record, and the release run, from a
+clean clone.
 
 runs/signoff.csv is generated: the sign-off command writes it with
-``signoff run --record``. Its present figures were written by run R26's
-``make signoff SIGNOFF_FLAGS=--record`` on release 1.2's layout (commit
-4c574cd, built from an empty folder), and later runs compare their main
-figures with it. The rows of the rate limit ECO's configuration
-(magpie_tsu_rate_limit) were written by run R27's ``signoff run --record``
-on the ECO's layout of commit 4e977fd.
+``signoff run --record``. Its present figures were written by run R29's
+``make signoff SIGNOFF_FLAGS=--record`` on release 1.4's layout (commit
+9feecc7, built from an empty folder), and later runs compare their main
+figures with it. runs/r29_power_analysis.txt is the power analysis of that
+run (``make power-report``), as runs/r26_power_analysis.txt is release
+1.2's. The rows of release 1.3's configuration (magpie_tsu_rate_limit)
+stay as run R27 wrote them.
