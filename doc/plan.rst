@@ -995,7 +995,10 @@ crosses clocks or passes a lockup latch stays whole. A chain into a clock
 gate is judged at the gate's enable. Since release 1.4 every repair adds
 buffers only where an endpoint misses the stage's margin, and the routed
 ECO first removes, at its own margin and in both modes, the buffers that
-the routed design does not need (section "Hold margins").
+the routed design does not need (section "Hold margins"). Since release 1.4, two
+buffers between ``gpu_clk``'s pin and the tree's root, placed beside the
+root buffer, keep the port registers' insertion at release 1.2's, to which
+the parent balances; they shift every register alike (run R28).
 
 Hold margins
 ~~~~~~~~~~~~
