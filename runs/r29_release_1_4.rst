@@ -26,7 +26,45 @@ leakage bound (0.143 mW) passed in the same make run.
 
 After the trial folders were removed, ``signoff run --release`` ran in the
 same clone at feaec85, which differs from 39c189e in the record and the
-fault's message only: RELEASE_RESULT
+fault's message only: it ended SIGNOFF PASS at the release bars, 29 checks passed, among them faults 7 of 7 and record 21 of 21, in 42.8 minutes. The lock check was not applicable in the clone, which has no lock copy beside it ("there is no ../shared/lock, so nothing was compared"); ``signoff lock`` passes on main.
+
+The release run's verdict lines::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 25 s
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 36 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  equiv        6 of 6 items passed, 152 s
+    PASS  lvs          7 of 7 items passed, 157 s
+    PASS  grid         7 of 7 items passed, 340 s
+    PASS  parasitics   3 of 3 items passed, 662 s
+    PASS  electrical   13 of 13 items passed, 663 s
+    PASS  slack        39 of 39 items passed, 665 s
+    PASS  corners      11 of 11 items passed, 665 s
+    PASS  crossings    6 of 6 items passed, 681 s
+    PASS  macros       11 of 11 items passed, 849 s
+    PASS  bench        16 of 16 items passed, 853 s
+    PASS  power        4 of 4 items passed, 950 s
+    PASS  coverage     3 of 3 items passed, 979 s
+    PASS  rtl          7 of 7 items passed, 1293 s
+    PASS  ir           2 of 2 items passed, 1313 s
+    PASS  routing      6 of 6 items passed, 1348 s
+    PASS  gatesim      24 of 24 items passed, 1968 s
+    PASS  drc          3 of 3 items passed, 2207 s
+    PASS  exceptions   3 of 3 items passed, 2231 s
+    PASS  clocks       16 of 16 items passed, 2231 s
+    PASS  constrained  19 of 19 items passed, 2231 s
+    PASS  sdc          21 of 21 items passed, 2232 s
+    PASS  mutants      2 of 2 items passed, 2268 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       7 of 7 items passed, 276 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS magpie_tsu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 Figures
 -------
