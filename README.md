@@ -42,7 +42,7 @@ sign-off run at their commits today fails its lock check, and only that.
 | 1.1 | d9138a3 | power recovery with the function, clock, ports and outline of 1.0.1: a clock gate at the root of every unit, one on each SRAM's clock opened by its access enable, register gates of up to 64 registers, the 704-bit port register loaded only with a valid primitive, and an idle plane unit taking a job at once (its slot count rests at 0); the rows under the notch end one row lower, so that every rail there reaches the straps. The gpu_clk insertion at the port registers moves by +35.7 ps at SS and +21.3 ps at FF (283.9 and 169.4 ps): a parent must balance its tree to release 1.1's models and repeat its flat timing (doc/integration.rst, section "Clocks") | `make signoff` and `signoff run --release`, both SIGNOFF PASS (R23) |
 | 1.2 | cee6e1d | the 1.25 GHz speed grade: `gpu_clk` at 800 ps with the function, ports, outline, modes, corners and power saving of 1.1. The input stage's primitive port registers take the free clock and its unit gate a registered enable; the layout keeps the DC clock gates out, repairs hold with the margins of 10 and 5.5 ps and removes the tree stage's hold buffers that global routing does not need, and hangs the SRAM gates behind a buffer of their own. The port registers' insertion moves by +28.9 ps at SS and +17.3 ps at FF (312.8 and 186.7 ps): a parent must balance again to 1.2's models (doc/integration.rst, section "Clocks"). Release 1.1 stays the 1.175 GHz hand-off and builds from its own commit | `make signoff` (recording, then comparing the record) and `signoff run --release`, all SIGNOFF PASS (R26) |
 | 1.3 | 562a948 | a rate limit for each view in CONTROL (LIMIT_ENABLE0/1, LIMIT_RATE0/1), capping each axis of every run's combined rate, made as a functional ECO on release 1.2's routed database (base cee6e1d): 149 cells added, none moved, removed or resized; ports, pins, pin order, outline and the LEF abstract unchanged. The parent keeps its floorplan and takes the GDS, netlist, Liberty, SPEF and SDC again (doc/integration.rst, section "Release 1.3"). Software writes CONTROL's unlisted bits as 0 | `make signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS in both configurations (release bars, record compared), idle power and leakage checks passed (R27). R27 measured no workload run with a limit on |
-| 1.4 | the commit that adds this row (layout of 9feecc7; sign-off at feaec85, same build inputs) | a new base layout at 800 ps: release 1.3's rate limit folded into rtl/ (RTL freeze declared again), 162 groups of spare cells (2,430 cells, 324 of them scan flops) for metal-only fixes, and hold buffers only where the routed design needs them (3,204 routed hold buffers against release 1.2's 7,474). Outline, ports, pins, pin order and the LEF abstract are release 1.2's; two buffers at the clock root keep the port registers' insertion at release 1.2's. The parent keeps its floorplan and takes the other views again (doc/integration.rst, section "Release 1.4") | `make signoff SIGNOFF_FLAGS=--record` from a clean clone (record renewed; its faults check failed on a full disk), then `signoff run --release` SIGNOFF PASS, 29 checks (R29). `make signoff` without flags was not run again after the record |
+| 1.4 | ba05a7d (layout of 9feecc7; sign-off at feaec85, same build inputs) | a new base layout at 800 ps: release 1.3's rate limit folded into rtl/ (RTL freeze declared again), 162 groups of spare cells (2,430 cells, 324 of them scan flops) for metal-only fixes, and hold buffers only where the routed design needs them (3,204 routed hold buffers against release 1.2's 7,474). Outline, ports, pins, pin order and the LEF abstract are release 1.2's; two buffers at the clock root keep the port registers' insertion at release 1.2's. The parent keeps its floorplan and takes the other views again (doc/integration.rst, section "Release 1.4") | `make signoff SIGNOFF_FLAGS=--record` from a clean clone (record renewed; its faults check failed on a full disk), then `signoff run --release` SIGNOFF PASS, 29 checks (R29). `make signoff` without flags was not run again after the record |
 
 ## Targets and results
 
@@ -103,7 +103,7 @@ static drop is highest at view 1's first tag array.
 
 The figures here are those of release 1.4, run R29: the layout of commit
 9feecc7 built in a clean clone with an empty build folder. The release
-commit, the one that adds release 1.4 to the table above, adds documents only, with the same build inputs as 9feecc7.
+commit ba05a7d adds documents only, with the same build inputs as 9feecc7.
 
 RTL freeze is declared again at commit 8e18e97 (doc/plan.rst, section
 "Status"), where release 1.3's rate limit entered the RTL of record. The
