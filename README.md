@@ -103,7 +103,9 @@ static drop is highest at view 1's first tag array.
 
 The figures here are those of release 1.4, run R29: the layout of commit
 9feecc7 built in a clean clone with an empty build folder. The release
-commit ba05a7d adds documents only, with the same build inputs as 9feecc7.
+commit ba05a7d has the same layout inputs as 9feecc7; the commits between
+add the spare netlist to make signoff's prerequisites, the renewed record,
+a fault's message and documents.
 
 RTL freeze is declared again at commit 8e18e97 (doc/plan.rst, section
 "Status"), where release 1.3's rate limit entered the RTL of record. The
