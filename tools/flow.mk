@@ -111,10 +111,19 @@ $(LAYOUT_DIR)/port_hold.sum: $(LAYOUT_DIR)/eco.odb $(LAYOUT_COMMON) flow/route_r
 	$(content_stamp)
 
 $(LAYOUT_DIR)/port_hold.odb: $(LAYOUT_DIR)/port_hold.sum
-	$(LAYOUT_RUN) flow/port_hold.tcl > $(LAYOUT_DIR)/port_hold.log 2>&1 || { tail -20 $(LAYOUT_DIR)/port_hold.log; exit 1; }
+	PORT_HOLD_MODE=func $(LAYOUT_RUN) flow/port_hold.tcl > $(LAYOUT_DIR)/port_hold.log 2>&1 || { tail -20 $(LAYOUT_DIR)/port_hold.log; exit 1; }
 	@grep '^port hold' $(LAYOUT_DIR)/port_hold.log
 
-$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/port_hold.odb $(LAYOUT_COMMON) flow/report.tcl flow/finish.tcl FORCE
+$(LAYOUT_DIR)/port_hold_shift.sum: $(LAYOUT_DIR)/port_hold.odb $(LAYOUT_COMMON) $(SHIFT_SDC) flow/route_repair.tcl \
+    flow/eco_lib.tcl flow/port_hold.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/port_hold_shift.odb: $(LAYOUT_DIR)/port_hold_shift.sum
+	PORT_HOLD_MODE=shift $(LAYOUT_RUN) flow/port_hold.tcl > $(LAYOUT_DIR)/port_hold_shift.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/port_hold_shift.log; exit 1; }
+	@grep '^port hold' $(LAYOUT_DIR)/port_hold_shift.log
+
+$(LAYOUT_DIR)/final.sum: $(LAYOUT_DIR)/port_hold_shift.odb $(LAYOUT_COMMON) flow/report.tcl flow/finish.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sum
