@@ -2,9 +2,8 @@ source flow/settings.tcl
 set corners {slow fast}
 source flow/libraries.tcl
 source flow/report.tcl
-read_db $build_dir/port_hold.odb
+read_db $build_dir/port_hold_shift.odb
 set ::clock_tree_built 1
-read_sdc constraints/magpie_tsu_func.sdc
 source $platform_dir/setRC.tcl
 set_thread_count $threads
 
@@ -24,6 +23,12 @@ set report_dir $build_dir/reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/magpie_tsu.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/magpie_tsu.spef
+}
+# The constraints follow the parasitics, as in sign-off, so that the port budgets count from a register picked
+# on the routed wires.
+read_sdc constraints/magpie_tsu_func.sdc
 foreach corner $corners {
   read_spef -corner $corner $build_dir/magpie_tsu.spef
 }
@@ -64,7 +69,7 @@ report_stage final [list \
   "unrouted nets: $unrouted" \
   "unconnected supply pins: $unsupplied" \
   "global route: [overflow_of $report_dir/overflow_global_route.txt] gcell edges over the adjusted capacity" \
-  "ECO global route: [expr {max([overflow_of $report_dir/overflow_eco.txt], [overflow_of $report_dir/overflow_port_hold.txt])}] gcell edges over the adjusted capacity" \
+  "ECO global route: [expr {max([overflow_of $report_dir/overflow_eco.txt], [overflow_of $report_dir/overflow_port_hold.txt], [overflow_of $report_dir/overflow_port_hold_shift.txt])}] gcell edges over the adjusted capacity" \
   "detailed route: [count_lines $report_dir/route_drc.rpt {violation type:*}] violations" \
-  "routed ECO: [expr {[count_lines $report_dir/eco_drc.rpt {violation type:*}] + [count_lines $report_dir/port_hold_drc.rpt {violation type:*}]}] violations" \
+  "routed ECO: [expr {[count_lines $report_dir/eco_drc.rpt {violation type:*}] + [count_lines $report_dir/port_hold_drc.rpt {violation type:*}] + [count_lines $report_dir/port_hold_shift_drc.rpt {violation type:*}]}] violations" \
   "antennas: [count_lines $report_dir/antenna.rpt {*violat*}] report lines on violations"]

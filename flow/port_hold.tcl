@@ -3,9 +3,12 @@ set corners fast
 source flow/libraries.tcl
 source flow/route_repair.tcl
 source flow/eco_lib.tcl
-read_db $build_dir/eco.odb
+
+# One session a mode: the functional inputs after the routed ECO, then the scan inputs in shift mode.
+set mode $::env(PORT_HOLD_MODE)
+set round [dict get {func port_hold shift port_hold_shift} $mode]
+read_db $build_dir/[dict get {func eco.odb shift port_hold.odb} $mode]
 set ::clock_tree_built 1
-read_sdc constraints/magpie_tsu_func.sdc
 source $platform_dir/setRC.tcl
 set_thread_count $threads
 set_routing_layers -signal $signal_layers
@@ -17,16 +20,17 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # INPUT PORT HOLD AT FF
-# The port budgets count from a reference register that the constraints pick nearest the mean clock arrival
-# at every corner loaded. With SS and FF in one session that register is clocked up to a few picoseconds
-# later at FF than the one that a session of FF alone picks, as sign-off times it, so the other stages read
-# the input ports' hold at FF that much too well (run R28). Here the fast corner stands alone, and the paths
-# from the input ports to their first registers get the ECO's margin on the routed wires. Every other net is
-# left as it is.
+# The port budgets count from the register that the constraints pick nearest the mean clock arrival when they
+# are read, over every corner loaded. Sign-off reads the parasitics first and times one corner a session, and
+# so does this session, so that it picks sign-off's register: a pick made before the parasitics are read, or
+# with SS loaded too, was clocked up to 9 ps apart from it at FF (runs R28 and R30). The paths from the input
+# ports to their first registers get the ECO's margin on the routed wires. Every other net is left as it is.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/port_hold.spef
-read_spef $build_dir/port_hold.spef
+write_spef $build_dir/$round.spef
+read_spef $build_dir/$round.spef
+read_sdc constraints/magpie_tsu_$mode.sdc
+read_spef $build_dir/$round.spef
 
 proc is_register {inst} {
   set master [$inst getMaster]
@@ -59,7 +63,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} continue
   if {![dict exists $cone [$net getName]]} { lappend kept [$net getName] }
 }
-puts "port hold: [dict size $cone] nets on the input ports' paths"
+puts "port hold: $mode mode, [dict size $cone] nets on the input ports' paths"
 
 set pins_before {}
 foreach net [$block getNets] {
@@ -80,8 +84,8 @@ set_dont_touch [get_nets $kept]
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 2
 unset_dont_touch [get_nets $kept]
 legalize_new
-route_changed port_hold $pins_before $places_before
+route_changed $round $pins_before $places_before
 set buffers_after [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
-puts "port hold: [expr {$buffers_after - $buffers_before}] hold buffers added"
+puts "port hold: $mode mode, [expr {$buffers_after - $buffers_before}] hold buffers added"
 
-write_db $build_dir/port_hold.odb
+write_db $build_dir/$round.odb

@@ -137,7 +137,7 @@ command = "make dft-route"
 says = "pattern never seen at scan_out"
 needs = ["build/synth/magpie_tsu.v", "build/flow/floorplan.odb", "build/flow/global.odb", "build/flow/repair.odb",
          "build/flow/place.odb", "build/flow/cts.odb", "build/flow/global_route.odb", "build/flow/detail_route.odb",
-         "build/flow/hold_shift_fits.txt", "build/flow/eco.odb", "build/flow/port_hold.odb", "build/flow/final.odb",
+         "build/flow/hold_shift_fits.txt", "build/flow/eco.odb", "build/flow/port_hold.odb", "build/flow/port_hold_shift.odb", "build/flow/final.odb",
          "build/flow/magpie_tsu.def", "build/dft_route/netlist.v"]
 
 [[fault]]
