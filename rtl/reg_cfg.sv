@@ -148,6 +148,10 @@ module reg_cfg
   end
 
   // COUNTER COPIES
+  // While the pipeline waits after a gpu_clk reset, its counters are 0, and
+  // the held copy is stale or was never loaded. The copies then read 0 and
+  // the request is withdrawn, so the first copy taken after the wait comes
+  // from a request that the gpu_clk side saw rise after its reset.
   logic             count_ack_low;
   logic             count_done;
   logic [4:0][31:0] count_copy;
@@ -155,7 +159,7 @@ module reg_cfg
   assign count_done = count_req & count_ack & count_ack_low;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || waiting) begin
       count_req <= 1'b0;
       count_ack_low <= 1'b0;
       count_copy <= '0;
