@@ -1,4 +1,8 @@
 # MAGPIE-TSU BUILD
+# Recipes run in bash with pipefail, so that a check piped into tee or grep fails when the check fails.
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 LAYOUT_DIR := $(BUILD)/flow
@@ -75,9 +79,22 @@ check-scan: $(LAYOUT_DIR)/place.def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_scan.tcl 2>&1 | tee $(CHECK_DIR)/scan.txt | grep -e '^CHECK' -e '^FAIL' -e '^PASS'; \
 	  grep -q '^PASS scan' $(CHECK_DIR)/scan.txt
 
-check-vt: $(LAYOUT_DIR)/place.def
+# VT_DEF lets a fault point the Vt check at a doctored copy of the placed layout.
+VT_DEF ?= $(LAYOUT_DIR)/place.def
+check-vt: $(VT_DEF)
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/check_vt.py $< | tee $(CHECK_DIR)/vt.txt
+
+# The Vt check on a copy of the placed layout with every logic cell SLVT: the target passes only when the check
+# fails with its FAIL line.
+.PHONY: check-vt-fault
+check-vt-fault: $(LAYOUT_DIR)/place.def tests/faults/vt_all_slvt.py
+	@mkdir -p $(BUILD)/faults
+	python3 tests/faults/vt_all_slvt.py $< --out $(BUILD)/faults/vt_all_slvt.def
+	if $(MAKE) --no-print-directory check-vt VT_DEF=$(BUILD)/faults/vt_all_slvt.def CHECK_DIR=$(BUILD)/faults/vt_check \
+	    > $(BUILD)/faults/vt_check.log 2>&1; then \
+	  echo "FAIL vt fault: make check-vt passed on an all-SLVT layout"; exit 1; \
+	fi; grep '^FAIL vt' $(BUILD)/faults/vt_check.log && echo "PASS vt fault: make check-vt failed on an all-SLVT layout"
 
 # WALKER LOOP
 # Every walker loop endpoint with its setup and hold slack at SS and FF, and the loop's checks and exceptions.
@@ -221,6 +238,7 @@ report-arrivals: $(ROUTED_DEF)
 	done
 
 include tools/dft.mk
+include tools/counter_reset.mk
 
 # RTL FOUR-STATE CHECK
 # The RTL half of xcheck alone, which needs no netlist and so no layout.
@@ -358,7 +376,7 @@ doc/pins.rst: $(VIEW_DIR)/check.txt scripts/pin_table.py scripts/port_timing.py 
 # fails the run.
 SIGNOFF := signoff run signoff/magpie_tsu.toml -j 4
 .PHONY: ci ci-place ci-route ci-early ci-function
-ci: tools-present check-model gate-idle ci-place ci-route dft-route equiv-route ci-early ci-function
+ci: tools-present check-model gate-idle counter-reset ci-place check-vt-fault ci-route dft-route equiv-route ci-early ci-function
 
 ci-place: place checks
 	python3 scripts/ci_gate.py $(LAYOUT_DIR)/reports/place_timing.rpt --stage place
