@@ -40,7 +40,8 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 2500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# Functional ports keep their functional budgets.
+# Every functional gpu_clk port takes 465 ps outside the block, the fill port's functional figure and the
+# widest of them, so prim_* and desc* are held tighter than in functional use.
 set gpu_inputs [get_ports {prim_valid prim_data[*] desc0_ready desc1_ready fill0_req_ready fill0_rsp_valid fill0_rsp_data[*] fill1_req_ready fill1_rsp_valid fill1_rsp_data[*]}]
 set gpu_outputs [get_ports {prim_ready desc0_valid desc0_data[*] desc1_valid desc1_data[*] fill0_req_valid fill0_req_addr[*] fill0_rsp_ready fill1_req_valid fill1_req_addr[*] fill1_rsp_ready}]
 set_input_delay {*}$outside -max 465 $gpu_inputs
