@@ -239,6 +239,7 @@ report-arrivals: $(ROUTED_DEF)
 
 include tools/dft.mk
 include tools/counter_reset.mk
+include tools/lane_rate.mk
 
 # RTL FOUR-STATE CHECK
 # The RTL half of xcheck alone, which needs no netlist and so no layout.
@@ -376,7 +377,7 @@ doc/pins.rst: $(VIEW_DIR)/check.txt scripts/pin_table.py scripts/port_timing.py 
 # fails the run.
 SIGNOFF := signoff run signoff/magpie_tsu.toml -j 4
 .PHONY: ci ci-place ci-route ci-early ci-function
-ci: tools-present check-model gate-idle counter-reset ci-place check-vt-fault ci-route dft-route equiv-route ci-early ci-function
+ci: tools-present check-model gate-idle counter-reset lane-rate ci-place check-vt-fault ci-route dft-route equiv-route ci-early ci-function
 
 ci-place: place checks
 	python3 scripts/ci_gate.py $(LAYOUT_DIR)/reports/place_timing.rpt --stage place

@@ -174,6 +174,10 @@ module plane_unit
   localparam int TAG_W = $clog2(ENTRIES);
   localparam int PHASE_W = $clog2(II);
 
+  if (ENTRIES != plane_jobs(LANES)) begin : g_entries_check
+    $error("plane_unit: %0d entries at %0d lanes, but plane_jobs gives %0d", ENTRIES, LANES, plane_jobs(LANES));
+  end
+
   // Live range of a word in the operand line, empty when no op reads it.
   function automatic int word_first(input int word);
     int written;

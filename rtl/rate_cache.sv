@@ -1,7 +1,9 @@
 // Rate-map tile cache of one view, with its tile sequencer and window queue.
 module rate_cache
   import tsu_pkg::*;
-(
+#(
+  parameter int JOBS = 3
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -22,10 +24,11 @@ module rate_cache
   input  logic [255:0] fill_rsp_data
 );
 
-  // Three jobs keep the walker fed across primitives of a few entries, and
-  // five slots cover the five cycles from a segment's push to the walker's
-  // take of its window.
-  localparam int JOBS = 3;
+  // The job queue holds a walk job for every primitive that the plane unit
+  // keeps in flight. With fewer, short primitives fill it while the walker
+  // waits for planes, the edge setup misses the plane unit's slot, and each
+  // lost slot returns as a gap in planes. Five slots cover the five cycles
+  // from a segment's push to the walker's take of its window.
   localparam int SLOTS = 5;
   localparam int JOB_PTR_W = $clog2(JOBS);
   localparam int JOB_COUNT_W = $clog2(JOBS + 1);

@@ -11,6 +11,17 @@ package tsu_pkg;
   // PLANE UNIT
   localparam int PLANE_LANES_DEFAULT = 1;   // FMA lanes per view
 
+  // Jobs that the plane unit keeps in flight at each lane count, which the plane unit checks against its
+  // schedule. The cache queues as many walk jobs, so that the walk side can run that far ahead of the planes.
+  function automatic int plane_jobs(input int lanes);
+    case (lanes)
+      1:       return 3;
+      2:       return 5;
+      3:       return 7;
+      default: return 9;
+    endcase
+  endfunction
+
   // CONFIGURATION SET
   typedef struct packed {
     logic        invalidate;  // clear the cache's valid bits

@@ -78,7 +78,9 @@ module view
   logic              win_ready;
   logic [TILE_W-1:0] win_tile;
 
-  rate_cache u_cache (
+  rate_cache #(
+    .JOBS (plane_jobs(LANES))
+  ) u_cache (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
