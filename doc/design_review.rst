@@ -181,11 +181,14 @@ cases before they were made.
    * - C1
      - The edge setup takes one primitive every six cycles instead of one per
        cycle. At four lanes the plane unit also takes one every six, so no
-       lane count loses rate. A stream of zero-area primitives is dropped at
-       one per six cycles instead of one per cycle.
+       lane count loses rate while the cache's job queue holds a walk job
+       for each primitive that the plane unit keeps in flight (C3). A stream
+       of zero-area primitives is dropped at one per six cycles instead of
+       one per cycle.
      - none
      - Accepted. The zero-area rate is not a requirement.
-     - ``workload`` (primitive interval), ``degenerate``
+     - ``workload`` (primitive interval), ``degenerate``; the lane rate test
+       at three and four lanes
    * - C2
      - The input port register holds a primitive that a view cannot take,
        instead of a skid buffer. With one view stalled, fewer primitives are
@@ -195,12 +198,20 @@ cases before they were made.
      - Accepted.
      - ``random`` (back-pressure per view)
    * - C3
-     - The cache's job queue has three entries. Back-to-back one-entry boxes
-       would lose cycles, but walk jobs arrive at most every six cycles, and
-       boxes of 16 entries and more walk at one entry per cycle.
-     - none
-     - Accepted.
-     - ``workload`` (entries per cycle per view)
+     - The cache's job queue holds walk jobs that the walker has not taken.
+       With fewer entries than the plane unit keeps jobs in flight (5, 7
+       and 9 at two to four lanes), short primitives fill it while the
+       walker waits for planes, the edge setup misses the plane unit's slot,
+       and each lost slot returns as a gap in planes: with three entries a
+       row of two entries took 6.46 cycles at four lanes and a box of 1 x 6
+       entries 11.69 cycles at three.
+     - serious
+     - The queue holds as many walk jobs as the plane unit keeps in flight at
+       the configured lane count (3 at one lane, as laid out). Every
+       primitive of n entries then takes max(24/PLANE_LANES, n) cycles with
+       a warm cache.
+     - ``workload`` (entries per cycle per view); the lane rate test at three
+       and four lanes
 
 Clock gating review
 -------------------

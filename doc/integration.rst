@@ -143,7 +143,9 @@ Both resets are asynchronous and active low, and each has its own
 synchronizer inside the block. They must overlap for at least two
 ``cfg_clk`` edges at power-up, with both clocks running, so that neither
 side sees a stale handshake from the other. After that, each may be
-asserted alone at any time.
+asserted alone at any time. A ``gpu_rst_n`` pulse of at least four
+``cfg_clk`` cycles lets the register side's counter copies follow the reset
+(Magpie-TSU interface, section "Register port").
 
 - ``gpu_rst_n`` alone clears the pipeline: queues, caches, walkers,
   counters and the working configuration. The register side keeps its

@@ -53,7 +53,10 @@ scan_out            out   16      scan chain outputs
 
 A valid/ready transfer happens on a rising edge of ``gpu_clk`` where both are
 1. A valid output, once raised, holds its data until the transfer. The block
-never waits for a ready before raising valid. While ``desc*_valid`` or
+never waits for a ready before raising valid. The block needs no such rule
+from its inputs: ``prim_valid`` and ``fill*_rsp_valid`` may fall, and their
+data change, before the transfer, since the block acts only on an edge where
+valid and ready are both 1. While ``desc*_valid`` or
 ``fill*_req_valid`` is 0, its data keeps the value of its last transfer, so
 the wide buses do not toggle between transfers. Before the first transfer
 after a reset the data is not defined.
@@ -86,8 +89,10 @@ Each descriptor covers one run: consecutive coarse entries (16 x 16 pixels
 each) in one row of the rate map that the triangle may touch and that have
 the same combined rate. Descriptors of one view leave in input primitive
 order, and within a primitive in raster order (rows from the top of the box,
-left to right in a row). A primitive whose box holds no touched entry sends
-no descriptor. The two views are independent: view 0 may run ahead of view 1
+left to right in a row). A primitive with no entry in its box that the
+walker's reject test passes sends no descriptor (Magpie-TSU plan, section
+"Edge setup"). The test is conservative, so an entry just outside an edge
+can pass it and give a run. The two views are independent: view 0 may run ahead of view 1
 by any number of primitives.
 
 ============ ===== ==========================================================
@@ -149,10 +154,11 @@ The port is a four-phase handshake on ``cfg_clk``. The requester raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, the block
 raises ``reg_ack`` (with ``reg_rdata`` for a read), the requester drops
 ``reg_req``, and the block drops ``reg_ack``. The request signals must stay
-stable until ``reg_ack`` rises. A read is acknowledged in the cycle after the
-request is seen. A write to a configuration register is acknowledged only
-once its configuration update has entered both views ahead of every
-primitive accepted later (section "Configuration updates").
+stable until ``reg_ack`` rises. A read raises ``reg_ack`` at the second
+rising ``cfg_clk`` edge that samples ``reg_req`` at 1. A write to a
+configuration register is acknowledged only once its configuration update
+has entered both views ahead of every primitive accepted later (section
+"Configuration updates").
 
 ===== ============= ==== ====== ============================================
 index name          type reset  fields
@@ -172,8 +178,8 @@ index name          type reset  fields
 ===== ============= ==== ====== ============================================
 
 Bits not listed read 0, and software must write them as 0. A write to a
-read-only index is acknowledged in the cycle after the request is seen and
-changes nothing. COMBINE selects how the map's code and the primitive's rate
+read-only index raises ``reg_ack`` at the second rising ``cfg_clk`` edge that
+samples ``reg_req`` at 1 and changes nothing. COMBINE selects how the map's code and the primitive's rate
 make the combined rate: 0 passthrough (the map's code), 1 override (the
 primitive's rate), 2 minimum and 3 maximum, each taken per axis (bits 3:2
 and 1:0 separately). UPDATE_BUSY is 1 while a configuration update is on its way to
@@ -200,10 +206,20 @@ Software written for those releases that writes 0 to unlisted bits behaves
 the same on release 1.3.
 
 The counters run on ``gpu_clk``, wrap at 2^32, and are copied to the register
-side continuously. A read returns a copy that is at most a few ``cfg_clk``
-cycles old. The counters restart from 0 at a ``gpu_rst_n`` reset, and the
-copies return to 0 at a ``cfg_rst_n`` reset and then follow the counters
-again.
+side continuously. At the rated clocks the counter pair takes a new copy
+every six ``cfg_clk`` cycles, and each copy holds the counters as they were
+two to three cycles before it lands, so a read returns the counters as they
+stood at most nine ``cfg_clk`` cycles before the edge that raises
+``reg_ack``.
+
+The counters restart from 0 at a ``gpu_rst_n`` reset. While the reset is
+held and until GPU_WAITING clears after it, the copies cannot follow them,
+so every counter reads 0 from at most six ``cfg_clk`` cycles after
+``gpu_rst_n`` falls until GPU_WAITING reads 0 again. From then on the copies
+follow the restarted counters within the bound above. A read acknowledged
+earlier in the reset may return the copy from before it. This holds for a
+``gpu_rst_n`` pulse of at least four ``cfg_clk`` cycles. The copies return
+to 0 at a ``cfg_rst_n`` reset and then follow the counters again.
 
 Configuration updates
 ---------------------
@@ -215,8 +231,17 @@ CONTROL sends the whole set to the pipeline as one update. The flag is set
 when MAP_BASE or MAP_SIZE has been written, or CONTROL was written with
 INVALIDATE at 1, since the last update was sent.
 
-The update enters both views as a marker in the primitive stream. The input
-port takes no primitive in the cycle in which the marker enters, so every
+The update enters both views as a marker in the primitive stream. The marker
+enters both view queues in one cycle, once every primitive accepted before
+it has left the input port register and both queues have room. While a
+view's output is stalled and its queue stays full, the marker waits, and so
+does the write's ``reg_ack``. From the cycle in which the marker enters,
+``reg_ack`` follows within four ``cfg_clk`` cycles. With room in both queues
+from the start, a write is acknowledged at the sixth rising ``cfg_clk``
+edge that samples ``reg_req`` at 1. A synchronizer that resolves a cycle
+late can add one cycle to either figure.
+
+The input port takes no primitive in the cycle in which the marker enters, so every
 primitive accepted before that cycle uses the old configuration in both
 views, and every primitive accepted after it uses the new one. This holds
 whatever happens to the primitives: a marker passes the zero-area drop, an
@@ -281,6 +306,9 @@ access that was in progress is dropped, and ``reg_ack`` falls with the
 reset. An update that the pipeline had already taken before the reset may
 still enter ahead of the default update, unacknowledged, and primitives
 accepted between the two use its set.
+
+At power-up, whichever reset is released first, the register side sends
+exactly one update: the reset values with the invalidate flag set.
 
 While a domain is in reset, none of its ports accepts a transfer:
 ``prim_ready``, ``fill*_rsp_ready``, ``desc*_valid``, ``fill*_req_valid``

@@ -218,6 +218,13 @@ tiles: 2 ways of 128 sets, which covers 89% of an 18 x 16 tile map (a
   points the LRU bit away from the way just filled, a set with one valid way
   always replaces the other one.
 
+The cache's job queue holds a walk job for every primitive that the plane
+unit keeps in flight, 3, 5, 7 and 9 at one to four lanes, so that the walk
+side can run as far ahead of the planes as their latency needs. With a
+shorter queue, short primitives fill it while the walker waits for planes,
+the edge setup then misses the plane unit's slot, and each lost slot returns
+as a gap in planes about 50 cycles later.
+
 The tile sequencer turns each walk job into lookups, one per segment, where a
 segment is the part of one box row inside one tile. Segments follow the walk
 order. A lookup takes five cycles to the walker's first step: tag read, tag
@@ -366,7 +373,12 @@ latch.
 The counters cross back by a second four-phase pair: the register side
 requests, the ``gpu_clk`` side copies the counters into a held register with
 no reset and acknowledges, and the register side copies the held register
-into its read copies. The pair runs continuously.
+into its read copies. The pair runs continuously. While the waiting level
+is high after a ``gpu_clk`` reset, the register side holds its copies at 0
+and keeps its request low, so that the first copy after the wait comes from
+a request that the ``gpu_clk`` side saw rise after its reset. The held
+register on ``gpu_clk`` keeps no reset, so a copy that the register side is taking as the
+reset asserts still reads a stable word.
 
 Clocks, resets and modes
 ------------------------
@@ -601,7 +613,9 @@ clock ports are driven by BUFx4_ASAP7_75t_R, the size of a leaf buffer in the
 parent's tree. Each output sees 4 fF: about 20 um of M5 to M7 wire to the
 neighbour's pin at 0.17 fF/um (3.4 fF) plus one flop input of about 0.5 fF.
 In shift mode the scan ports get a quarter of the tester's 10 ns period for
-its strobe and skew, and every other port keeps its functional figure.
+its strobe and skew. Every other ``gpu_clk`` port, ``prim_*`` and ``desc*``
+included, takes 465 ps outside the block, the widest functional figure, and
+the register port keeps its 2.25 ns.
 
 Both resets are asynchronous inputs. Each is bounded by one period of its
 own clock, so a gated handshake output falls within the cycle. The two
@@ -1078,13 +1092,17 @@ We therefore change three things and keep the margins of 10, 5.5 and
   endpoint misses 3.5 ps on those routes.
 - Scan hops between clock leaves are ordered so that no hop climbs far in
   clock arrival (section "Status" gives the order).
-- A last session with the fast corner alone repairs the input ports' paths
-  at 3.5 ps. The port budgets count from a reference register that the
-  constraints pick nearest the mean clock arrival at every corner loaded,
-  and with SS and FF in one session that register is clocked a few
-  picoseconds later at FF than the one that FF alone gives, as sign-off
-  times it. Without the session, 8 input endpoints missed hold in sign-off
-  by up to 0.68 ps (run R28).
+- Two last sessions with the fast corner alone, one in each mode, repair
+  the input ports' paths at 3.5 ps. The port budgets count from a
+  reference register that the constraints pick nearest the mean clock
+  arrival when they are read, over every corner loaded. Sign-off reads the
+  parasitics first and times one corner a session, and so do these
+  sessions, so they pick sign-off's register. With SS and FF in one
+  session, or with the constraints read before the parasitics, the pick
+  was clocked up to 9 ps apart from it at FF: 8 input endpoints missed hold
+  in sign-off by up to 0.68 ps without the session (run R28), and the scan
+  inputs by up to 2.7 ps in shift mode with the session in functional mode
+  alone (run R30).
 
 Up to 3.2 ps was lost from the routed extraction to sign-off (finding P2),
 but on release 1.2 the largest loss was 9.3 ps, on an input port path, and
