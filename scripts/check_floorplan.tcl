@@ -293,6 +293,17 @@ proc is_load {iterm} {
   expr {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}}
 }
 
+# An SRAM clock gate drives a macro's clock pin. Repair may give a unit or register gate the SRAM gates' cell, so
+# the cell alone does not tell them apart.
+proc drives_macro {gate_inst} {
+  set net [[$gate_inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[is_load $iterm] && [[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
+
 # Groups: mix, ties, gates and flops
 set scan_enable [$block findBTerm scan_en]
 if {$scan_enable eq "NULL"} { fail "no port scan_en" }
@@ -365,7 +376,7 @@ dict for {group insts} $spares {
       }
       set gate_inst [$gate getInst]
       set gate_name [string map {\\ {}} [$gate_inst getName]]
-      if {[[$gate_inst getMaster] getName] eq $sram_clock_gate || [regexp {u_cache\.u_(data|tag)[0-9]+\.u_gate} $gate_name]} {
+      if {[drives_macro $gate_inst] || [regexp {u_cache\.u_(data|tag)[0-9]+\.u_gate} $gate_name]} {
         fail "spare flop $name is clocked by the SRAM clock gate $gate_name"
       }
       set enable [[$gate_inst findITerm ENA] getNet]
