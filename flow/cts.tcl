@@ -200,9 +200,9 @@ source flow/scan_reorder.tcl
 
 # ROOT DELAY
 # The parent balances its tree to release 1.2's insertion at the port registers. This tree reaches them about
-# 33 ps earlier at SS and 20 ps earlier at FF, a gap close to the ratio of a buffer's delay at the two corners,
-# so buffers between the clock port and the tree's root make it up without changing any skew inside the block
-# (run R28).
+# 16 ps earlier at SS and 9 ps earlier at FF, close to one BUFx2's delay at each corner, so a buffer between the
+# clock port and the tree's root makes it up without changing any skew inside the block. The gap moves with the
+# placement, so it is measured again on each new layout (runs R28 and R30).
 # They stand beside the root buffer, so that the port still drives the long wire to it as the parent sees.
 set port_loads [lsearch -all -inline -not [lmap iterm [[[$block findBTerm gpu_clk] getNet] getITerms] {
   expr {[$iterm isInputSignal] ? $iterm : ""} }] {}]

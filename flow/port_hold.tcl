@@ -81,7 +81,7 @@ set buffers_before [llength [lsearch -all -glob [lmap inst [$block getInsts] { $
 remove_fillers
 global_route -start_incremental
 set_dont_touch [get_nets $kept]
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -max_buffer_percent 2
+repair_timing -hold -hold_margin $port_hold_margin -hold_missed_only -max_buffer_percent 2
 unset_dont_touch [get_nets $kept]
 legalize_new
 route_changed $round $pins_before $places_before

@@ -44,7 +44,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sram_clock_gate ICGx4_ASAP7_75t_R
-set gpu_clk_root_delay {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set gpu_clk_root_delay {BUFx2_ASAP7_75t_L}
 
 # TIMING REPAIR
 # Each stage's hold margin is the next stage's margin plus the 99th percentile of the hold slack that the
@@ -54,6 +54,10 @@ set gpu_clk_root_delay {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set cts_hold_margin 10
 set route_hold_margin 5.5
 set eco_hold_margin 3.5
+# The hand-off Liberty models read an input port's hold about 6 ps worse than flat timing does, and the port
+# timing table must keep at least the insertion change at FF on every input group (run R30), so the input port
+# sessions repair those paths to the ECO's margin plus that gap.
+set port_hold_margin 10
 
 # ROUTING
 # At 0.2 on M4 to M7 one gcell edge stayed one track over in the middle of the die (79.8, 92.3) after
