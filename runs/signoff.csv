@@ -17,7 +17,7 @@ magpie_tsu,prim_setup_lane_cycles,24
 magpie_tsu,setup_slack_ns,0.03142
 magpie_tsu,synth_cells,89445
 magpie_tsu,timed_endpoints,121955
-magpie_tsu,wire_length_um,761051
+magpie_tsu,wire_length_um,781148
 magpie_tsu_rate_limit,bench_plane_lanes,1
 magpie_tsu_rate_limit,bench_prim_interval_cycles,24
 magpie_tsu_rate_limit,bench_walker0_entries_per_cycle,1
