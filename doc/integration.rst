@@ -375,6 +375,46 @@ again from release 1.4's shift simulation (``make dft-route``). A fix that
 uses a spare is a metal-only change of the block, and the parent takes its
 views again as for any release.
 
+Release 1.5
+-----------
+
+Release 1.5 mends the register side's counter copies after a
+``gpu_rst_n`` reset (Magpie-TSU interface, section "Register port") and
+deepens the cache's job queue at three and four plane lanes. At one lane,
+as laid out, the queue is unchanged, and the block's function, registers
+and software notes are release 1.4's apart from the counter copies. The
+block is laid out again from a new synthesis. The outline, ports, pins and
+pin order are release 1.2's, and the LEF abstract is equal to release
+1.4's byte for byte, so the parent keeps its floorplan and its copy of the
+abstract. It takes the other views again from ``build/views/``.
+
+One buffer between ``gpu_clk``'s pin and the tree's root keeps the port
+registers' insertion at release 1.2's, and ``cfg_clk``'s insertion is back
+near release 1.2's:
+
+========================= ============= ============= ============= ===============
+port registers, corner    release 1.2   release 1.4   release 1.5   1.5 against 1.2
+========================= ============= ============= ============= ===============
+gpu_clk SS, hand-off      312.8 ps      317.3 ps      314.0 ps      +1.2 ps
+gpu_clk FF, hand-off      186.7 ps      186.7 ps      187.7 ps      +1.0 ps
+cfg_clk SS, hand-off      103.5 ps      122.5 ps      100.6 ps      -2.9 ps
+cfg_clk FF, hand-off      63.4 ps       76.2 ps       62.6 ps       -0.8 ps
+========================= ============= ============= ============= ===============
+
+The figures are the hand-off models' mean clock arrival at the port
+registers (run R30). Every input group's hold slack at FF in the port
+timing table is at least the change at FF (the least is ``prim_data``'s
+2.4 ps on ``gpu_clk`` and ``reg_wdata``'s 13.5 ps on ``cfg_clk``), and
+every output group's setup slack at SS is far above the change at SS, so a
+parent balanced to release 1.2 keeps its margins on both clocks. A parent
+that balanced ``cfg_clk`` to release 1.4's models sees the register port's
+registers clocked 21.9 ps earlier at SS and 13.6 ps earlier at FF, which
+the port's 2.25 ns budgets and its output hold slack of at least 52.7 ps
+cover. The parent repeats its flat timing with the new netlist and SPEF.
+The spare cells keep their names, kinds and groups, and the tester's
+patterns are taken again from release 1.5's shift simulation (``make
+dft-route``).
+
 Hand-off views
 --------------
 

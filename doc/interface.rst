@@ -20,7 +20,7 @@ by one.
 =================== ===== ======= ==========================================
 port                dir   width   meaning
 =================== ===== ======= ==========================================
-gpu_clk             in    1       pipeline clock, 1.175 GHz
+gpu_clk             in    1       pipeline clock, 1.25 GHz (800 ps)
 gpu_rst_n           in    1       pipeline reset, active low, asynchronous
 cfg_clk             in    1       register clock, 200 MHz, asynchronous
 cfg_rst_n           in    1       register reset, active low, asynchronous

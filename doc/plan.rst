@@ -985,6 +985,13 @@ outline, ports and pins are unchanged. RTL freeze is declared again at that
 commit; any later RTL change needs a reason from a report, a review or a
 failing test, as before.
 
+For release 1.5 the RTL changes for two failing tests (run R30): the
+cache's job queue takes its depth from the plane unit's jobs in flight
+(section "Rate cache"), which leaves one lane unchanged, and the register
+side's counter copies wait out the pipeline's waiting level after a
+``gpu_clk`` reset (section "Configuration"). The outline, ports and pins are
+unchanged. RTL freeze is declared again at commit 2aea880.
+
 The layout flow, in the order that matters for closure: scan flops are
 swapped in after the floorplan and stitched by location after global
 placement; after the clock tree each chain is reordered so that flops on
@@ -1009,10 +1016,11 @@ crosses clocks or passes a lockup latch stays whole. A chain into a clock
 gate is judged at the gate's enable. Since release 1.4 every repair adds
 buffers only where an endpoint misses the stage's margin, and the routed
 ECO first removes, at its own margin and in both modes, the buffers that
-the routed design does not need (section "Hold margins"). Since release 1.4, two
+the routed design does not need (section "Hold margins"). Since release 1.4,
 buffers between ``gpu_clk``'s pin and the tree's root, placed beside the
 root buffer, keep the port registers' insertion at release 1.2's, to which
-the parent balances; they shift every register alike (run R28).
+the parent balances; they shift every register alike. Release 1.4 needed
+two BUFx2 (run R28) and release 1.5's tree one (run R30).
 
 Hold margins
 ~~~~~~~~~~~~
