@@ -57,6 +57,9 @@ R28    4: no hold padding       route    +20.8   0       +3.6    21        0    
 R28    5: FF port session       route    +20.8   0       +3.6    21        0     87,027    19,291
 R28    8: spare checkerboard    route    +19.6   0       +3.6    8         0     87,027    19,291
 R29    release 1.4, 9feecc7     signoff  +31.4   0       +1.7    10        0     87,027    19,291
+R30    first layout, 29d426e    route    +32.4   0       +3.5    8         0     87,407    19,334
+R30    trial 2, 1f4ef89         route    +26.8   0       +3.6    10        0     87,407    19,334
+R30    release 1.5, 1f4ef89     signoff  +29.9   0       +1.5    10        0     87,407    19,334
 ====== ======================== ======== ======= ======= ======= ========= ===== ========= =========
 
 Records: R01 trial synthesis and the choice of PLANE_LANES; R02 first
@@ -90,13 +93,19 @@ own sign-off configuration and record; R28 release 1.4's base layout
 trials (the fold, the spare cells, the hold buffers by need on release
 1.2 and on the new layouts, the clock root delay); R29 release 1.4, make
 signoff recording, then comparing the record, and the release run, from a
-clean clone.
+clean clone; R30 release 1.5, the job queue at three and four lanes, the
+counter copies after a ``gpu_rst_n`` reset, the Vt check's status, the
+input port sessions, the clock root delay and the release run from a clean
+clone.
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``signoff run --record``. Its present figures were written by run R29's
 ``make signoff SIGNOFF_FLAGS=--record`` on release 1.4's layout (commit
-9feecc7, built from an empty folder), and later runs compare their main
-figures with it. runs/r29_power_analysis.txt is the power analysis of that
-run (``make power-report``), as runs/r26_power_analysis.txt is release
-1.2's. The rows of release 1.3's configuration (magpie_tsu_rate_limit)
+9feecc7, built from an empty folder), except the routed wire length, which
+run R30's ``signoff run --record --only routing`` wrote on release 1.5's
+layout (commit 1f4ef89); every other figure of release 1.5 lay within the
+record's 2%. Later runs compare their main figures with it.
+runs/r30_power_analysis.txt is the power analysis of release 1.5's sign-off
+run (``make power-report``), as runs/r29_power_analysis.txt and
+runs/r26_power_analysis.txt are release 1.4's and 1.2's. The rows of release 1.3's configuration (magpie_tsu_rate_limit)
 stay as run R27 wrote them.

@@ -1,10 +1,10 @@
 # Magpie-TSU
 
 Magpie-TSU is the stereo variable-rate triangle setup unit of a headset GPU,
-built as one hard macro on ASAP7 at 1.25 GHz (releases 1.2 to 1.4; release
-1.1 is the 1.175 GHz hand-off). Release 1.4 is a new base layout whose RTL
-carries release 1.3's rate limit for each view, with spare cells for
-metal-only fixes. It takes one stereo primitive
+built as one hard macro on ASAP7 at 1.25 GHz (releases 1.2 to 1.5; release
+1.1 is the 1.175 GHz hand-off). Release 1.5 mends release 1.4's counter
+copies after a `gpu_rst_n` reset and its job queue at three and four plane
+lanes, on a new layout with spare cells for metal-only fixes. It takes one stereo primitive
 per transfer, computes each view's exact edge equations and its FP32
 barycentric, depth and 1/w planes, walks each view's shading-rate map under
 the primitive's bounding box through a 2-way rate cache, and sends one
@@ -14,8 +14,8 @@ rasterizer's macro, and holds 12 SRAM macros.
 
 ![routed layout](doc/images/magpie_tsu_routed.png)
 
-The picture is release 1.4's routed layout, the DEF that run R29's clean
-clone of commit 9feecc7 rebuilt byte for byte: view 1's tile banks along the top edge, view 0's
+The picture is release 1.5's routed layout, the DEF that run R30's clean
+clone of commit 1f4ef89 rebuilt byte for byte: view 1's tile banks along the top edge, view 0's
 along the bottom of the right arm, the notch at the upper right.
 doc/images/magpie_tsu_spares.png rings the 162 groups of spare cells on the
 same layout (`make picture-spares`), and doc/images/magpie_tsu_rate_limit.png
@@ -29,9 +29,9 @@ hand-off views and the walker loop report, runs the project's checks and
 ends with the whole sign-off. The hand-off views are the GDS, the LEF
 abstract, Liberty models at SS and FF, the final netlist, its SPEF and the
 constraints of both modes, listed with what each is built from in
-doc/integration.rst, section "Hand-off views". Releases 1.1, 1.2 and 1.3
-build from their own commits (1.3's ECO with `make eco-route` and the rest
-of its targets there). Releases 1.2 and 1.3 were signed off under the lock
+doc/integration.rst, section "Hand-off views". Releases 1.1 to 1.4 build
+from their own commits (1.3's ECO with `make eco-route` and the rest of its
+targets there). Releases 1.2 and 1.3 were signed off under the lock
 of their time; the lock now holds release 1.3's bench and model, so a
 sign-off run at their commits today fails its lock check, and only that.
 
@@ -43,51 +43,54 @@ sign-off run at their commits today fails its lock check, and only that.
 | 1.2 | cee6e1d | the 1.25 GHz speed grade: `gpu_clk` at 800 ps with the function, ports, outline, modes, corners and power saving of 1.1. The input stage's primitive port registers take the free clock and its unit gate a registered enable; the layout keeps the DC clock gates out, repairs hold with the margins of 10 and 5.5 ps and removes the tree stage's hold buffers that global routing does not need, and hangs the SRAM gates behind a buffer of their own. The port registers' insertion moves by +28.9 ps at SS and +17.3 ps at FF (312.8 and 186.7 ps): a parent must balance again to 1.2's models (doc/integration.rst, section "Clocks"). Release 1.1 stays the 1.175 GHz hand-off and builds from its own commit | `make signoff` (recording, then comparing the record) and `signoff run --release`, all SIGNOFF PASS (R26) |
 | 1.3 | 562a948 | a rate limit for each view in CONTROL (LIMIT_ENABLE0/1, LIMIT_RATE0/1), capping each axis of every run's combined rate, made as a functional ECO on release 1.2's routed database (base cee6e1d): 149 cells added, none moved, removed or resized; ports, pins, pin order, outline and the LEF abstract unchanged. The parent keeps its floorplan and takes the GDS, netlist, Liberty, SPEF and SDC again (doc/integration.rst, section "Release 1.3"). Software writes CONTROL's unlisted bits as 0 | `make signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS in both configurations (release bars, record compared), idle power and leakage checks passed (R27). R27 measured no workload run with a limit on |
 | 1.4 | ba05a7d (layout of 9feecc7; sign-off at feaec85, same build inputs) | a new base layout at 800 ps: release 1.3's rate limit folded into rtl/ (RTL freeze declared again), 162 groups of spare cells (2,430 cells, 324 of them scan flops) for metal-only fixes, and hold buffers only where the routed design needs them (3,204 routed hold buffers against release 1.2's 7,474). Outline, ports, pins, pin order and the LEF abstract are release 1.2's; two buffers at the clock root keep the port registers' insertion at release 1.2's. The parent keeps its floorplan and takes the other views again (doc/integration.rst, section "Release 1.4") | `make signoff SIGNOFF_FLAGS=--record` from a clean clone (record renewed; its faults check failed on a full disk), then `signoff run --release` SIGNOFF PASS, 29 checks (R29). `make signoff` without flags was not run again after the record |
+| 1.5 | the commit that adds run record R30 (layout and sign-off inputs of 1f4ef89; record renewed at 97d26a9) | release 1.4's mends: the cache's job queue at three and four plane lanes (unchanged at one lane, as laid out) and the register side's counter copies after a `gpu_rst_n` reset; the Vt check's status and the input port sessions in the flow. A new layout from a new synthesis: one buffer at `gpu_clk`'s root keeps the port registers' insertion within 1.2 ps of release 1.2's, `cfg_clk`'s is back within 3 ps of 1.2's, and the input ports are repaired to 10 ps for the hand-off models (3,028 routed hold buffers). Outline, ports, pins, pin order, spare groups and the LEF abstract are release 1.4's. The parent keeps its floorplan and takes the other views again (doc/integration.rst, section "Release 1.5") | `make signoff SIGNOFF_FLAGS=--release` from a clean clone: 28 checks passed, the record failed on the routed wire length alone and was renewed for that figure; then `signoff run --release` SIGNOFF PASS, 29 checks, faults 7 of 7, record 21 of 21 (R30) |
 
 ## Targets and results
 
-The design is signed off at 800 ps. Release 1.4's figures are those of
-run R29: a clean clone of commit 9feecc7 with an empty build folder, fast-
-forwarded before sign-off to 39c189e, which adds only the spare netlist to
-`make signoff`'s prerequisites, rebuilt the routed DEF byte for byte equal
-to the trial build of run R28. `make signoff SIGNOFF_FLAGS=--record` renewed
-runs/signoff.csv; its sign-off passed 27 checks and failed only the faults
-check, whose fault runs could not copy the project to a full disk (four)
-or looked for a message that the spare check no longer prints (one).
-`signoff run --release` then ended SIGNOFF PASS in the same clone at feaec85, which changes the record and that fault's message only: 29 checks passed, faults 7 of 7, record 21 of 21; the lock check was not applicable in the clone and passes on main (run R29). Release 1.2's figures are those of run R26 and release 1.3's
-of run R27. Every figure that involves the SRAM macros rests on their
+The design is signed off at 800 ps. Release 1.5's figures are those of
+run R30: a clean clone of commit 1f4ef89 with an empty build folder rebuilt
+the routed DEF byte for byte equal to the working build. `make signoff
+SIGNOFF_FLAGS=--release` passed every check but the record, which failed on
+the routed wire length alone (781,148 um against release 1.4's 761,051 um,
+outside the record's 2%). The new layout moves that figure on purpose, so
+`signoff run --record --only routing` renewed it, and `signoff run
+--release` at 97d26a9, which changes only the record and documents,
+ended SIGNOFF PASS at the release bars: 29 checks passed, faults 7 of 7,
+record 21 of 21; the lock check was not applicable in the clone and passes
+on main (run R30). Release 1.4's figures are those of run R29 and release
+1.2's and 1.3's those of runs R26 and R27. Every figure that involves the SRAM macros rests on their
 typical-only timing with a 10% derate, and their power on the kit's
 fakeram models plus the specification's estimate, so it is an estimate.
 
-| target | specification | release 1.2 (R26) | release 1.3 (ECO, R27) | release 1.4 (R29) |
-|---|---|---|---|---|
-| full sign-off verdict | SIGNOFF PASS at every locked limit, release bars | `make signoff` SIGNOFF PASS, 30 checks passed with the record (21 of 21) and the five faults, none open, idle power and leakage checks passed; `signoff run --release` SIGNOFF PASS, 30 checks (R26, cee6e1d) | clean clone at 562a948: `make signoff` with `--release`, SIGNOFF PASS, 31 checks, record 21 of 21, faults 2 of 2 (R27) | `make signoff SIGNOFF_FLAGS=--record` renewed the record, 27 checks passed, faults failed on a full disk and one stale message (fixed); idle power and leakage checks passed; `signoff run --release` SIGNOFF PASS, 29 checks, faults 7 of 7, record 21 of 21 (R29, clean clone) |
-| gpu_clk period | 800 ps in the 1.25 GHz grade (`target_ns` 0.800) | 800 ps, held by sign-off's sdc check | 800 ps | 800 ps |
-| setup at SS, functional and shift | no negative slack | +49.3 ps, +594.4 ps. Worst path inside view 1's edge setup | +32.1 ps, +563.3 ps. Worst path in view 1's walker cap | +31.4 ps, +586.2 ps |
-| hold at SS, TT and FF | no negative slack | +28.1, +15.8, +9.4 ps, both modes | +23.3, +13.0, +6.1 ps, both modes | +9.0, +4.9, +1.7 ps, both modes |
-| walker loop, every endpoint | closes in one gpu_clk cycle with no exception | setup +79.5 ps at SS, hold +16.2 ps at FF, no exception (flow's extraction) | setup +18.0 ps at SS, hold +13.6 ps at FF, no exception (runs/walker_loop_rate_limit.rpt) | setup +62.8 ps at SS, hold +14.6 ps at FF, no exception (runs/walker_loop.rpt, flow's extraction) |
-| hold buffers, routed | at most 7,474 - N, N counted on release 1.2 at 3.5 ps (4,149), so at most 3,325 | 7,474, by class in runs/r25_layout_800.rst | 7,474: the ECO added none | 3,204: input ports 1,597, scan hops 640 and 22 into or out of spares, ahead of a gate 362, SRAM inputs 279, functional data 276, mixed 28; 1 of them not needed at 3.5 ps (`make report-hold`, R28) |
-| spare cells | the plan's count, mix and spacing; at most 0.1 mW of idle power | none | none | 162 groups of 15 LVT cells, 2,430 cells (2.4% of the placed cells, 1.7% of the cell area), every kind within 12.1 um of every row point (AO22 12.03 um the farthest); idle cost 0.0024 mW, workload 0.082 mW (power report row) |
-| power outside the SRAM macros, workload at TT | at most 22.5 mW (goal `logic_power_mw`) | 20.28 mW | 20.33 mW | 20.26 mW, goal passed |
-| idle power outside the SRAM macros | at most 1.5 mW (`make idle-power`) | 1.22 mW | 1.244 mW | 1.169 mW |
-| leakage outside the SRAM macros | at most 0.45 mW (`make power-report`) | 0.143 mW | 0.143 mW | 0.143 mW |
-| power, workload at TT | reported | 43.2 mW, 1.69 mW of it leakage | 43.29 mW | 43.24 mW, 1.69 mW of it leakage |
-| walker rate; primitive interval | 1 coarse entry per cycle per view; interval x lanes at most 24 | 1.000, 1.000; 24 cycles x 1 lane | 1.000, 1.000; 24 cycles x 1 lane, measured with the limit off; the limit run checks function, not throughput | 1.000, 1.000; 24 cycles x 1 lane |
-| insertion at the port registers, SS and FF | within 5 ps of release 1.2's; the port timing table covers the change | 312.8, 186.7 ps (hand-off views) | 312.85, 186.71 ps | 317.3, 186.7 ps (+4.5 and 0.0 ps against 1.2). `cfg_clk` 122.5, 76.2 ps (+19.0, +12.8 ps), which the register port's write data hold slack (9.1 ps at FF) does not cover: open (below) |
-| port skew | gpu_clk 5% of the period | 16.6 ps at SS against 40.0 ps | 16.5 ps | 16.1 ps at SS against 40.0 ps |
-| clock pin slew | at most 60 ps at TT | 26.9 ps | 38.6 ps | 27.5 ps |
-| SLVT share | at most 32% of cells | 6.2% routed | 6.2% routed | 5.6% routed |
-| static IR drop | at most 3% per rail | VDD 0.78%, VSS 0.96% | VDD 0.78%, VSS 0.96% | VDD 0.75%, VSS 0.92% |
-| router violations, overflow | none, or listed | 0 violations; 1 gcell edge a track over at global routing, listed | 0 violations; the same edge, listed | 0 violations; 10 gcell edges a track over at global routing, listed |
-| DRC | no marker of a judged rule | 0 in 95 of the 475 windows | 0 in 95 of the 475 windows | 0 in 95 of the 475 windows; 82,755 markers in rules that the deck does not judge |
-| size | about 80,000 placed cells | 87,316 synthesized; 103,231 routed with 7,474 hold buffers and 5,161 taps | 87,015 synthesized; 103,380 routed | 87,027 synthesized, 89,445 with the spares; 101,494 routed with 3,204 hold buffers, 2,430 spare cells and 5,161 taps |
-| outline, pins, pin order, LEF abstract | release 1.2's | 243.9 x 187.6 um, 45,756 um2 | unchanged; LEF equal to 1.2's | 243.9 x 187.6 um; pins and pin order unchanged; LEF abstract equal to release 1.2's byte for byte |
-| utilization over the L | reported, spares apart | 61.5% routed | 61.6% routed | 61.7% routed, 61.0% without the spares (floorplan check) |
-| scan | 16 chains balanced within 10%, shift simulation passes | 1,818 to 1,824 flops | 1,818 to 1,840 flops | 16 chains of 1,840 to 1,844 flops with the 324 spare flops, all shifting on the routed netlist |
-| equivalence | routed netlist equals the RTL | proved, scan held off | ECO netlist proved equal to the patched RTL | proved by sign-off's equiv against the synthesized netlist with the spares, scan held off, and by CI's proof against the RTL; sign-off's rtl check rests 269 of 89,889 points on random cycles |
-| coverage; mutants | lines and branches 90%; 85% of 30, 70% of 20 in control | 99.8%, 99.8%; 30 of 30, 20 of 20 | the same in the ECO configuration | 99.8%, 99.8%; every mutant killed in both sets |
-| project faults | each caught by its check | 5 of 5 | the ECO's 2 of 2 | 7 of 7 (with the new limit_axis_swap and spare_group_removed) |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and checked by `make views` | built and checked by `make eco-views` | built and checked by `make views`; the models checked against flat timing |
+| target | specification | release 1.4 (R29) | release 1.5 (R30) |
+|---|---|---|---|
+| full sign-off verdict | SIGNOFF PASS at every locked limit, release bars | `make signoff SIGNOFF_FLAGS=--record` renewed the record, 27 checks passed, faults failed on a full disk and one stale message (fixed); idle power and leakage checks passed; `signoff run --release` SIGNOFF PASS, 29 checks, faults 7 of 7, record 21 of 21 (R29, clean clone) | `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 1f4ef89: 28 checks passed and the record failed on the routed wire length alone (+2.6%, outside 2%), faults 7 of 7; idle power and leakage checks passed. The wire length renewed by `signoff run --record --only routing`; then `signoff run --release` at 97d26a9 SIGNOFF PASS, 29 checks, faults 7 of 7, record 21 of 21 (R30) |
+| gpu_clk period | 800 ps in the 1.25 GHz grade (`target_ns` 0.800) | 800 ps | 800 ps, held by sign-off's sdc check |
+| setup at SS, functional and shift | no negative slack | +31.4 ps, +586.2 ps | +29.9 ps, +592.0 ps. Worst path `prim_valid` into a clock gate's enable |
+| hold at SS, TT and FF | no negative slack | +9.0, +4.9, +1.7 ps, both modes | +8.7, +6.0, +1.5 ps, both modes |
+| walker loop, every endpoint | closes in one gpu_clk cycle with no exception | setup +62.8 ps at SS, hold +14.6 ps at FF, no exception | setup +60.9 ps at SS, hold +12.4 ps at FF over 770 endpoints, no exception (runs/walker_loop.rpt, flow's extraction) |
+| hold buffers, routed | at most 7,474 - N, N counted on release 1.2 at 3.5 ps (4,149), so at most 3,325 | 3,204 | 3,028: input ports 1,572, scan hops 666 and 27 into or out of spares, ahead of a gate 242, SRAM inputs 247, functional data 244, mixed 29, lockup latch 1; 120 of them not needed at 3.5 ps, 81 of those on input port paths, which are repaired to 10 ps (`make report-hold`) |
+| spare cells | the plan's count, mix and spacing; at most 0.1 mW of idle power | 162 groups of 15 LVT cells, 2,430 cells, every kind within 12.1 um of every row point | the same 162 groups, 2,430 cells (2.4% of the placed cells, 1.7% of the cell area), every kind within 12.1 um of every row point (AO22 12.03 um the farthest); idle cost 0.0024 mW, workload 0.079 mW (power report row) |
+| power outside the SRAM macros, workload at TT | at most 22.5 mW (goal `logic_power_mw`) | 20.26 mW | 20.49 mW, goal passed |
+| idle power outside the SRAM macros | at most 1.5 mW (`make idle-power`) | 1.169 mW | 1.119 mW |
+| leakage outside the SRAM macros | at most 0.45 mW (`make power-report`) | 0.143 mW | 0.149 mW |
+| power, workload at TT | reported | 43.24 mW, 1.69 mW of it leakage | 43.48 mW, 1.70 mW of it leakage |
+| walker rate; primitive interval | 1 coarse entry per cycle per view; interval x lanes at most 24 | 1.000, 1.000; 24 cycles x 1 lane | 1.000, 1.000; 24 cycles x 1 lane (locked bench); at 3 and 4 lanes every shape of the lane rate test takes exactly max(24/lanes, entries) cycles (`make lane-rate`) |
+| insertion at the port registers, SS and FF | within 5 ps of release 1.2's (312.8, 186.7 ps); the port timing table covers the change | 317.3, 186.7 ps; `cfg_clk` +19.0, +12.8 ps, not covered | 314.0, 187.7 ps (+1.2, +1.0 ps against 1.2); `cfg_clk` 100.6, 62.6 ps (-2.9, -0.8 ps); every input group's hold in the port timing table at least the change (least `prim_data`'s 2.4 ps) |
+| port skew | gpu_clk 5% of the period | 16.1 ps at SS against 40.0 ps | 15.5 ps at SS against 40.0 ps |
+| clock pin slew | at most 60 ps at TT | 27.5 ps | 30.9 ps |
+| SLVT share | at most 32% of cells | 5.6% routed | 6.7% routed |
+| static IR drop | at most 3% per rail | VDD 0.75%, VSS 0.92% | VDD 0.78%, VSS 0.95% |
+| router violations, overflow | none, or listed | 0 violations; 10 gcell edges a track over, listed | 0 violations; 10 gcell edges a track over at global routing, listed |
+| DRC | no marker of a judged rule | 0 in 95 of the 475 windows | 0 in 95 of the 475 windows; 84,821 markers in 15 rules that the deck does not judge |
+| size | about 80,000 placed cells | 87,027 synthesized, 89,445 with the spares; 101,494 routed | 87,407 synthesized, 89,837 with the spares; 100,704 routed with 3,028 hold buffers, 2,430 spare cells and 5,161 taps |
+| outline, pins, pin order, LEF abstract | release 1.2's | LEF abstract equal to release 1.2's byte for byte | 243.9 x 187.6 um; LEF abstract equal to release 1.4's byte for byte |
+| utilization over the L | reported, spares apart | 61.7% routed, 61.0% without the spares | 61.5% routed, 60.8% without the spares (floorplan check) |
+| scan | 16 chains balanced within 10%, shift simulation passes | 16 chains of 1,840 to 1,844 flops | 16 chains of 1,840 to 1,845 flops with the 324 spare flops, all shifting on the routed netlist |
+| equivalence | routed netlist equals the RTL | proved (sign-off's equiv and CI's proof) | proved by sign-off's equiv against the synthesized netlist with the spares, scan held off, and by CI's proof against the RTL; sign-off's rtl check rests 277 of 89,898 points on random cycles |
+| coverage; mutants | lines and branches 90%; 85% of 30, 70% of 20 in control | 99.8%, 99.8%; every mutant killed in both sets | 99.8%, 99.8%; 30 of 30 and 20 of 20 caught |
+| project faults | each caught by its check | 7 of 7 | 7 of 7 |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built and checked by `make views` | built and checked by `make views`; the models checked against flat timing |
 
 For the SRAM macros, the sign-off command adds the configured estimate (1.5
 mW per 256x64 bank, 0.4 mW per 64x28 tag array, 13.6 mW in all) to the
@@ -101,15 +104,14 @@ static drop is highest at view 1's first tag array.
 
 ## Status
 
-The figures here are those of release 1.4, run R29: the layout of commit
-9feecc7 built in a clean clone with an empty build folder. The release
-commit ba05a7d has the same layout inputs as 9feecc7; the commits between
-add the spare netlist to make signoff's prerequisites, the renewed record,
-a fault's message and documents.
+The figures here are those of release 1.5, run R30: the layout of commit
+1f4ef89 built in a clean clone with an empty build folder, equal byte for
+byte to the working build and to trial 2 of the run. The commits after it
+change only the README, the run records and documents.
 
 RTL freeze is declared again at commit 8e18e97 (doc/plan.rst, section
-"Status"), where release 1.3's rate limit entered the RTL of record. The
-outline is 243.9 x 187.6 um.
+"Status"), where release 1.3's rate limit entered the RTL of record; release
+1.5's RTL changes are the mends of run R30. The outline is 243.9 x 187.6 um.
 
 Closed:
 - The specification, interface note and review table, the bit-exact
@@ -121,8 +123,8 @@ Closed:
   reordering, placement, clock tree, routing on M2 to M7 with a scripted
   repair of the last router violations, the routed ECO, fill and the GDS,
   with no negative slack in the flow's own timing and no router violation.
-- Releases 1.0 (run R19), 1.0.1 (R20), 1.1 (R23), 1.2 (R26) and 1.3 (R27),
-  each signed off from a clean clone.
+- Releases 1.0 (run R19), 1.0.1 (R20), 1.1 (R23), 1.2 (R26), 1.3 (R27)
+  and 1.4 (R29), each signed off from a clean clone.
 - Release 1.4's fold of the rate limit into rtl/, model/ and tb/, with the
   lock passing on main and the new RTL fault caught by the bench.
 - Spare cells (doc/plan.rst, section "Spare cells"): the mix, Vt, spacing,
@@ -136,37 +138,50 @@ Closed:
   both modes, the scan order, and the input ports repaired at FF alone.
 - The design review of release 1.4 (B1 to B10 and C1 to C7 in
   doc/design_review.rst).
+- Release 1.5's mends (run R30): the cache's job queue holds a walk job for
+  every primitive that the plane unit keeps in flight, so three and four
+  plane lanes keep their rate (`make lane-rate`); the counter copies read 0
+  while the pipeline waits after a `gpu_rst_n` reset and then follow the
+  restarted counters (the four-state check and `make counter-reset`); the
+  Vt check fails its target, which CI sees on an all-SLVT layout
+  (`make check-vt-fault`); the input port sessions pick sign-off's
+  reference register and run in both modes; the routed floorplan check
+  tells an SRAM gate by the macro it drives; `cfg_clk`'s insertion is back
+  within 3 ps of release 1.2's.
 
 Open:
 - No metal-only fix has been made on the spares. Their reach and timing
   rest on scripts/spare_bounds.py's model, whose control path slack
   percentiles were read once on release 1.3's layout.
 - Global routing leaves 10 gcell edges a track over their adjusted capacity,
-  most of them above the fill port pins on the bottom edge, with free
-  tracks under them (also on a trial without spares). Detailed routing ends
-  with no violation and sign-off's routing and DRC checks pass; the CI gate
-  counts the overflow, so signoff/pending lists it.
-- `cfg_clk`'s insertion at the register port's registers rose by 19.0 ps at
-  SS and 12.8 ps at FF against release 1.2. The register port's write data
-  keeps 9.1 ps of hold at FF, less than that change, so a parent that keeps
-  release 1.2's `cfg_clk` balance would miss hold there by about 3.7 ps; the
-  parent must balance `cfg_clk` to release 1.4's models (doc/integration.rst,
-  section "Release 1.4"). The target on insertion covers `gpu_clk`, which
-  moved by +4.5 and 0.0 ps. signoff/pending lists it.
-- The walker loop keeps +62.8 ps at SS in the flow's extraction; a fix on the
-  loop must add no gate level and load no loop net (doc/plan.rst, section
-  "Spare cells").
+  above the fill port pins on the bottom edge and at x 101.5 um, y 91 to
+  93 um, with free tracks under them. Detailed routing ends with no
+  violation and sign-off's routing and DRC checks pass; the CI gate counts
+  the overflow, so signoff/pending lists it.
+- The walker loop keeps +60.9 ps at SS; a fix on the loop must add no
+  gate level and load no loop net (doc/plan.rst, section "Spare cells").
 - No workload run measures throughput with a rate limit on; the limit run
   checks function only (run R27).
 - The flow's timer reads the port budgets' reference about 22 ps later
-  than OpenROAD's for setup (run R24), and with two corners loaded picks a
-  later reference at FF; the input ports are therefore repaired in a
-  session of FF alone, and sign-off judges every port.
+  than OpenROAD's for setup (run R24). With two corners loaded, or with the
+  constraints read before the parasitics, the reference register differs
+  from sign-off's, so the input ports are repaired in sessions of FF alone
+  that read the parasitics first, and sign-off judges every port.
+- The hand-off models read an input port's hold about 6 ps worse than flat
+  timing; the input ports are repaired to 10 ps for that, which leaves 120
+  hold buffers that flat timing at 3.5 ps would not need (81 on input port
+  paths).
 - The DRC deck reads a fifth of the die's windows in a run, 95 of 475, as
   the sign-off command documents, so no single run reads every window.
-- Sign-off's `rtl` check rests 269 of 89,889 compare points on 20,000 random
-  cycles rather than a proof (run R29).
-- The placed size is about 101,500 cells with the taps and spares, against
+- Sign-off's `rtl` check rests 277 of 89,898 compare points on 20,000 random
+  cycles rather than a proof (run R30).
+- The register port's counter copies follow a `gpu_rst_n` reset only for a
+  pulse of at least four `cfg_clk` cycles (Magpie-TSU interface, section
+  "Register port"); shorter pulses are not covered by a test.
+- The lane rate test measures primitives of up to 16 entries with a warm
+  cache and both outputs open; no configuration at three or four lanes is
+  laid out.
+- The placed size is about 100,700 cells with the taps and spares, against
   the statement of work's estimate of 80,000 at the smallest lane count;
   doc/plan.rst, section "Status", gives the reason. The locked limit of
   160,000 cells is a ceiling, which the synthesized netlist meets.
@@ -181,18 +196,20 @@ Open:
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It
-runs the model's FP32 check, the clock gate test on the RTL, synthesis and
-the layout flow through detailed routing and the routed ECO with the
-project's checks (floorplan with the spare cells, scan chains, Vt mix,
-walker loop, scan shift simulation, four-state check, placed and routed
-slack, router violations), `signoff run --early` on the placed DEF,
-`signoff run --only lock,design,bench,coverage,mutants`, and the equivalence
-proof of the routed netlist against the RTL. A miss that signoff/pending
-does not list fails it, and so does a gcell edge over capacity after global
-routing or the routed ECO, unless signoff/pending lists it. Release 1.3's
-ECO steps left CI with the fold of the rate limit into rtl/. On a clean
-clone it took 14.3 minutes on this machine at 9feecc7, beside a sign-off
-run, and 11.6 minutes at 204a52b.
+runs the model's FP32 check, the clock gate test on the RTL, the counter
+reset bench and the lane rate test on the RTL, synthesis and the layout
+flow through detailed routing, the routed ECO and the input port sessions,
+with the project's checks (floorplan with the spare cells, scan chains, Vt
+mix and its all-SLVT fault, walker loop, scan shift simulation, four-state
+check, placed and routed slack, router violations), `signoff run --early`
+on the placed DEF, `signoff run --only lock,design,bench,coverage,mutants`,
+and the equivalence proof of the routed netlist against the RTL. A miss
+that signoff/pending does not list fails it, and so does a gcell edge over
+capacity after global routing or the routed ECO, unless signoff/pending
+lists it. Recipes run in bash with pipefail, so a check piped into `tee` or
+`grep` fails its target. On a clean clone CI took 20.1 minutes on this
+machine at 29d426e and 18.9 minutes at 97d26a9, each beside a sign-off
+run.
 
 `make signoff` rebuilds the level to GDS, builds the hand-off views and
 the walker loop report, runs the project's checks on the routed layout,
@@ -203,6 +220,9 @@ release moves the figures on purpose. Other targets: `make synth`, `make floorpl
 `make place`, `make cts`, `make route`, `make gds`, `make picture`,
 `make picture-route`, `make picture-spares`, `make checks`, `make checks-route`, `make scan-sim`,
 `make xcheck`, `make xcheck-rtl` (the four-state check on the RTL alone),
+`make counter-reset` (the counter copies after `gpu_rst_n` pulses in traffic),
+`make lane-rate` (the primitive rate at three and four plane lanes;
+`LANE_RATE_LANES="1 2"` for the others), `make check-vt-fault`,
 `make report-paths`, `make report-clocks`, `make report-hold` (hold buffers
 by class on the routed design), `make views` (the hand-off views in
 `build/views/`, checked, and the generated doc/pins.rst and
@@ -234,9 +254,9 @@ cells with every start cell locked, routed the changed nets incrementally
 and repaired hold on the touched nets only; its own sign-off configuration
 proved the ECO's netlist against the patched RTL and held the frozen items
 to the released layout. The edit, legalisation and incremental routing
-procedures are kept in flow/eco_lib.tcl for a later ECO on release 1.4's
-base; the rate limit's own patches, script and configuration left main with
-the fold.
+procedures are kept in flow/eco_lib.tcl for a later ECO; the rate limit's
+own patches, script and configuration left main with the fold. Release 1.5
+is a new layout, not an ECO, and needed no ECO or metal-change script.
 
 ## Documents
 
@@ -246,10 +266,11 @@ the fold.
 - doc/design_review.rst: the review table.
 - doc/integration.rst: notes for the chip team, with the generated pin
   table (doc/pins.rst) and port timing table (doc/port_timing.rst).
-- runs/walker_loop.rpt: the walker loop report of release 1.4's layout,
+- runs/walker_loop.rpt: the walker loop report of release 1.5's layout,
   generated by `make walker-report`; runs/walker_loop_rate_limit.rpt is
   release 1.3's (generated by `make eco-walker-report` at commit 562a948).
 - runs/runs.rst: the table of runs, and a record of each run that decided
-  something; runs/r22_power_analysis.txt, runs/r26_power_analysis.txt and
-  runs/r29_power_analysis.txt are the generated power analyses of release
-  1.1's, 1.2's and 1.4's layouts.
+  something; runs/r22_power_analysis.txt, runs/r26_power_analysis.txt,
+  runs/r29_power_analysis.txt and runs/r30_power_analysis.txt are the
+  generated power analyses of release 1.1's, 1.2's, 1.4's and 1.5's
+  layouts.
