@@ -43,7 +43,7 @@ sign-off run at their commits today fails its lock check, and only that.
 | 1.2 | cee6e1d | the 1.25 GHz speed grade: `gpu_clk` at 800 ps with the function, ports, outline, modes, corners and power saving of 1.1. The input stage's primitive port registers take the free clock and its unit gate a registered enable; the layout keeps the DC clock gates out, repairs hold with the margins of 10 and 5.5 ps and removes the tree stage's hold buffers that global routing does not need, and hangs the SRAM gates behind a buffer of their own. The port registers' insertion moves by +28.9 ps at SS and +17.3 ps at FF (312.8 and 186.7 ps): a parent must balance again to 1.2's models (doc/integration.rst, section "Clocks"). Release 1.1 stays the 1.175 GHz hand-off and builds from its own commit | `make signoff` (recording, then comparing the record) and `signoff run --release`, all SIGNOFF PASS (R26) |
 | 1.3 | 562a948 | a rate limit for each view in CONTROL (LIMIT_ENABLE0/1, LIMIT_RATE0/1), capping each axis of every run's combined rate, made as a functional ECO on release 1.2's routed database (base cee6e1d): 149 cells added, none moved, removed or resized; ports, pins, pin order, outline and the LEF abstract unchanged. The parent keeps its floorplan and takes the GDS, netlist, Liberty, SPEF and SDC again (doc/integration.rst, section "Release 1.3"). Software writes CONTROL's unlisted bits as 0 | `make signoff SIGNOFF_FLAGS=--release` from a clean clone, SIGNOFF PASS in both configurations (release bars, record compared), idle power and leakage checks passed (R27). R27 measured no workload run with a limit on |
 | 1.4 | ba05a7d (layout of 9feecc7; sign-off at feaec85, same build inputs) | a new base layout at 800 ps: release 1.3's rate limit folded into rtl/ (RTL freeze declared again), 162 groups of spare cells (2,430 cells, 324 of them scan flops) for metal-only fixes, and hold buffers only where the routed design needs them (3,204 routed hold buffers against release 1.2's 7,474). Outline, ports, pins, pin order and the LEF abstract are release 1.2's; two buffers at the clock root keep the port registers' insertion at release 1.2's. The parent keeps its floorplan and takes the other views again (doc/integration.rst, section "Release 1.4") | `make signoff SIGNOFF_FLAGS=--record` from a clean clone (record renewed; its faults check failed on a full disk), then `signoff run --release` SIGNOFF PASS, 29 checks (R29). `make signoff` without flags was not run again after the record |
-| 1.5 | the commit that adds run record R30 (layout and sign-off inputs of 1f4ef89; record renewed at 97d26a9) | release 1.4's mends: the cache's job queue at three and four plane lanes (unchanged at one lane, as laid out) and the register side's counter copies after a `gpu_rst_n` reset; the Vt check's status and the input port sessions in the flow. A new layout from a new synthesis: one buffer at `gpu_clk`'s root keeps the port registers' insertion within 1.2 ps of release 1.2's, `cfg_clk`'s is back within 3 ps of 1.2's, and the input ports are repaired to 10 ps for the hand-off models (3,028 routed hold buffers). Outline, ports, pins, pin order, spare groups and the LEF abstract are release 1.4's. The parent keeps its floorplan and takes the other views again (doc/integration.rst, section "Release 1.5") | `make signoff SIGNOFF_FLAGS=--release` from a clean clone: 28 checks passed, the record failed on the routed wire length alone and was renewed for that figure; then `signoff run --release` SIGNOFF PASS, 29 checks, faults 7 of 7, record 21 of 21 (R30) |
+| 1.5 | 6f7cf34 (layout and sign-off inputs of 1f4ef89; record renewed at 97d26a9) | release 1.4's mends: the cache's job queue at three and four plane lanes (unchanged at one lane, as laid out) and the register side's counter copies after a `gpu_rst_n` reset; the Vt check's status and the input port sessions in the flow. A new layout from a new synthesis: one buffer at `gpu_clk`'s root keeps the port registers' insertion within 1.2 ps of release 1.2's, `cfg_clk`'s is back within 3 ps of 1.2's, and the input ports are repaired to 10 ps for the hand-off models (3,028 routed hold buffers). Outline, ports, pins, pin order, spare groups and the LEF abstract are release 1.4's. The parent keeps its floorplan and takes the other views again (doc/integration.rst, section "Release 1.5") | `make signoff SIGNOFF_FLAGS=--release` from a clean clone: 28 checks passed, the record failed on the routed wire length alone and was renewed for that figure; then `signoff run --release` SIGNOFF PASS, 29 checks, faults 7 of 7, record 21 of 21 (R30) |
 
 ## Targets and results
 
@@ -106,8 +106,9 @@ static drop is highest at view 1's first tag array.
 
 The figures here are those of release 1.5, run R30: the layout of commit
 1f4ef89 built in a clean clone with an empty build folder, equal byte for
-byte to the working build and to trial 2 of the run. The commits after it
-change only the README, the run records and documents.
+byte to the working build and to trial 2 of the run. The release commit is
+6f7cf34; the commits between 1f4ef89 and it change only the record's wire
+length, generated views and reports, the README, run records and documents.
 
 RTL freeze is declared again at commit 8e18e97 (doc/plan.rst, section
 "Status"), where release 1.3's rate limit entered the RTL of record; release
