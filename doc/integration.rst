@@ -156,6 +156,10 @@ asserted alone at any time. A ``gpu_rst_n`` pulse of at least four
   those accepted before the default set enters use the old configuration.
 - While a domain is in reset, none of its ports accepts a transfer, and
   its valid and ready outputs fall with the reset pin.
+- After ``cfg_rst_n`` rises, the register port first samples ``reg_req``
+  at the third rising ``cfg_clk`` edge, and a configuration write raised
+  while either reset's update is on its way waits for it (interface note,
+  sections "Register port" and "Configuration updates").
 
 The interface note gives the full rules, including accesses in flight.
 

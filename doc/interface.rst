@@ -155,7 +155,11 @@ The port is a four-phase handshake on ``cfg_clk``. The requester raises
 raises ``reg_ack`` (with ``reg_rdata`` for a read), the requester drops
 ``reg_req``, and the block drops ``reg_ack``. The request signals must stay
 stable until ``reg_ack`` rises. A read raises ``reg_ack`` at the second
-rising ``cfg_clk`` edge that samples ``reg_req`` at 1. A write to a
+rising ``cfg_clk`` edge that samples ``reg_req`` at 1. After ``cfg_rst_n``
+rises, the register side's reset synchronizer releases it at the second
+rising ``cfg_clk`` edge, so ``reg_req`` is first sampled at the third: a
+read requested before the third rising edge, during the reset included, is
+acknowledged at the fourth. A write to a
 configuration register is acknowledged only once its configuration update
 has entered both views ahead of every primitive accepted later (section
 "Configuration updates").
@@ -179,7 +183,8 @@ index name          type reset  fields
 
 Bits not listed read 0, and software must write them as 0. A write to a
 read-only index raises ``reg_ack`` at the second rising ``cfg_clk`` edge that
-samples ``reg_req`` at 1 and changes nothing. COMBINE selects how the map's code and the primitive's rate
+samples ``reg_req`` at 1, the first being at the earliest the third rising
+edge after ``cfg_rst_n`` rises, and changes nothing. COMBINE selects how the map's code and the primitive's rate
 make the combined rate: 0 passthrough (the map's code), 1 override (the
 primitive's rate), 2 minimum and 3 maximum, each taken per axis (bits 3:2
 and 1:0 separately). UPDATE_BUSY is 1 while a configuration update is on its way to
@@ -238,8 +243,20 @@ view's output is stalled and its queue stays full, the marker waits, and so
 does the write's ``reg_ack``. From the cycle in which the marker enters,
 ``reg_ack`` follows within four ``cfg_clk`` cycles. With room in both queues
 from the start, a write is acknowledged at the sixth rising ``cfg_clk``
-edge that samples ``reg_req`` at 1. A synchronizer that resolves a cycle
-late can add one cycle to either figure.
+edge that samples ``reg_req`` at 1. The register side starts an update
+only once the handshake of the one before has closed, so a write raised
+while another update is on its way waits for it: for the default update
+after a ``cfg_rst_n`` reset, or for the update sent again after a
+``gpu_rst_n`` reset (section "Resets"). Such a write is acknowledged at the
+sixth edge that samples ``reg_req`` at 1 or at the ninth rising ``cfg_clk``
+edge after the earlier update enters, whichever is later. After
+``cfg_rst_n`` alone, with the ``gpu_clk`` side out of reset and room in both
+queues, the default update enters before the fourth rising edge after
+``cfg_rst_n`` rises, so a write requested before the seventh rising edge is
+acknowledged at the twelfth, and a later one at its sixth sampling edge. A
+write raised once the previous write's ``reg_ack`` has fallen does not wait.
+A synchronizer that resolves a cycle late can add one cycle to each of
+these figures.
 
 The input port takes no primitive in the cycle in which the marker enters, so every
 primitive accepted before that cycle uses the old configuration in both
@@ -281,7 +298,9 @@ register read and write         One access at a time on the handshake, so
                                 they cannot meet.
 register access and cfg_rst_n   reg_ack falls with the reset. An access
                                 still requested after the reset is served
-                                as a new one.
+                                as a new one, first sampled at the third
+                                rising cfg_clk edge after the release. A
+                                write waits for the default update.
 update and gpu_rst_n            The update is sent again after the reset,
                                 and its write is acknowledged only then.
 =============================== ============================================

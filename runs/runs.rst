@@ -96,7 +96,8 @@ signoff recording, then comparing the record, and the release run, from a
 clean clone; R30 release 1.5, the job queue at three and four lanes, the
 counter copies after a ``gpu_rst_n`` reset, the Vt check's status, the
 input port sessions, the clock root delay and the release run from a clean
-clone.
+clone; R31 the register port's acknowledge edges in the first cycles after
+each reset, on release 1.5's RTL, read in a bench that was not kept.
 
 runs/signoff.csv is generated: the sign-off command writes it with
 ``signoff run --record``. Its present figures were written by run R29's

@@ -108,7 +108,9 @@ The figures here are those of release 1.5, run R30: the layout of commit
 1f4ef89 built in a clean clone with an empty build folder, equal byte for
 byte to the working build and to trial 2 of the run. The release commit is
 6f7cf34; the commits between 1f4ef89 and it change only the record's wire
-length, generated views and reports, the README, run records and documents.
+length, generated views and reports, the README, run records and documents. The commits after 6f7cf34 change documents alone: the interface note gives
+the register port's acknowledge edges in the first cycles after each reset
+(run R31, read on release 1.5's RTL).
 
 RTL freeze is declared again at commit 8e18e97 (doc/plan.rst, section
 "Status"), where release 1.3's rate limit entered the RTL of record; release
