@@ -156,7 +156,7 @@ raises ``reg_ack`` (with ``reg_rdata`` for a read), the requester drops
 ``reg_req``, and the block drops ``reg_ack``. The request signals must stay
 stable until ``reg_ack`` rises. A read raises ``reg_ack`` at the second
 rising ``cfg_clk`` edge that samples ``reg_req`` at 1. After ``cfg_rst_n``
-rises, the register side's reset synchronizer releases it at the second
+rises, the reset synchronizer releases the register side at the second
 rising ``cfg_clk`` edge, so ``reg_req`` is first sampled at the third: a
 read requested before the third rising edge, during the reset included, is
 acknowledged at the fourth. A write to a
@@ -183,8 +183,8 @@ index name          type reset  fields
 
 Bits not listed read 0, and software must write them as 0. A write to a
 read-only index raises ``reg_ack`` at the second rising ``cfg_clk`` edge that
-samples ``reg_req`` at 1, the first being at the earliest the third rising
-edge after ``cfg_rst_n`` rises, and changes nothing. COMBINE selects how the map's code and the primitive's rate
+samples ``reg_req`` at 1 (after ``cfg_rst_n`` rises, the third rising edge
+is the first to sample it) and changes nothing. COMBINE selects how the map's code and the primitive's rate
 make the combined rate: 0 passthrough (the map's code), 1 override (the
 primitive's rate), 2 minimum and 3 maximum, each taken per axis (bits 3:2
 and 1:0 separately). UPDATE_BUSY is 1 while a configuration update is on its way to
